@@ -73,7 +73,8 @@ half-word ``i`` is bytes ``20+2i`` (upper) and ``21+2i`` (lower), so the
 half-word value is ``byte[20+2i] * 256 + byte[21+2i]``. The received FCS
 bytes are part of the word stream until egress drops them, and the array
 may step half-words that hold FCS bytes. Such results are discarded with the
-received FCS.
+received FCS. In a frame of odd length the last half-word has no lower byte,
+which reads as 0, and only its upper byte is kept.
 
 Word packing
 ~~~~~~~~~~~~
@@ -103,8 +104,9 @@ A received frame is *bad* when any of the following holds:
   included), or its length is not a whole number of bytes.
 
 The bad flag comes with the last word, so a cut-through frame is already on
-its way when the verdict is known. A frame that is bad and shorter than the
-20-byte header is dropped by ingress without a trace beyond its counter.
+its way when the verdict is known. A frame shorter than the 20-byte header is
+dropped by ingress and counted only in ``RX_DROP``. Frames of 20 to 63 bytes,
+and frames over 1522 bytes, are forwarded whole as bad frames.
 
 The receiver stamps the SFD: when it recognizes the SFD it toggles an event
 line that crosses to CORE_CLK through a two-stage synchronizer, and the
@@ -216,7 +218,8 @@ registers have the same format.
 ==========  =====  =========================================================
 field       bits   meaning
 ==========  =====  =========================================================
-EGRESS      3:0    egress ports; the bit of the ingress port is ignored
+EGRESS      3:0    egress ports; the bit of the ingress port is ignored, and a
+                   frame left with no egress port is written to no egress queue
 CUT         4      1: cut-through; 0: store-and-forward
 SLOT_OFF    15:8   first payload half-word that the array steps
 SLOT_LEN    23:16  number of half-words stepped; 0 steps to the end of the frame
@@ -254,7 +257,8 @@ one from before the step.
 A *port output* register holds the outgoing half-word. It is loaded with the
 incoming half-word ``D`` before phase 0. A cell that executes ``OUT`` or
 ``OUTEQ`` writes it. When several cells write it in one step, the lowest cell
-index wins. After phase 5 the port output is the half-word that goes into
+index wins. An ``OUTEQ`` whose condition is false does not write, so it does
+not hide a write by a higher cell. After phase 5 the port output is the half-word that goes into
 the frame buffer.
 
 Scheduling
@@ -309,7 +313,10 @@ A cell executes in a step when its window is open for the half-word index and
 its ``LAST`` condition holds. A cell that does not execute changes nothing.
 
 Instructions (``A`` and ``B`` are the selected 16-bit operands, arithmetic is
-modulo 2^16, ``eq`` is the cell's own flag as it stood before the step):
+modulo 2^16). ``CMP`` sets the cell's own flags, and ``SEL``, ``SELLT`` and
+``OUTEQ`` test the flags of the left neighbor as they stood before the step,
+so a compare in cell ``c`` steers cell ``c+1``. Registers r1 to r3 are read
+only by the cell's own instruction, which makes them private accumulators.
 
 ====  =======  ==============================================
 OP    name     effect
@@ -325,10 +332,11 @@ OP    name     effect
 8     MASK     DST = A & ~B
 9     SHL      DST = A << B[3:0]
 10    SHR      DST = A >> B[3:0] (logical)
-11    SEL      DST = eq ? A : B
+11    SEL      DST = left eq ? A : B
 12    OUT      port output = A
-13    OUTEQ    port output = A if eq
-14-15 NOP      reserved
+13    OUTEQ    port output = A if left eq; otherwise nothing
+14    SELLT    DST = left lt ? A : B
+15    NOP      reserved
 ====  =======  ==============================================
 
 Context store
@@ -391,7 +399,8 @@ Correction field
 
 A frame is a PTP event frame when its EtherType (after an optional tag) is
 0x88F7 and the low four bits of the first PTP byte (messageType) are 0 to 3
-(Sync, Delay_Req, Pdelay_Req, Pdelay_Resp). For such a frame egress adds the
+(Sync, Delay_Req, Pdelay_Req, Pdelay_Resp), whatever its transportSpecific
+bits. For such a frame egress adds the
 residence time into the 64-bit big-endian correctionField at PTP header
 bytes 8 to 15, which are frame bytes 22 to 29 untagged and 26 to 33 tagged.
 The residence time is the egress SFD stamp minus the ingress SFD stamp, in

@@ -35,6 +35,7 @@ package beguinet_pkg;
   localparam logic [3:0] OP_SEL = 4'd11;
   localparam logic [3:0] OP_OUT = 4'd12;
   localparam logic [3:0] OP_OUTEQ = 4'd13;
+  localparam logic [3:0] OP_SELLT = 4'd14;
 
   // Operand selects
   localparam logic [2:0] A_LEFT = 3'd4;

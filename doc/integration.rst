@@ -1,0 +1,63 @@
+Integration notes
+=================
+
+Beguinet-IEC is delivered as one flat chip, ``beguinet``, with its pad ring,
+seal ring and fill. These notes tell you what you need to put it on a board
+and to bring it up from the host. Pins and registers are listed in the
+interface description (*Beguinet-IEC interface*), and behaviour in the
+specification (*Beguinet-IEC specification*).
+
+Supplies
+--------
+
+===========  =====  ========================================================
+supply       pads   use
+===========  =====  ========================================================
+VDD, VSS     6 + 6  core at 1.2 V nominal, 1.08 V at the slow corner; one pair on every side
+IOVDD, IOVSS 4 + 4  3.3 V pad ring
+===========  =====  ========================================================
+
+The core grid is fed only from the core supply pads. The droop monitor's
+sense tap is its own VDD pin on the core grid in the north-east corner, so it
+sees the local core supply, including the drop across the grid.
+
+Clocks
+------
+
+``core_clk`` (150 MHz), ``ref_clk`` (50 MHz, the RMII reference clock shared by
+the four PHYs) and ``spi_sck`` (up to 25 MHz) are asynchronous to one another.
+``spi_sck`` must be low while idle. ``ref_clk`` and ``spi_sck`` go through test
+clock muxes at the roots of their trees, so keep ``test_mode`` tied low on the
+board.
+
+Reset and bring-up
+------------------
+
+1. Hold ``rst_n`` low with all three clocks running, and ``spi_cs_n`` high.
+   ``spi_cs_n`` must stay high while ``rst_n`` rises.
+2. Release ``rst_n``. The first SPI transfer may follow at once. It needs no
+   SPI_SCK edge beforehand.
+3. Read ``ID`` and check ``STATUS.DP_READY`` and ``STATUS.MAC_READY``.
+4. Write the contexts, the forwarding table rows, the default forwarding
+   registers and the classifier entries (each entry's ``CFG`` word last).
+5. Traffic is forwarded as soon as an entry or a default register names an
+   egress port.
+
+To change a context that a classifier entry uses, write a spare context and
+then rewrite the entry's ``CFG`` word with the new context number.
+
+Scan test
+---------
+
+Four scan chains run on CORE_CLK. Set ``test_mode`` high, then ``scan_en``
+high to shift (at most 25 MHz) and low to capture (at speed). Chain ``k``
+enters at ``rmii<k>_rxd[0]`` and leaves at ``rmii<k>_txd[0]``. Every other
+output is held low in test mode, and the scan outputs are held low in
+capture.
+
+Hand-off views
+--------------
+
+``make views`` builds the views that chip integration needs from the routed
+database: the GDS with seal ring and fill, a LEF abstract, Liberty at the
+slow, typical and fast corners, the netlist, SPEF and the SDC of each mode.

@@ -1,0 +1,1 @@
+"""Beguinet-IEC reference model."""
