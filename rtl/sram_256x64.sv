@@ -1,0 +1,60 @@
+// 256 x 64 single-port SRAM
+
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        cs,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] dout;
+  logic        read_q;
+  logic        rdata_clk;
+  logic [63:0] rdata_q;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_ram (
+    .A_CLK      (clk),
+    .A_MEN      (cs),
+    .A_WEN      (cs & we),
+    .A_REN      (cs & ~we),
+    .A_ADDR     (addr),
+    .A_DIN      (wdata),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       (wmask),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN ('0),
+    .A_BIST_BM  ('0)
+  );
+
+  // Track the read issued on the last edge
+  always_ff @(posedge clk) begin
+    read_q <= cs & ~we;
+  end
+
+  // Load the output register only after a read. In test mode it is never
+  // loaded, so the macro output cannot put an unknown value on a scan chain.
+  clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (read_q & ~test_mode),
+    .test_enable(scan_en),
+    .gclk       (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= dout;
+  end
+
+  assign rdata = rdata_q;
+
+endmodule
