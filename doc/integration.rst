@@ -10,12 +10,12 @@ specification (*Beguinet-IEC specification*).
 Supplies
 --------
 
-===========  =====  ========================================================
-supply       pads   use
-===========  =====  ========================================================
-VDD, VSS     6 + 6  core at 1.2 V nominal, 1.08 V at the slow corner; one pair on every side
-IOVDD, IOVSS 4 + 4  3.3 V pad ring
-===========  =====  ========================================================
+=============  =====  ======================================================
+supply         pads   use
+=============  =====  ======================================================
+VDD, VSS       6 + 6  core, 1.2 V nominal, one pair on every side
+IOVDD, IOVSS   4 + 4  pad ring, 3.3 V
+=============  =====  ======================================================
 
 The core grid is fed only from the core supply pads. The droop monitor's
 sense tap is its own VDD pin on the core grid in the north-east corner, so it

@@ -119,13 +119,26 @@ MAC transmitter
 
 An egress unit starts a frame with a start event, then writes its words into
 the transmit FIFO. The words hold the frame without an FCS. The transmitter
-counts start events (a Gray-coded counter that crosses to REF_CLK). For each
-one it waits until the previous frame and the 96-bit inter-frame gap (48
-REF_CLK cycles with ``tx_en`` low) are over, raises ``tx_en`` on the REF_CLK
-edge that ends the gap, and sends seven preamble bytes (0x55), the SFD (0xD5),
-the data bytes and the FCS. A start that arrives during the gap is held
-without an extra state, so back-to-back frames leave at exactly line rate and
-with a constant latency.
+counts start events (a Gray-coded counter that crosses to REF_CLK). Each start
+event carries a timed flag and an 8-bit start time, which wait in a queue of
+four entries that is written in CORE_CLK and read in REF_CLK once the counter
+has crossed. For each start the transmitter waits until the previous frame and
+the 96-bit inter-frame gap (48 REF_CLK cycles with ``tx_en`` low) are over,
+raises ``tx_en`` on the next REF_CLK edge, and sends seven preamble bytes
+(0x55), the SFD (0xD5), the data bytes and the FCS.
+
+A timed start also waits for its start time. The four MACs share one
+free-running 8-bit count of REF_CLK cycles (``ref_time``), which only the chip
+reset clears. The receiver records ``ref_time`` at the edge that samples the
+last dibit of byte 19 and passes it on with the word of bytes 16 to 19. A
+timed start is due in the REF_CLK cycle in which ``(ref_time - start time) mod
+256`` is below 128, and it stays due until it leaves. A start that arrives
+after its time therefore leaves as soon as the gap is over and is never
+dropped. An untimed start is due at once.
+
+Back-to-back frames from one receiver to one transmitter leave at exactly line
+rate and with a constant latency, because the gap after frame ``n`` ends in
+the cycle in which the start of frame ``n+1`` is due.
 
 When the last word carries the bad flag, the FCS is sent inverted, so that the
 next station drops the frame. When the transmitter needs a byte that is not
@@ -166,7 +179,7 @@ when:
 
 - the frame is shorter than the header,
 - the frame buffer has fewer than 16 free words or no free frame slot when
-  the header is complete (see `Frame buffer`_),
+  the header is complete (see `Frame buffer and crossbar`_),
 - MAC ``p`` or the core datapath was in reset when the frame started.
 
 When the buffer runs full in the middle of a frame, the rest of the frame is
@@ -378,8 +391,8 @@ Egress
 ------
 
 The egress unit of port ``q`` holds up to four descriptors in arrival order.
-A descriptor names the source port, the frame slot, the forwarding mode and
-the ingress SFD time stamp.
+A descriptor names the source port, the frame slot, the forwarding mode, the
+ingress SFD time stamp and the receiver's ``ref_time`` of byte 19.
 
 The unit is *free* once it has handed the last word of its previous frame to
 the transmit FIFO. When it is free and the oldest descriptor is a
@@ -388,6 +401,12 @@ it sends a start event to MAC ``q`` at once and then copies the frame's
 words into the transmit FIFO as they become available in the source buffer.
 A store-and-forward frame that completes bad is dropped and counted in
 ``TX_DROP<q>``.
+
+A cut-through start is timed when its descriptor finds the queue empty. Its
+start time is the byte 19 time plus 10 REF_CLK cycles, which gives the constant
+latency of `Cut-through latency`_. Every other start is untimed. A descriptor
+that had to wait in the queue is late in any case, and a wait of 128 REF_CLK
+cycles or more would make the transmitter's modulo compare take it for early.
 
 Egress drops the received FCS: it holds back one word, and when the source
 word with the end flag carries ``b`` bytes, that word is discarded and the
@@ -435,6 +454,12 @@ two-stage synchronizer:
 - the SFD of a transmitted frame, for each port (egress SFD stamp),
 - a rising edge on ``sync_in`` (registers ``SYNC_IN_NS``, with an
   interrupt).
+
+Both SFD events are toggled one REF_CLK edge after the last dibit of the SFD
+is sampled at the pins, by this chip's receiver for a received frame and by
+the far-end PHY for a transmitted frame (two edges after the transmitter
+launches it). The difference of the two stamps is therefore the residence time
+from pin to pin.
 
 ``sync_out`` gives a pulse of 1 us (50 REF_CLK cycles) each time the time
 base passes a multiple of ``SYNC_OUT_PERIOD`` nanoseconds, when that
@@ -566,13 +591,13 @@ through test clock muxes at the roots of their trees, beside the clock pads,
 which select CORE_CLK in test mode. No generated clock is defined, and the
 muxes are resolved by case analysis.
 
-======  =========  =======  =======================================================
-mode    test_mode  scan_en  clocks
-======  =========  =======  =======================================================
-func    0          0        CORE_CLK 6.667 ns, REF_CLK 20 ns, SPI_SCK 40 ns
-shift   1          1        CORE_CLK 40 ns; every flip-flop is on it
-capture 1          0        CORE_CLK 6.667 ns, at-speed launch and capture
-======  =========  =======  =======================================================
+=======  =========  =======  =======================================================
+mode     test_mode  scan_en  clocks
+=======  =========  =======  =======================================================
+func     0          0        CORE_CLK 6.667 ns, REF_CLK 20 ns, SPI_SCK 40 ns
+shift    1          1        CORE_CLK 40 ns, and every flip-flop is on it
+capture  1          0        CORE_CLK 6.667 ns, at-speed launch and capture
+=======  =========  =======  =======================================================
 
 Scan uses four chains on CORE_CLK, balanced within one flip-flop. Chain
 ``k`` enters at ``rmii<k>_rxd[0]`` and leaves at ``rmii<k>_txd[0]``. In test
@@ -595,30 +620,47 @@ Cut-through latency
 
 The latency is counted from the REF_CLK edge at which the receiver samples
 the last dibit of byte 19 to the first REF_CLK edge at which ``tx_en`` is
-high at the egress pins, in CORE_CLK cycles. The limit is 40 cycles.
+high at the egress pins, in CORE_CLK cycles. Every frame must have the same
+latency, and the limit is 40 cycles.
+
+The latency is set in REF_CLK by the timed start (see `MAC transmitter`_),
+so the clock phase and the lookup queue do not change it. The start time is
+the byte 19 time plus 10 cycles. ``tx_en`` is set on the edge after the cycle
+in which the start is due, 11 REF_CLK edges after byte 19, and the far end
+first samples it high one edge later. This gives 12 REF_CLK cycles, or 36
+core cycles, for every cut-through frame whose start reaches REF_CLK in time.
+
+The table gives the path of the start event up to REF_CLK in the worst case,
+four headers that complete in the same cycle and the phase at which a
+synchronizer misses a REF_CLK edge.
 
 ============================================================  ======
 step                                                          cycles
 ============================================================  ======
 byte 19 into the word, word into the receive FIFO (2 REF)     6
-pointer synchronizer and FIFO read                            4
+pointer synchronizer and FIFO read, phase included            4
 header register                                               1
 lookup arbitration, four ports at once                        3
 classifier match                                              2
 forwarding-table read                                         2
-descriptor and start decision                                 2
-start event into REF_CLK (2 stages plus phase)                9
+descriptor, start pulse and start counter registers           3
+start counter into REF_CLK (2 stages, one edge missed)        6
+**start seen in REF_CLK, latest**                             **27**
+wait for the start time                                       3 or more
 ``tx_en`` register (1 REF)                                    3
-output pad                                                    2
-**total, worst case**                                         **34**
+first edge with ``tx_en`` high at the far end (1 REF)         3
+**total, cut-through frame**                                  **36**
 ============================================================  ======
+
+The latest start is seen one REF_CLK cycle before it is due, so this path
+has one spare REF_CLK cycle. A late start still leaves, with a latency of 39
+cycles or more. In simulation the last of four simultaneous starts changes its
+counter at most 140 ns (21 core cycles) after byte 19. A frame whose egress
+port is still busy with another frame leaves when the gap is over.
 
 The start event and the data travel apart. The transmitter needs its first
 data byte only after the 8 bytes of preamble and SFD (96 core cycles), by
-which time the first words are long in the FIFO. The same latency holds for
-the first and for the last frame of a back-to-back burst, tagged or not,
-because the egress unit is free once the previous frame's last word is in
-the FIFO, and the transmitter holds a start through the gap.
+which time the first words are long in the FIFO.
 
 Array step, SRAM reads and time base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,15 +692,15 @@ The die is square, with 60 pads, a seal ring and fill. The core is sized for
 53% starting utilization, counting the synthesized cells, the eleven SRAMs
 and the droop monitor over the core area.
 
-=============  =============================================================================
-side           pads, in order
-=============  =============================================================================
-west (N to S)  IOVDD, IOVSS, port 0 (7), VDD, VSS, port 1 (7)
-east (N to S)  IOVDD, IOVSS, port 2 (7), VDD, VSS, port 3 (7)
-south (W to E) VDD, VSS, spi_cs_n, spi_sck, spi_mosi, spi_miso, irq_n, IOVDD, IOVSS,
-               core_clk, ref_clk, rst_n, sync_in, sync_out, VDD, VSS
-north (W to E) VDD, VSS, test_mode, IOVDD, IOVSS, scan_en, VDD, VSS
-=============  =============================================================================
+==============  =============================================================================
+side            pads, in order
+==============  =============================================================================
+west, N to S    IOVDD, IOVSS, port 0 (7), VDD, VSS, port 1 (7)
+east, N to S    IOVDD, IOVSS, port 2 (7), VDD, VSS, port 3 (7)
+south, W to E   VDD, VSS, spi_cs_n, spi_sck, spi_mosi, spi_miso, irq_n, IOVDD, IOVSS,
+                core_clk, ref_clk, rst_n, sync_in, sync_out, VDD, VSS
+north, W to E   VDD, VSS, test_mode, IOVDD, IOVSS, scan_en, VDD, VSS
+==============  =============================================================================
 
 The seven pads of a port are, in order, ``rxd[0]``, ``rxd[1]``, ``crs_dv``,
 ``rx_er``, ``txd[0]``, ``txd[1]``, ``tx_en``.

@@ -8,6 +8,8 @@ module egress #(
   input  logic             mac_ready,
 
   output logic             tx_start,
+  output logic             tx_start_timed,
+  output logic [7:0]       tx_start_time,
   output logic             tx_valid,
   output logic [31:0]      tx_data,
   output logic             tx_eof,
@@ -26,6 +28,7 @@ module egress #(
   input  logic [3:0]       desc_ptp,
   input  logic [3:0]       desc_tagged,
   input  logic [3:0][79:0] desc_stamp,
+  input  logic [3:0][7:0]  desc_time,
   input  logic [3:0][15:0] slot_done,
   input  logic [3:0][15:0] slot_bad,
 
@@ -53,6 +56,10 @@ module egress #(
   // Four words can be in flight between the source buffer and the word
   // queue, so reads stop while more than three words wait.
   localparam logic [3:0] READ_LIMIT = 4'd3;
+  // REF_CLK cycles from the receiver's byte 19 time to the cycle before
+  // tx_en rises, which puts the first edge with tx_en high at the far end
+  // 11 REF_CLK cycles (33 core cycles) after the sampling of byte 19
+  localparam logic [7:0] START_DELAY = 8'd10;
 
   typedef struct packed {
     logic [1:0]  src;
@@ -61,6 +68,7 @@ module egress #(
     logic        ptp;
     logic        vlan;
     logic [79:0] stamp;
+    logic [7:0]  rx_time;
   } descriptor_t;
 
   // Descriptors
@@ -138,12 +146,13 @@ module egress #(
     for (int source = 0; source < 4; source++) begin
       arrive[source] = desc_valid[source] && desc_mask[source][PORT];
       if (arrive[source]) begin
-        incoming.src    = 2'(source);
-        incoming.slot   = desc_slot[source];
-        incoming.cut    = desc_cut[source];
-        incoming.ptp    = desc_ptp[source];
-        incoming.vlan = desc_tagged[source];
-        incoming.stamp  = desc_stamp[source];
+        incoming.src     = 2'(source);
+        incoming.slot    = desc_slot[source];
+        incoming.cut     = desc_cut[source];
+        incoming.ptp     = desc_ptp[source];
+        incoming.vlan    = desc_tagged[source];
+        incoming.stamp   = desc_stamp[source];
+        incoming.rx_time = desc_time[source];
       end
     end
   end
@@ -202,8 +211,13 @@ module egress #(
     end
   end
 
+  // Time only a cut-through start that passes an empty queue. A descriptor
+  // that waited is late anyway, and a wait of 128 REF_CLK cycles or more
+  // would fold the transmitter's modulo compare.
   always_ff @(posedge clk) begin
     if (start) begin
+      tx_start_timed   <= head.cut && queue_empty;
+      tx_start_time    <= head.rx_time + START_DELAY;
       rd_src           <= head.src;
       rd_slot          <= head.slot;
       current_tagged_q <= head.vlan;

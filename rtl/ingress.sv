@@ -15,6 +15,7 @@ module ingress
   input  logic [2:0]  rx_bytes,
   input  logic        rx_bad,
   input  logic        rx_abort,
+  input  logic [7:0]  rx_time,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [95:0] rx_stamp,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -59,6 +60,7 @@ module ingress
   output logic        desc_ptp,
   output logic        desc_tagged,
   output logic [79:0] desc_stamp,
+  output logic [7:0]  desc_time,
 
   output logic        ev_rx_frame,
   output logic        ev_rx_bad,
@@ -86,6 +88,7 @@ module ingress
   logic [2:0]                    header_count_q;
   logic [HEADER_WORDS-1:0][31:0] header_q;
   logic [79:0]                   stamp_q;
+  logic [7:0]                    time_q;
   logic                          lookup_q;
   logic                          header_last_q;
   logic [2:0]                    header_bytes_q;
@@ -207,6 +210,7 @@ module ingress
     if (header_done) begin
       header_bytes_q <= rx_bytes;
       header_bad_q   <= rx_bad;
+      time_q         <= rx_time;
     end
   end
 
@@ -249,6 +253,7 @@ module ingress
       desc_ptp         <= lk_ethertype == ETHERTYPE_PTP && lk_fid[11:10] == 2'b00;
       desc_tagged      <= vlan_tagged;
       desc_stamp       <= stamp_q;
+      desc_time        <= time_q;
       fb_readers       <= entry_mask;
       hit_q            <= lk_hit;
       slot_offset_q    <= entry[FWD_SLOT_OFF +: 8];

@@ -14,6 +14,7 @@ module mac_port (
   input  logic        core_rst_n,
   output logic        core_rst_ack,
   output logic        mac_ready,
+  input  logic [7:0]  ref_time,
   input  logic [1:0]  rmii_rxd,
   input  logic        rmii_crs_dv,
   input  logic        rmii_rx_er,
@@ -24,9 +25,12 @@ module mac_port (
   output logic        rx_eof,
   output logic [2:0]  rx_bytes,
   output logic        rx_bad,
+  output logic [7:0]  rx_time,
   output logic        rx_abort,
   output logic        rx_sfd,
   input  logic        tx_start,
+  input  logic        tx_start_timed,
+  input  logic [7:0]  tx_start_time,
   input  logic        tx_valid,
   input  logic [31:0] tx_data,
   input  logic        tx_eof,
@@ -38,45 +42,50 @@ module mac_port (
 );
 
   localparam int WORD_BITS = 37;
+  localparam int RX_WORD_BITS = WORD_BITS + 8;
+  localparam int START_DEPTH = 4;
   localparam int EVENTS = 3;
 
-  logic                 mac_rst_ref;
-  logic                 core_rst_ref;
-  logic                 mac_reset_n;
-  logic                 ref_rst_n;
-  logic                 ref_up_q;
-  logic                 ack_q;
-  logic [2:0]           start_gray_ref;
+  logic                        mac_rst_ref;
+  logic                        core_rst_ref;
+  logic                        mac_reset_n;
+  logic                        ref_rst_n;
+  logic                        ref_up_q;
+  logic                        ack_q;
+  logic [2:0]                  start_gray_ref;
+  logic [1:0]                  start_index;
 
-  logic                 rx_word_valid;
-  logic [31:0]          rx_word_data;
-  logic                 rx_word_eof;
-  logic [2:0]           rx_word_bytes;
-  logic                 rx_word_bad;
-  logic                 tx_word_valid;
-  logic                 tx_word_take;
-  logic [WORD_BITS-1:0] tx_word;
-  logic [EVENTS-1:0]    event_toggle;
+  logic                        rx_word_valid;
+  logic [31:0]                 rx_word_data;
+  logic                        rx_word_eof;
+  logic [2:0]                  rx_word_bytes;
+  logic                        rx_word_bad;
+  logic [7:0]                  rx_word_time;
+  logic                        tx_word_valid;
+  logic                        tx_word_take;
+  logic [WORD_BITS-1:0]        tx_word;
+  logic [EVENTS-1:0]           event_toggle;
 
-  logic                 ctl_rst_n;
-  logic                 released;
-  logic                 link_clear;
-  logic                 link_stop;
-  logic                 mac_ready_q;
-  logic                 rx_fifo_valid;
-  logic                 rx_take;
-  logic [WORD_BITS-1:0] rx_word;
-  logic                 rx_valid_q;
-  logic [WORD_BITS-1:0] rx_word_q;
-  logic                 in_frame_q;
-  logic                 rx_abort_q;
-  logic                 tx_fifo_ready;
-  logic [2:0]           start_bin_q;
-  logic [2:0]           start_bin_next;
-  logic [2:0]           start_gray_q;
-  logic [EVENTS-1:0]    event_sync;
-  logic [EVENTS-1:0]    event_prev_q;
-  logic [EVENTS-1:0]    event_pulse_q;
+  logic                        ctl_rst_n;
+  logic                        released;
+  logic                        link_clear;
+  logic                        link_stop;
+  logic                        mac_ready_q;
+  logic                        rx_fifo_valid;
+  logic                        rx_take;
+  logic [RX_WORD_BITS-1:0]     rx_word;
+  logic                        rx_valid_q;
+  logic [RX_WORD_BITS-1:0]     rx_word_q;
+  logic                        in_frame_q;
+  logic                        rx_abort_q;
+  logic                        tx_fifo_ready;
+  logic [2:0]                  start_bin_q;
+  logic [2:0]                  start_bin_next;
+  logic [2:0]                  start_gray_q;
+  logic [START_DEPTH-1:0][8:0] start_queue_q;
+  logic [EVENTS-1:0]           event_sync;
+  logic [EVENTS-1:0]           event_prev_q;
+  logic [EVENTS-1:0]           event_pulse_q;
 
   // Bring the soft resets into REF_CLK
   sync_2ff u_sync_mac_rst (
@@ -122,11 +131,13 @@ module mac_port (
     .rmii_rxd   (rmii_rxd),
     .rmii_crs_dv(rmii_crs_dv),
     .rmii_rx_er (rmii_rx_er),
+    .ref_time   (ref_time),
     .word_valid (rx_word_valid),
     .word_data  (rx_word_data),
     .word_eof   (rx_word_eof),
     .word_bytes (rx_word_bytes),
     .word_bad   (rx_word_bad),
+    .word_time  (rx_word_time),
     .sfd_toggle (event_toggle[0])
   );
 
@@ -134,12 +145,12 @@ module mac_port (
   // only every 16 REF_CLK cycles. The receive FIFO cannot fill, and its ready
   // output is left open.
   /* verilator lint_off PINCONNECTEMPTY */
-  cdc_fifo #(.WIDTH(WORD_BITS)) u_rx_fifo (
+  cdc_fifo #(.WIDTH(RX_WORD_BITS)) u_rx_fifo (
     .wr_clk  (ref_clk),
     .wr_rst_n(ref_rst_n),
     .wr_clear(core_rst_ref),
     .wr_valid(rx_word_valid),
-    .wr_data ({rx_word_data, rx_word_eof, rx_word_bytes, rx_word_bad}),
+    .wr_data ({rx_word_time, rx_word_data, rx_word_eof, rx_word_bytes, rx_word_bad}),
     .wr_ready(),
     .rd_clk  (clk),
     .rd_rst_n(ctl_rst_n),
@@ -180,6 +191,10 @@ module mac_port (
     .rst_n          (ref_rst_n),
     .clear          (core_rst_ref),
     .start_gray     (start_gray_ref),
+    .start_timed    (start_queue_q[start_index][8]),
+    .start_time     (start_queue_q[start_index][7:0]),
+    .ref_time       (ref_time),
+    .start_index    (start_index),
     .word_valid     (tx_word_valid),
     .word_data      (tx_word[36:5]),
     .word_eof       (tx_word[4]),
@@ -268,6 +283,14 @@ module mac_port (
     end
   end
 
+  // Queue each start's time for the transmitter. An entry is read in REF_CLK
+  // only after the Gray count that covers it has crossed, so it is stable.
+  always_ff @(posedge clk) begin
+    if (tx_start && !link_stop) begin
+      start_queue_q[start_bin_q[1:0]] <= {tx_start_timed, tx_start_time};
+    end
+  end
+
   // Turn the event toggles into pulses
   for (genvar event_index = 0; event_index < EVENTS; event_index++) begin : g_event
     sync_2ff u_sync_event (
@@ -295,6 +318,7 @@ module mac_port (
   assign rx_eof      = rx_word_q[4];
   assign rx_bytes    = rx_word_q[3:1];
   assign rx_bad      = rx_word_q[0];
+  assign rx_time     = rx_word_q[44:37];
   assign rx_abort    = rx_abort_q;
   assign rx_sfd      = event_pulse_q[0];
   assign tx_sfd      = event_pulse_q[1];

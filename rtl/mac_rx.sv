@@ -7,17 +7,20 @@ module mac_rx (
   input  logic [1:0]  rmii_rxd,
   input  logic        rmii_crs_dv,
   input  logic        rmii_rx_er,
+  input  logic [7:0]  ref_time,
   output logic        word_valid,
   output logic [31:0] word_data,
   output logic        word_eof,
   output logic [2:0]  word_bytes,
   output logic        word_bad,
+  output logic [7:0]  word_time,
   output logic        sfd_toggle
 );
 
   localparam logic [31:0] CRC_RESIDUE = 32'hC704_DD7B;
   localparam logic [10:0] MIN_BYTES = 11'd64;
   localparam logic [10:0] MAX_BYTES = 11'd1522;
+  localparam logic [10:0] HEADER_LAST = 11'd19;
 
   typedef enum logic [1:0] {
     RX_DROP,
@@ -33,6 +36,7 @@ module mac_rx (
   logic [3:0]  index_q;
   logic        full_q;
   logic [31:0] word_q;
+  logic [7:0]  time_q;
   logic [31:0] crc_q;
   logic [31:0] crc_next;
   logic [10:0] count_q;
@@ -40,6 +44,7 @@ module mac_rx (
   logic        sfd_q;
   logic        sfd_seen;
   logic        dribble;
+  logic        header_end;
 
   // Sample the pins. Take the line as busy out of reset, so that a frame
   // already under way is dropped whole rather than entered in the middle.
@@ -127,6 +132,17 @@ module mac_rx (
     end
   end
 
+  // Record the time of the edge that sampled the last dibit of byte 19.
+  // It travels with every later word and is used with header word 4.
+  assign header_end = state_q == RX_FRAME && crs_dv_q && index_q == 4'd15
+                      && count_q == HEADER_LAST;
+
+  always_ff @(posedge clk) begin
+    if (header_end) begin
+      time_q <= ref_time;
+    end
+  end
+
   // Hand a full word on once the next dibit shows whether the frame goes on
   assign dribble    = !full_q && index_q[1:0] != 2'd0;
   assign word_valid = state_q == RX_FRAME && (full_q || !crs_dv_q);
@@ -134,6 +150,7 @@ module mac_rx (
   assign word_eof   = !crs_dv_q;
   assign word_bad   = error_q || dribble || crc_q != CRC_RESIDUE
                    || count_q < MIN_BYTES || count_q > MAX_BYTES;
+  assign word_time  = time_q;
   assign sfd_toggle = sfd_q;
 
   // Count the bytes of the last word, a partial byte included

@@ -5,6 +5,10 @@ module mac_tx (
   input  logic        rst_n,
   input  logic        clear,
   input  logic [2:0]  start_gray,
+  input  logic        start_timed,
+  input  logic [7:0]  start_time,
+  input  logic [7:0]  ref_time,
+  output logic [1:0]  start_index,
   input  logic        word_valid,
   input  logic [31:0] word_data,
   input  logic        word_eof,
@@ -43,7 +47,12 @@ module mac_tx (
   logic [31:0] crc_next;
   logic [1:0]  data_dibit;
   logic        sfd_q;
+  logic [1:0]  sfd_delay_q;
   logic        underrun_q;
+  logic        due_q;
+  logic        time_reached;
+  logic        pending;
+  logic        due;
   logic        start;
   logic        need_word;
   logic        underrun;
@@ -52,10 +61,24 @@ module mac_tx (
   logic        fcs_bad;
   logic [1:0]  fcs_dibit;
 
-  // Start a frame once the gap is over and the flush of an underrun is done
-  assign taken_next = taken_q + 1'b1;
-  assign start      = start_gray != (taken_q ^ (taken_q >> 1)) && gap_q == GAP_LAST
-                   && !discard_q && !clear;
+  // Start a frame once the gap is over and the flush of an underrun is done.
+  // A timed start also waits until ref_time reaches its time (modulo 256).
+  assign taken_next   = taken_q + 1'b1;
+  assign pending      = start_gray != (taken_q ^ (taken_q >> 1));
+  assign time_reached = 8'(ref_time - start_time) < 8'd128;
+  assign due          = !start_timed || due_q || time_reached;
+  assign start        = pending && due && gap_q == GAP_LAST && !discard_q && !clear;
+  assign start_index  = taken_q[1:0];
+
+  // Keep a timed start due once its time has come. A start that waits for
+  // the gap longer than 127 cycles would otherwise look early again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_q <= 1'b0;
+    end else begin
+      due_q <= pending && due && !start && !clear;
+    end
+  end
 
   assign need_word  = state_q == TX_DATA && left_q == 4'd0 && !last_q && !clear;
   assign word_take  = (need_word || discard_q) && word_valid;
@@ -112,18 +135,26 @@ module mac_tx (
   // Sequence the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q    <= TX_IDLE;
-      txd_q      <= 2'b00;
-      tx_en_q    <= 1'b0;
-      count_q    <= '0;
-      taken_q    <= '0;
-      left_q     <= '0;
-      last_q     <= 1'b0;
-      bad_q      <= 1'b0;
-      crc_q      <= '1;
-      sfd_q      <= 1'b0;
-      underrun_q <= 1'b0;
+      state_q     <= TX_IDLE;
+      txd_q       <= 2'b00;
+      tx_en_q     <= 1'b0;
+      count_q     <= '0;
+      taken_q     <= '0;
+      left_q      <= '0;
+      last_q      <= 1'b0;
+      bad_q       <= 1'b0;
+      crc_q       <= '1;
+      sfd_q       <= 1'b0;
+      sfd_delay_q <= '0;
+      underrun_q  <= 1'b0;
     end else begin
+      // Toggle the SFD event two edges after the launch of the SFD's last
+      // dibit, one edge after the far end samples it, as the receiver does
+      sfd_delay_q <= {sfd_delay_q[0], 1'b0};
+      if (sfd_delay_q[1]) begin
+        sfd_q <= !sfd_q;
+      end
+
       if (abandon || finish) begin
         state_q <= TX_FCS;
         txd_q   <= fcs_dibit;
@@ -152,7 +183,7 @@ module mac_tx (
               txd_q   <= 2'b11;
               left_q  <= '0;
               last_q  <= 1'b0;
-              sfd_q   <= !sfd_q;
+              sfd_delay_q[0] <= 1'b1;
             end else begin
               txd_q   <= 2'b01;
               count_q <= count_q + 1'b1;
@@ -189,9 +220,10 @@ module mac_tx (
 
       // Drop the start count and event toggles with the crossing's other end
       if (clear) begin
-        taken_q    <= '0;
-        sfd_q      <= 1'b0;
-        underrun_q <= 1'b0;
+        taken_q     <= '0;
+        sfd_q       <= 1'b0;
+        sfd_delay_q <= '0;
+        underrun_q  <= 1'b0;
       end
     end
   end
