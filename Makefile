@@ -1,0 +1,105 @@
+# Beguinet-IEC build
+
+include tools/tools.mk
+
+FLOW_DIR := build/flow
+STAMPS := $(FLOW_DIR)/stamps
+RTL := rtl/beguinet_pkg.sv $(filter-out rtl/beguinet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/beguinet.sdc
+VIEWS := views/droop_monitor.lef views/droop_monitor_slow.lib
+
+# Make build/ a plain folder where the cache link is missing, as in CI
+$(shell if [ -L build ] && [ ! -d build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir -p build; fi)
+
+.PHONY: all synth floorplan pdn place equivalence early check-floorplan check-floorplan-bad picture cell-count clean FORCE
+
+all: place check-floorplan
+
+# Stamp a stage's inputs by content, so that a stage runs again only when
+# the content of an input changes, not its date
+stamp = mkdir -p $(STAMPS) && sha256sum $(1) > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sum: FORCE
+	@$(call stamp,$(RTL) $(SDC) $(VIEWS) flow/settings.tcl tools/synth.tcl tools/tools.mk)
+
+$(STAMPS)/floorplan.sum: $(FLOW_DIR)/synth.v FORCE
+	@$(call stamp,$< $(SDC) $(VIEWS) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl)
+
+$(STAMPS)/pdn.sum: $(FLOW_DIR)/floorplan.odb FORCE
+	@$(call stamp,$< flow/settings.tcl flow/pdn.tcl)
+
+$(STAMPS)/place.sum: $(FLOW_DIR)/pdn.odb FORCE
+	@$(call stamp,$< $(SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl)
+
+$(STAMPS)/equivalence.sum: $(FLOW_DIR)/placed.v FORCE
+	@$(call stamp,$< $(RTL) $(VIEWS) tools/equivalence_job.py)
+
+# Synthesis
+$(FLOW_DIR)/synth.v: $(STAMPS)/synth.sum
+	$(SYNTH) $(FLOW_DIR) $(RTL) > $(FLOW_DIR)/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(FLOW_DIR)/synth.log
+
+# Floorplan, pad ring and macros
+$(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum
+	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+	@grep "^floorplan:" $(FLOW_DIR)/floorplan.log
+
+# Power grid
+$(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn.sum
+	$(LAYOUT) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/pdn.log; exit 1; }
+	@grep "^pdn:" $(FLOW_DIR)/pdn.log
+
+# Global placement and scan stitching
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(FLOW_DIR)/chains.txt &: $(STAMPS)/place.sum
+	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	@grep -E "^(place|scan):|^worst slack|^tns" $(FLOW_DIR)/place.log
+
+# Equivalence of the placed netlist
+$(FLOW_DIR)/equivalence.pass: $(STAMPS)/equivalence.sum
+	$(EQUIVALENCE) --netlist $(FLOW_DIR)/placed.v --stages $(FLOW_DIR)/stages \
+	  --work $(FLOW_DIR)/equivalence $(RTL)
+	@touch $@
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/placed.def
+equivalence: $(FLOW_DIR)/equivalence.pass
+
+# Early sign-off of the constraints on the placed design
+early: $(FLOW_DIR)/placed.def
+	@if [ -f signoff/beguinet.toml ]; then \
+	  signoff run signoff/beguinet.toml --early $(FLOW_DIR)/placed.def; \
+	else \
+	  echo "early: signoff/beguinet.toml is not there yet"; \
+	fi
+
+# Floorplan rules on the placed design
+check-floorplan: $(FLOW_DIR)/placed.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/placed.def \
+	  --floorplan $(FLOW_DIR)/floorplan.def --chains $(FLOW_DIR)/chains.txt
+
+# Show that the check catches a broken floorplan
+check-floorplan-bad:
+	@mkdir -p $(FLOW_DIR)
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def \
+	  --chains tests/cases/chains_bad.txt > $(FLOW_DIR)/check_bad.log; then \
+	  cat $(FLOW_DIR)/check_bad.log; echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
+	@for rule in "keep-out holds" "west pads in order" "u_fbuf0/u_ram_hi/u_ram pins" "scan chains balanced"; do \
+	  grep -q "^FAIL: .*$$rule" $(FLOW_DIR)/check_bad.log || { echo "check-floorplan-bad: missed $$rule"; exit 1; }; \
+	done
+	@grep "^FAIL" $(FLOW_DIR)/check_bad.log
+	@echo "check-floorplan-bad: every planted fault was found"
+
+# Picture of the placed layout
+picture: $(FLOW_DIR)/placed.def
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	@grep "^picture:" $(FLOW_DIR)/picture.log
+
+# Standard cells by unit
+cell-count: $(FLOW_DIR)/synth.v
+	python3 scripts/cell_count.py $(FLOW_DIR)/synth.v > runs/cell_count.rst
+
+clean:
+	rm -rf $(FLOW_DIR)
