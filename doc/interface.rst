@@ -97,7 +97,7 @@ writes, and unused addresses read as 0.
 ============  ======================  ====  ===========  ======================================================
 address       name                    type  reset        fields
 ============  ======================  ====  ===========  ======================================================
-0x0000        ID                      RO    0xBE61_0C01  [31:16] 0xBE61, [15:8] ARRAY_CELLS, [7:0] revision
+0x0000        ID                      RO    0xBE61_0801  [31:16] 0xBE61, [15:8] ARRAY_CELLS, [7:0] revision
 0x0001        CTRL                    RW    0            [0] CORE_RST, [7:4] MAC_RST per port
 0x0002        STATUS                  RO    --           [0] DP_READY, [7:4] MAC_READY per port
 0x0003        IRQ_STATUS              W1C   0            [0] SYNC_IN, [1] DROOP, [2] RX_DROP, [3] TX_DROP, [4] TX_UNDERRUN

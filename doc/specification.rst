@@ -247,8 +247,9 @@ cycle.
 Offload array
 -------------
 
-The array has ``ARRAY_CELLS`` cells (12 in this chip; the RTL accepts 8 to
-16). Each cell holds, for each of the four ports, four 16-bit registers r0 to
+The array has ``ARRAY_CELLS`` cells. The RTL accepts 8 to 16, and this chip
+has 8, the size that trial synthesis put nearest the planned cell count (see
+`Size`_). Each cell holds, for each of the four ports, four 16-bit registers r0 to
 r3 and two flags (``eq`` and ``lt``). Cell ``c`` reads the r0 of cell
 ``c-1`` (its left neighbor) and of cell ``c+1`` (its right neighbor) of the
 same port, counted modulo ``ARRAY_CELLS``, so the neighbor links form a ring.
@@ -684,6 +685,16 @@ cycles, and with four ports busy each port gets six steps in that time, which
 is exactly three steps per received byte. A 64-byte frame has 22 payload
 half-words (FCS included), so it needs 132 steps of the 252 cycles that its
 port is given. A 1522-byte frame needs 4506 steps of 4626.
+
+Size
+~~~~
+
+The plan put the chip at about 32,000 cells with 12 array cells. The first
+synthesis at full size gave far more, because every register of the RTL is
+kept by name and the kit has no flip-flop with an enable, so each enabled bit
+costs a multiplexer unless a clock gate takes it over. ``ARRAY_CELLS`` is set
+to 8, the legal size nearest the plan. The counts by unit and by array size
+are recorded with the runs.
 
 Floorplan
 ---------

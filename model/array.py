@@ -110,7 +110,7 @@ class Bank:
 
 
 class OffloadArray:
-    def __init__(self, cells=12):
+    def __init__(self, cells=8):
         if not MIN_CELLS <= cells <= MAX_CELLS:
             raise ValueError(f"ARRAY_CELLS must be {MIN_CELLS} to {MAX_CELLS}")
         self.cells = cells

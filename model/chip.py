@@ -58,7 +58,7 @@ class Result:
 
 
 class Chip:
-    def __init__(self, cells=12):
+    def __init__(self, cells=8):
         self.cells = cells
         self.array = OffloadArray(cells)
         self.classifier = Classifier()

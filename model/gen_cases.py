@@ -96,7 +96,7 @@ def runt_frame(port, length, rng):
 
 
 class Case:
-    def __init__(self, name, seed, comments=(), cells=12):
+    def __init__(self, name, seed, comments=(), cells=8):
         self.name = name
         self.cells = cells
         self.rng = random.Random(seed)
@@ -608,7 +608,7 @@ def array_case(cells):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files.")
-    parser.add_argument("--cells", type=int, default=12, help="ARRAY_CELLS of the design")
+    parser.add_argument("--cells", type=int, default=8, help="ARRAY_CELLS of the design")
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
     arguments = parser.parse_args()
 

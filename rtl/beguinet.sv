@@ -1,7 +1,7 @@
 // Beguinet-IEC chip top
 
 module beguinet #(
-  parameter int ARRAY_CELLS = 12
+  parameter int ARRAY_CELLS = 8
 ) (
   input  logic [1:0] rmii0_rxd,
   input  logic       rmii0_crs_dv,

@@ -2,7 +2,7 @@
 
 module beguinet_core
 #(
-  parameter int ARRAY_CELLS = 12
+  parameter int ARRAY_CELLS = 8
 ) (
   input  logic            core_clk,
   input  logic            ref_clk,

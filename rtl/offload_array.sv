@@ -3,7 +3,7 @@
 module offload_array
   import beguinet_pkg::*;
 #(
-  parameter int ARRAY_CELLS = 12
+  parameter int ARRAY_CELLS = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,7 +1,7 @@
 // Host register bank
 
 module reg_bank #(
-  parameter int ARRAY_CELLS = 12
+  parameter int ARRAY_CELLS = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -95,8 +95,10 @@ module reg_bank #(
   localparam logic [7:0] REVISION = 8'h01;
   localparam int COUNTERS = 7;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    READ_SELECT,
+    READ_ANSWER,
     WAIT_FWD,
     WAIT_CTX
   } state_t;
@@ -109,7 +111,11 @@ module reg_bank #(
   logic        in_ctx;
   logic        needs_dp;
   logic        local_write;
-  logic [31:0] local_rdata;
+  logic [14:0] read_addr_q;
+  logic [31:0] register_rdata;
+  logic [31:0] register_rdata_q;
+  logic [31:0] counter_rdata_q;
+  logic        read_counter_q;
 
   logic        ctrl_core_rst_q;
   logic [3:0]  ctrl_mac_rst_q;
@@ -160,45 +166,57 @@ module reg_bank #(
   assign local_write = req_valid && req_write && state_q == IDLE && !in_fwd && !in_ctx &&
                        (dp_ready || !needs_dp);
 
-  // Read local registers
+  // Read local registers. A read takes three cycles: the address is registered, the registers and
+  // the counters are selected into their own holding registers, and one of the two goes to
+  // rsp_rdata. cls_rdata follows req_addr, which the SPI bridge holds until the answer.
   always_comb begin
-    local_rdata = '0;
-    case (req_addr)
-      ADDR_ID:              local_rdata = {16'hBE61, 8'(ARRAY_CELLS), REVISION};
-      ADDR_CTRL:            local_rdata = {24'd0, ctrl_mac_rst_q, 3'd0, ctrl_core_rst_q};
-      ADDR_STATUS:          local_rdata = {24'd0, mac_ready, 3'd0, dp_ready};
-      ADDR_IRQ_STATUS:      local_rdata = {27'd0, irq_status_q};
-      ADDR_IRQ_ENABLE:      local_rdata = {27'd0, irq_enable_q};
-      ADDR_TIME_NS_LO:      local_rdata = time_now[63:32];
-      ADDR_TIME_NS_HI:      local_rdata = snap_ns_hi_q;
-      ADDR_TIME_FRAC:       local_rdata = snap_frac_q;
-      ADDR_TIME_SET_NS_LO:  local_rdata = set_ns_lo_q;
-      ADDR_TIME_SET_NS_HI:  local_rdata = set_ns_hi_q;
-      ADDR_TIME_SET_FRAC:   local_rdata = set_frac_q;
-      ADDR_INCR_NS:         local_rdata = {24'd0, incr_ns_q};
-      ADDR_INCR_FRAC:       local_rdata = incr_frac_q;
-      ADDR_SYNC_IN_NS_LO:   local_rdata = sync_in_ns[31:0];
-      ADDR_SYNC_IN_NS_HI:   local_rdata = sync_in_ns[63:32];
-      ADDR_SYNC_OUT_PERIOD: local_rdata = sync_out_period_q;
-      ADDR_DROOP_CTRL:      local_rdata = {31'd0, droop_enable_q};
-      ADDR_DROOP_PERIOD:    local_rdata = {16'd0, droop_period_q};
-      ADDR_DROOP_THRESH:    local_rdata = {20'd0, droop_thresh_q};
-      ADDR_DROOP_LAST:      local_rdata = {20'd0, droop_last};
-      ADDR_DROOP_MIN:       local_rdata = {20'd0, droop_min};
+    register_rdata = '0;
+    case (read_addr_q)
+      ADDR_ID:              register_rdata = {16'hBE61, 8'(ARRAY_CELLS), REVISION};
+      ADDR_CTRL:            register_rdata = {24'd0, ctrl_mac_rst_q, 3'd0, ctrl_core_rst_q};
+      ADDR_STATUS:          register_rdata = {24'd0, mac_ready, 3'd0, dp_ready};
+      ADDR_IRQ_STATUS:      register_rdata = {27'd0, irq_status_q};
+      ADDR_IRQ_ENABLE:      register_rdata = {27'd0, irq_enable_q};
+      ADDR_TIME_NS_LO:      register_rdata = time_now[63:32];
+      ADDR_TIME_NS_HI:      register_rdata = snap_ns_hi_q;
+      ADDR_TIME_FRAC:       register_rdata = snap_frac_q;
+      ADDR_TIME_SET_NS_LO:  register_rdata = set_ns_lo_q;
+      ADDR_TIME_SET_NS_HI:  register_rdata = set_ns_hi_q;
+      ADDR_TIME_SET_FRAC:   register_rdata = set_frac_q;
+      ADDR_INCR_NS:         register_rdata = {24'd0, incr_ns_q};
+      ADDR_INCR_FRAC:       register_rdata = incr_frac_q;
+      ADDR_SYNC_IN_NS_LO:   register_rdata = sync_in_ns[31:0];
+      ADDR_SYNC_IN_NS_HI:   register_rdata = sync_in_ns[63:32];
+      ADDR_SYNC_OUT_PERIOD: register_rdata = sync_out_period_q;
+      ADDR_DROOP_CTRL:      register_rdata = {31'd0, droop_enable_q};
+      ADDR_DROOP_PERIOD:    register_rdata = {16'd0, droop_period_q};
+      ADDR_DROOP_THRESH:    register_rdata = {20'd0, droop_thresh_q};
+      ADDR_DROOP_LAST:      register_rdata = {20'd0, droop_last};
+      ADDR_DROOP_MIN:       register_rdata = {20'd0, droop_min};
       default: begin
-        if (req_addr[14:2] == ADDR_DEFAULT_FWD[14:2]) begin
-          local_rdata = default_fwd_q[req_addr[1:0]];
-        end else if (in_counters) begin
-          for (int k = 0; k < COUNTERS; k++) begin
-            if (req_addr[2:0] == 3'(k)) begin
-              local_rdata = counter_q[req_addr[4:3]][k];
-            end
-          end
-        end else if (in_cls) begin
-          local_rdata = cls_rdata;
+        if (read_addr_q[14:2] == ADDR_DEFAULT_FWD[14:2]) begin
+          register_rdata = default_fwd_q[read_addr_q[1:0]];
+        end else if (read_addr_q[14:6] == 9'h004 && read_addr_q[1:0] != 2'd3) begin
+          register_rdata = cls_rdata;
         end
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid && state_q == IDLE) begin
+      read_addr_q <= req_addr;
+    end
+    if (state_q == READ_SELECT) begin
+      register_rdata_q <= register_rdata;
+      counter_rdata_q  <= '0;
+      read_counter_q   <= read_addr_q[14:5] == 10'h002 && read_addr_q[2:0] != 3'd7;
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (read_addr_q[2:0] == 3'(k)) begin
+          counter_rdata_q <= counter_q[read_addr_q[4:3]][k];
+        end
+      end
+    end
   end
 
   // Serve requests
@@ -225,12 +243,21 @@ module reg_bank #(
             end else if (in_ctx) begin
               ctx_req_q <= 1'b1;
               state_q   <= WAIT_CTX;
-            end else begin
+            end else if (req_write) begin
               rsp_valid_q <= 1'b1;
-              rsp_rdata_q <= req_write ? 32'd0 : local_rdata;
+              rsp_rdata_q <= '0;
               rsp_ok_q    <= 1'b1;
+            end else begin
+              state_q <= READ_SELECT;
             end
           end
+        end
+        READ_SELECT: state_q <= READ_ANSWER;
+        READ_ANSWER: begin
+          state_q     <= IDLE;
+          rsp_valid_q <= 1'b1;
+          rsp_rdata_q <= read_counter_q ? counter_rdata_q : register_rdata_q;
+          rsp_ok_q    <= 1'b1;
         end
         WAIT_FWD: begin
           if (!dp_ready || fwd_ack) begin
@@ -321,13 +348,12 @@ module reg_bank #(
     end
   end
 
-  // Take the time snapshot on a read of TIME_NS_LO
+  // Take the time snapshot on a read of TIME_NS_LO, in the cycle that reads its lower half
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_ns_hi_q <= '0;
       snap_frac_q  <= '0;
-    end else if (req_valid && !req_write && state_q == IDLE && dp_ready &&
-                 req_addr == ADDR_TIME_NS_LO) begin
+    end else if (state_q == READ_SELECT && read_addr_q == ADDR_TIME_NS_LO) begin
       snap_ns_hi_q <= time_now[95:64];
       snap_frac_q  <= time_now[31:0];
     end
