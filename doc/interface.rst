@@ -80,7 +80,7 @@ bit    name        meaning
 3      (zero)
 2      LAST_WRITE  the previous write was carried out
 1      DP_READY    the core datapath is out of reset
-0      READY       the register bank is out of reset and answered the last read
+0      READY       in a read, the data that follows is this read's answer; in a write, the last read was answered
 =====  ==========  =============================================================
 
 While the core datapath is in reset, registers that need it (forwarding

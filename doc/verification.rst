@@ -1,0 +1,190 @@
+Beguinet-IEC verification
+=========================
+
+The top-level testbench ``beguinet_tb`` drives Beguinet-IEC at its pins
+only. It never looks inside the chip, so the same bench runs on the RTL and
+on every netlist. Expected frames come from the case files that the reference
+model writes into ``tests/cases``, or, for the runs that make their own
+traffic, from the bench's own setup described below. Every run ends with the
+line ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs
+after 3 ms of simulated time.
+
+Testbench
+---------
+
+=====================  ==========================================================
+part                   role
+=====================  ==========================================================
+``rmii_phy`` (four)    sends the queued frames of its port with their gaps,
+                       optional ``rx_er`` and a corrupted FCS, and captures
+                       every transmission of the port
+``spi_host``           runs 56-cycle mode 0 transfers at 25 MHz, and can raise
+                       ``spi_cs_n`` in the middle of a transfer
+``case_file``          reads a case file into register writes and frames
+``register_mirror``    keeps the classifier, forwarding rows and default
+                       entries as written, to route the bench's own frames and
+                       to predict the drop counters
+``scoreboard``         matches each captured frame with the frames due at its
+                       port, and holds the latency and correction statistics
+``beguinet_tb``        clocks, reset, register access and the runs
+=====================  ==========================================================
+
+The PHY models follow the pin timing of the *Beguinet-IEC interface*
+(section Pin timing). Inputs change 10 ns after a REF_CLK edge, and outputs
+are sampled 18 ns after the edge that launched them. All pin times in the
+bench are the REF_CLK edges at which the receiving end samples a dibit: the
+chip for received frames, the PHY model for transmitted ones. The SPI host
+launches MOSI 5 ns after a rising SPI_SCK edge and samples MISO at the next
+rising edge, before the chip reacts to it.
+
+Checks
+------
+
+Frames at egress are matched per pair of ingress and egress port, in order.
+A frame must match one due frame exactly, with these checks:
+
+- seven preamble bytes and the SFD, and a whole number of bytes,
+- the data bytes, and the FCS (inverted when the frame is expected bad),
+- at least 48 REF_CLK cycles with ``tx_en`` low before every frame,
+- ``txd`` at 00 and ``tx_en`` known whenever the chip is out of reset,
+- a store-and-forward frame starts only after its last byte was received,
+- for PTP event frames, the correction field equals the input value plus the
+  residence time between the two SFD pin times, within four core cycles,
+- the cut-through latency, from the edge that samples the last dibit of
+  byte 19 to the first edge that samples ``tx_en`` high, when the run asks
+  for it: equal for every frame and at most 40 core cycles.
+
+A frame that is due and never comes is an error, and so is a frame that
+matches nothing. After the traffic of a run, the bench reads all 28 counters
+and compares them with the frames it sent. ``TX_FRAMES`` must equal the
+frames captured at the port, and ``CUT_THROUGH`` must lie between the frames
+that started well before their end and those that did not start well after
+it. ``IRQ_STATUS`` must show exactly the events of the run, and ``irq_n`` must
+follow ``IRQ_STATUS & IRQ_ENABLE``. Every SPI transfer checks the pattern
+1010 and the zero bit of the status byte, and ``DP_READY``, ``LAST_WRITE`` and
+``READY`` whenever their value is known.
+
+Bench setup
+-----------
+
+The runs ``spi``, ``resets``, ``buffer_full`` and ``time_wrap`` use frames
+that the bench makes itself, with this configuration:
+
+========================  ===================================================
+register                  value
+========================  ===================================================
+``DEFAULT_FWD<p>``        cut-through to port ``p`` XOR 2
+``CLS0``                  EtherType 0x8892, frame IDs 0x8000 to 0x80FF,
+                          context 5, BASE 0x20, ROWS 7
+``FWD`` 0x20 + ``k``      cut-through to port ``k``, half-words 1 to 3 stepped
+``FWD`` 0x24 + ``k``      store-and-forward to port ``k``, every half-word
+                          stepped
+context 5                 cell 0 adds 0x1234 to the incoming half-word, and
+                          cell 1 sends the sum in phase 5
+========================  ===================================================
+
+A frame with frame ID 0x8000 + ``k`` is therefore cut through to port ``k``,
+and one with 0x8004 + ``k`` is stored and forwarded to it. Other EtherTypes
+miss and keep their bytes.
+
+Runs
+----
+
+The sign-off bench check builds the testbench with Verilator
+(``--binary --timing``) and runs it from the repository root once for each
+``+test=NAME`` in the design description, with the core clock period added
+as ``+period_ns``.
+
+===============  =====================================================================  ==============================================
+run              what it checks                                                         specification sections
+===============  =====================================================================  ==============================================
+``workload``     440 back-to-back 64-byte frames cut through 0 to 2, 2 to 0, 1 to 3      Frame path, Cut-through latency, Offload array
+                 and 3 to 1 with one plane reload each, prints ``forwarded_pct``
+                 and ``cut_through_cycles``
+``ptp``          correction field of event frames, Follow_Up and Delay_Resp             Correction field, Time-stamp unit
+                 unchanged, tagged and untagged, both forwarding modes
+``errors``       bad FCS, ``rx_er``, short and long frames, runts, with the             MAC receiver, Forwarding and slot table
+                 counters ``RX_BAD``, ``RX_DROP`` and ``TX_DROP``
+``lookup``       misses, row selection by frame ID, ROWS 0, VLAN tag, entry             Classifier, Forwarding and slot table
+                 priority and slot windows
+``buffer_full``  ports 0 and 1 store and forward to port 2 at line rate until the        Ingress, Frame buffer and crossbar
+                 buffers overflow, then normal traffic on all ports
+``spi``          reset values and read-back of the register map, classifier shadow      SPI port, Droop monitor, Time-stamp unit
+                 words, accesses during traffic, counter clear, interrupts, droop
+                 monitor, time base, ``sync_in`` and ``sync_out``
+``resets``       core datapath, each MAC, SPI chip select and chip reset in             Resets
+                 mid-traffic, and an access right after each of them
+``retarget``     live retarget of entry 0 from context 8 to 9 while frames run          Context store, Classifier
+``time_wrap``    PTP frames and ``sync_in`` captures across the wrap of ns[31:0],       Time-stamp unit, Correction field
+                 ``sync_out`` pulses at multiples of the 64-bit time
+``mixed``        a tagged frame between untagged ones, back to back to one egress,      Cut-through latency
+                 prints ``cut_through_cycles``
+``array``        the directed array programs from port 0 alone, then from all four      Offload array
+                 ports at once, with the same expected results
+===============  =====================================================================  ==============================================
+
+In ``buffer_full`` a frame may be dropped, but every frame that leaves must
+be whole and correct, and the delivered frames plus ``RX_DROP`` of ports 0
+and 1 plus ``TX_DROP`` of port 2 must add up to the frames offered.
+
+During a reset in ``resets``, a frame whose ingress or egress port is in
+reset may be lost, and a frame that leaves with a bad FCS is accepted while
+any reset is in progress. A frame with a good FCS must always match a due
+frame exactly, so a stale word is always caught. ``tx_en`` of a MAC in reset
+must stay low.
+
+Results
+-------
+
+All runs pass on the RTL. The wall times below are for one run at a time on
+one core. Together the runs take about 17 s, under the 40 s that the
+sign-off bench check allows.
+
+===============  ======  ==============  =========  ==============================================
+run              result  simulated time  wall time  figures
+===============  ======  ==============  =========  ==============================================
+``workload``     pass    1.01 ms         2.3 s      ``forwarded_pct`` 100, ``cut_through_cycles`` 36
+``ptp``          pass    0.24 ms         0.7 s      correction error 0.1 to 0.4 ns over 32 frames
+``errors``       pass    0.40 ms         1.0 s
+``lookup``       pass    0.67 ms         1.4 s
+``buffer_full``  pass    0.93 ms         2.0 s      44 frames offered, 27 delivered, 17 dropped
+``spi``          pass    1.31 ms         2.5 s
+``resets``       pass    0.99 ms         1.8 s      42 frames lost and 8 cut inside reset windows
+``retarget``     pass    0.57 ms         1.1 s      60 frames with each context
+``time_wrap``    pass    0.35 ms         0.7 s      correction error -6.5 to 1.0 ns
+``mixed``        pass    0.24 ms         0.6 s      ``cut_through_cycles`` 36
+``array``        pass    1.10 ms         2.8 s
+===============  ======  ==============  =========  ==============================================
+
+Over all runs, the simulator's line coverage reaches 97.5% of the RTL's
+lines and 96.7% of its branches (points inside the kit's models and the bench
+are left out).
+
+The bench does not check the following:
+
+- ``TX_UNDERRUN`` and its interrupt, because no traffic at the pins can starve
+  a transmitter while both ends run at 100 Mb/s,
+- the scan modes, since ``test_mode`` and ``scan_en`` stay at 0,
+- SPI clocks below 25 MHz and receivers that see a shortened preamble,
+- the exact position of a ``sync_out`` pulse, which is only checked to lie
+  within 250 ns after a multiple of ``SYNC_OUT_PERIOD``.
+
+Running
+-------
+
+You can run one test by hand from the repository root, because the bench
+reads its cases from ``tests/cases``. Build it with the RTL, the kit's models
+of the standard cells (``sg13g2_udp.v`` first), I/O cells and SRAMs, and the
+droop monitor's model with its supply package in ``views``:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal --top-module beguinet_tb -Itb -Mdir build/tb/obj \
+       rtl/beguinet_pkg.sv <other RTL files> <kit models> \
+       views/droop_supply_pkg.sv views/droop_monitor_model.sv \
+       tb/bench_pkg.sv tb/rmii_phy.sv tb/spi_host.sv tb/beguinet_tb.sv
+   build/tb/obj/Vbeguinet_tb +test=workload +period_ns=6.667
+
+A run prints its steps as it goes, and each error as a line with ``ERROR``
+that names the port, the frame (its number and ingress port) and what was
+expected.
