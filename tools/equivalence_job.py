@@ -25,7 +25,7 @@ SUPPLY_PAD = re.compile(r"^\s*sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) \S+ \(\);\n", re
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="layout netlist to prove")
-    parser.add_argument("--stages", required=True, help="stage folder of the synthesis run")
+    parser.add_argument("--hints", required=True, help="hint folder of the synthesis run, stages included")
     parser.add_argument("--work", required=True, help="working folder, made anew")
     parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -63,7 +63,7 @@ def main():
     command += [os.path.join(root, path) for path in args.rtl] + [pads]
     subprocess.run(command, check=True)
 
-    # Copy the netlist and the stage hints below the working folder
+    # Copy the netlist and the hints below the working folder
     # The pad models are modules, whose instances may not carry a / in their
     # names, so the copy of the netlist names its pads with dots
     netlist = SUPPLY_PAD.sub("", open(os.path.realpath(args.netlist)).read())
@@ -71,7 +71,7 @@ def main():
                      netlist, flags=re.M)
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(netlist)
-    shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+    shutil.copytree(os.path.realpath(args.hints), os.path.join(inputs, "hints"))
 
     # Undriven and unknown values in the RTL may take any value
     findings = open(os.path.join(inputs, "findings.txt")).read().split()
@@ -92,12 +92,19 @@ def main():
         "clock: ['core_clk', 'ref_clk', 'spi_sck']",
         "constants: {scan_en: 0, test_mode: 0}",
         "control_rule: off",
-        "hints: ['in/stages']",
+        "hints: ['in/hints']",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+
+    # Add the keys that the hints ask for, such as those of clock gating
+    for line in open(os.path.join(inputs, "hints", "hints.lec")):
+        match = re.match(r"# the job needs (\w+: .+)", line)
+        if match:
+            job.append(match.group(1).strip())
+
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
 

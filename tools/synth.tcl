@@ -18,13 +18,24 @@ read_lef $cell_lef
 # because the mapper takes no scan cell.
 set_dont_use $dont_use_cells
 
-# Keep every register of the RTL, so sign-off can pair them by name
+# Keep the registers of the RTL under their names, so sign-off can pair
+# them. Constant and equal registers may still go, because
+# set_keep_registers would also keep every enable multiplexer and no clock
+# gate could be inferred.
 set_register_policy keep
-set_keep_registers
 set_design_rules -same_polarity
 
-# Read the RTL with the monitor as a black box
-read_rtl -top $top -blackbox droop_monitor $rtl_files
+# Gate the clocks of enabled registers. The inferred gates have their test
+# enable tied low, and the scan swap moves it to scan_en.
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits
+
+# Read the RTL with the monitor as a black box. A scratch run may set the
+# array size through ARRAY_CELLS.
+set parameters {}
+if {[info exists ::env(ARRAY_CELLS)]} {
+  lappend parameters -parameter ARRAY_CELLS=$::env(ARRAY_CELLS)
+}
+read_rtl -top $top -blackbox droop_monitor {*}$parameters $rtl_files
 link_design $top
 
 # Keep the scan output hooks, which the stitcher rewires
@@ -34,13 +45,20 @@ set_dont_touch [get_cells u_core/u_scan_out*]
 set ::env(SIGNOFF_MODE) $sdc_mode
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Cut rst_n from data pins. It reaches them only through the reset bypass of
-# test mode, and a case analysis here cuts no path behind its own load pin, so
-# that path would set the aim for the whole clock (FLOW-042).
-set_false_path -setup -from [get_ports rst_n]
+# Time the reset and test pins to CORE_CLK, and drop the reset's exceptions
+# here only. An enable behind an untimed reset or a path exception gets no
+# clock gate (SEQ-011).
+unset_path_exceptions -from [get_ports rst_n]
+set_input_delay 0.5 -clock CORE_CLK [get_ports {rst_n test_mode scan_en}]
+
+# Aim CORE_CLK below its period. Built for 6.667 ns, the array step and the
+# other adder and multiplexer trees come out too slow for the long wires of
+# the placed design.
+set_clock_uncertainty -setup $synth_setup_uncertainty [get_clocks CORE_CLK]
 
 # Build and report
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results
 report_design_area
 report_checks -path_count 3 -format end
