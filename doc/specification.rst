@@ -642,29 +642,30 @@ byte 19 into the word, word into the receive FIFO (2 REF)     6
 pointer synchronizer and FIFO read, phase included            4
 header register                                               1
 lookup arbitration, four ports at once                        3
-classifier match                                              2
+key register, classifier match and row                        3
 forwarding-table read                                         2
 descriptor, start pulse and start counter registers           3
 start counter into REF_CLK (2 stages, one edge missed)        6
-**start seen in REF_CLK, latest**                             **27**
-wait for the start time                                       3 or more
+**start seen in REF_CLK, latest**                             **28**
+wait for the start time                                       2 or more
 ``tx_en`` register (1 REF)                                    3
 first edge with ``tx_en`` high at the far end (1 REF)         3
 **total, cut-through frame**                                  **36**
 ============================================================  ======
 
-The latest start is seen one REF_CLK cycle before it is due, so this path
-has one spare REF_CLK cycle. A late start still leaves, with a latency of 39
-cycles or more. In simulation the last of four simultaneous starts changes its
-counter at most 140 ns (21 core cycles) after byte 19. A frame whose egress
-port is still busy with another frame leaves when the gap is over.
+This path has one spare REF_CLK cycle (three core cycles), and the classifier
+uses one of them to register the granted key before the match. The latest
+start is therefore seen two core cycles before it is due, and the last of four
+simultaneous starts changes its counter 22 core cycles (147 ns) after byte 19.
+A late start still leaves, with a latency of 39 cycles or more. A frame whose
+egress port is still busy with another frame leaves when the gap is over.
 
 The start event and the data travel apart. The transmitter needs its first
 data byte only after the 8 bytes of preamble and SFD (96 core cycles), by
 which time the first words are long in the FIFO.
 
-Array step, SRAM reads and time base
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Core clock paths
+~~~~~~~~~~~~~~~~
 
 =====================  ===========  ========================================================
 path                   budget       plan
@@ -672,6 +673,12 @@ path                   budget       plan
 array step             6.667 ns     one cycle by architecture, selects decoded a cycle early
 SRAM read              6.667 ns     about 5.2 ns from clock to output at the slow corner; the
                                     output goes straight into a register at the macro's pins
+SRAM inputs            1 cycle      the frame buffers drive chip select, write enable, address
+                                    and data from registers, because the macro's setup times are
+                                    large, so an access reaches the SRAM one cycle after its grant
+correction field       2 cycles     the field words are registered before the 64-bit add
+host register read     3 cycles     address register, selection within the registers and within
+                                    the counters, answer register
 time base              6.667 ns     full 96-bit add, about 3.9 ns at the slow corner
 crossbar               2 cycles     register at the source, mux at the centre, register at egress
 =====================  ===========  ========================================================

@@ -160,7 +160,6 @@ module beguinet #(
     .spi_sck   (spi_sck_root),
     .rst_n     (rst_n_in),
     .test_mode (test_mode_in),
-    .scan_en   (scan_en_in),
     .rmii_rxd  (rxd_in),
     .rmii_crs_dv(crs_dv_in),
     .rmii_rx_er(rx_er_in),

@@ -107,21 +107,41 @@ module classifier
     end
   end
 
-  // Match every entry against the granted key
-  logic [15:0]        key_ethertype;
-  logic [15:0]        key_fid;
+  // Register the granted key
+  logic [15:0] granted_ethertype;
+  logic [15:0] granted_fid;
+  logic [3:0]  key_port;
+  logic [15:0] key_ethertype;
+  logic [15:0] key_fid;
+
+  always_comb begin
+    granted_ethertype = '0;
+    granted_fid       = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      granted_ethertype |= {16{grant[port]}} & lk_ethertype[port];
+      granted_fid       |= {16{grant[port]}} & lk_fid[port];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_grant <= '0;
+      key_port   <= '0;
+    end else begin
+      last_grant <= next_grant;
+      key_port   <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_ethertype <= granted_ethertype;
+    key_fid       <= granted_fid;
+  end
+
+  // Match every entry against the key
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] winner;
   logic               found;
-
-  always_comb begin
-    key_ethertype = '0;
-    key_fid       = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      key_ethertype |= {16{grant[port]}} & lk_ethertype[port];
-      key_fid       |= {16{grant[port]}} & lk_fid[port];
-    end
-  end
 
   always_comb begin
     found = 1'b0;
@@ -163,11 +183,9 @@ module classifier
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_grant <= '0;
       match_port <= '0;
     end else begin
-      last_grant <= next_grant;
-      match_port <= grant;
+      match_port <= key_port;
     end
   end
 
@@ -180,12 +198,14 @@ module classifier
     match_context <= win_context;
   end
 
-  // Compute the forwarding-table row
+  // Compute the forwarding-table row, with the add beside the range check
   logic [15:0] offset;
+  logic [7:0]  offset_row;
   logic [7:0]  row;
 
-  assign offset = match_fid - match_fid_low;
-  assign row    = match_base + (offset > 16'(match_rows) ? 8'd0 : offset[7:0]);
+  assign offset     = match_fid - match_fid_low;
+  assign offset_row = match_base + offset[7:0];
+  assign row        = offset > 16'(match_rows) ? match_base : offset_row;
 
   // Read the table and wait for its data
   logic [3:0] read_port;

@@ -6,7 +6,6 @@ module ctx_store
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
-  input  logic             scan_en,
 
   input  logic [3:0]       rl_req,
   input  logic [3:0][5:0]  rl_context,
@@ -111,7 +110,6 @@ module ctx_store
   sram_256x64 u_ram_a (
     .clk       (clk),
     .test_mode (test_mode),
-    .scan_en   (scan_en),
     .cs        (active || (host_start && !host_plane_word[2])),
     .we        (host_start && host_wr),
     .addr      (address),
@@ -123,7 +121,6 @@ module ctx_store
   sram_256x64 u_ram_b (
     .clk       (clk),
     .test_mode (test_mode),
-    .scan_en   (scan_en),
     .cs        (active || (host_start && host_plane_word[2])),
     .we        (host_start && host_wr),
     .addr      (address),

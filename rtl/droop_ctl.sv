@@ -4,7 +4,6 @@ module droop_ctl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        scan_en,
   input  logic        enable,
   input  logic [15:0] period,
   input  logic [11:0] thresh,
@@ -24,7 +23,6 @@ module droop_ctl (
   logic        start_q;
   logic        busy_q;
   logic        captured_q;
-  logic        count_clk;
   logic [11:0] last_q;
   logic [11:0] min_q;
   logic        alarm_q;
@@ -66,18 +64,11 @@ module droop_ctl (
   assign mon_enable = enable_q;
   assign mon_start  = start_q;
 
-  // Load the count through a clock gate, closed in test mode
-  clock_gate u_count_gate (
-    .clk        (clk),
-    .enable     (done),
-    .test_enable(scan_en),
-    .gclk       (count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
+  // Load the count only when it is new, and never in test mode
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_q <= '0;
-    end else begin
+    end else if (done) begin
       last_q <= mon_count;
     end
   end

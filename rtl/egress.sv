@@ -53,9 +53,10 @@ module egress #(
 
   localparam int QUEUE_DEPTH = 4;
   localparam int WORD_DEPTH = 8;
-  // Four words can be in flight between the source buffer and the word
-  // queue, so reads stop while more than three words wait.
-  localparam logic [3:0] READ_LIMIT = 4'd3;
+  // Five words can be in flight between the source buffer and the word
+  // queue, and a sixth is granted in the cycle that sees rd_ready, so reads
+  // stop while more than two words wait.
+  localparam logic [3:0] READ_LIMIT = 4'd2;
   // REF_CLK cycles from the receiver's byte 19 time to the cycle before
   // tx_en rises, which puts the first edge with tx_en high at the far end
   // 11 REF_CLK cycles (33 core cycles) after the sampling of byte 19
@@ -117,6 +118,8 @@ module egress #(
   logic                              stamp_seen_q;
   logic                              residence_ready_q;
   logic [63:0]                       residence_q;
+  logic                              field_ready_q;
+  logic [63:0]                       field_in_q;
   logic                              sum_ready_q;
   logic [63:0]                       sum_q;
   logic [63:0]                       residence;
@@ -276,6 +279,7 @@ module egress #(
       field_active_q    <= 1'b0;
       stamp_seen_q      <= 1'b0;
       residence_ready_q <= 1'b0;
+      field_ready_q     <= 1'b0;
       sum_ready_q       <= 1'b0;
     end else begin
       if (!mac_ready) begin
@@ -291,6 +295,7 @@ module egress #(
         field_active_q    <= head.ptp;
         stamp_seen_q      <= 1'b0;
         residence_ready_q <= 1'b0;
+        field_ready_q     <= 1'b0;
         sum_ready_q       <= 1'b0;
       end else begin
         if (tx_sfd && sfd_count_q + 3'd1 == frame_number_q) begin
@@ -299,7 +304,11 @@ module egress #(
         if (stamp_seen_q) begin
           residence_ready_q <= 1'b1;
         end
+        // Let the held field words settle in field_in_q for a cycle before the sum is used
         if (at_field && !field_end && residence_ready_q && word_count_q >= 4'd3) begin
+          field_ready_q <= 1'b1;
+        end
+        if (field_ready_q) begin
           sum_ready_q <= 1'b1;
         end
         // Leave a frame that ends inside the field, or whose MAC went down,
@@ -307,6 +316,7 @@ module egress #(
         if (!mac_ready || (at_field && field_end)
             || (word_pop && sum_ready_q && field_phase == 2'd2)) begin
           field_active_q <= 1'b0;
+          field_ready_q  <= 1'b0;
           sum_ready_q    <= 1'b0;
         end
       end
@@ -319,7 +329,8 @@ module egress #(
       residence_q <= residence;
     end
     if (!sum_ready_q) begin
-      sum_q <= field_in + residence_q;
+      field_in_q <= field_in;
+      sum_q      <= field_in_q + residence_q;
     end
   end
 

@@ -6,7 +6,6 @@ module frame_buffer #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
-  input  logic             scan_en,
 
   input  logic             fb_open,
   input  logic [3:0]       fb_readers,
@@ -73,17 +72,22 @@ module frame_buffer #(
   logic [8:0]                     read_ptr;
 
   // Read pipeline, aligned with the SRAM output register
-  logic [1:0]                     pipe_valid_q;
-  logic [1:0][1:0]                pipe_dest_q;
-  logic [1:0]                     pipe_last_q;
-  logic [1:0][2:0]                pipe_bytes_q;
-  logic [1:0]                     pipe_bad_q;
-  logic [1:0]                     pipe_high_q;
+  logic [2:0]                     pipe_valid_q;
+  logic [2:0][1:0]                pipe_dest_q;
+  logic [2:0]                     pipe_last_q;
+  logic [2:0][2:0]                pipe_bytes_q;
+  logic [2:0]                     pipe_bad_q;
+  logic [2:0]                     pipe_high_q;
 
   // SRAM ports
   logic                           ram_lo_cs;
   logic                           ram_hi_cs;
   logic [7:0]                     ram_addr;
+  logic                           ram_lo_cs_q;
+  logic                           ram_hi_cs_q;
+  logic                           ram_we_q;
+  logic [7:0]                     ram_addr_q;
+  logic [31:0]                    ram_wdata_q;
   logic [31:0]                    ram_lo_rdata;
   logic [31:0]                    ram_hi_rdata;
 
@@ -231,7 +235,7 @@ module frame_buffer #(
     if (!rst_n) begin
       pipe_valid_q <= '0;
     end else begin
-      pipe_valid_q <= {pipe_valid_q[0], read_issue};
+      pipe_valid_q <= {pipe_valid_q[1:0], read_issue};
     end
   end
 
@@ -241,11 +245,13 @@ module frame_buffer #(
     pipe_bytes_q[0] <= slot_bytes_q[reader_slot_q[grant_index]];
     pipe_bad_q[0]   <= slot_bad_q[reader_slot_q[grant_index]];
     pipe_high_q[0]  <= read_ptr[8];
-    pipe_dest_q[1]  <= pipe_dest_q[0];
-    pipe_last_q[1]  <= pipe_last_q[0];
-    pipe_bytes_q[1] <= pipe_bytes_q[0];
-    pipe_bad_q[1]   <= pipe_bad_q[0];
-    pipe_high_q[1]  <= pipe_high_q[0];
+    for (int stage = 1; stage < 3; stage++) begin
+      pipe_dest_q[stage]  <= pipe_dest_q[stage-1];
+      pipe_last_q[stage]  <= pipe_last_q[stage-1];
+      pipe_bytes_q[stage] <= pipe_bytes_q[stage-1];
+      pipe_bad_q[stage]   <= pipe_bad_q[stage-1];
+      pipe_high_q[stage]  <= pipe_high_q[stage-1];
+    end
   end
 
   // Split the ring over the two SRAMs
@@ -253,14 +259,31 @@ module frame_buffer #(
   assign ram_hi_cs = fb_write ? write_ptr_q[8] : read_issue && read_ptr[8];
   assign ram_addr  = fb_write ? write_ptr_q[7:0] : read_ptr[7:0];
 
+  // Drive the SRAM pins from registers. The macro's setup times leave too little of the cycle for
+  // the write and read arbitration, so every access reaches the SRAM one cycle after its grant.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_lo_cs_q <= 1'b0;
+      ram_hi_cs_q <= 1'b0;
+    end else begin
+      ram_lo_cs_q <= ram_lo_cs;
+      ram_hi_cs_q <= ram_hi_cs;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_we_q    <= fb_write;
+    ram_addr_q  <= ram_addr;
+    ram_wdata_q <= fb_data;
+  end
+
   sram_256x32 u_ram_lo (
     .clk      (clk),
     .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .cs       (ram_lo_cs),
-    .we       (fb_write),
-    .addr     (ram_addr),
-    .wdata    (fb_data),
+    .cs       (ram_lo_cs_q),
+    .we       (ram_we_q),
+    .addr     (ram_addr_q),
+    .wdata    (ram_wdata_q),
     .wmask    ('1),
     .rdata    (ram_lo_rdata)
   );
@@ -268,20 +291,19 @@ module frame_buffer #(
   sram_256x32 u_ram_hi (
     .clk      (clk),
     .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .cs       (ram_hi_cs),
-    .we       (fb_write),
-    .addr     (ram_addr),
-    .wdata    (fb_data),
+    .cs       (ram_hi_cs_q),
+    .we       (ram_we_q),
+    .addr     (ram_addr_q),
+    .wdata    (ram_wdata_q),
     .wmask    ('1),
     .rdata    (ram_hi_rdata)
   );
 
-  assign rd_valid = pipe_valid_q[1];
-  assign rd_dest  = pipe_dest_q[1];
-  assign rd_data  = pipe_high_q[1] ? ram_hi_rdata : ram_lo_rdata;
-  assign rd_last  = pipe_last_q[1];
-  assign rd_bytes = pipe_bytes_q[1];
-  assign rd_bad   = pipe_bad_q[1];
+  assign rd_valid = pipe_valid_q[2];
+  assign rd_dest  = pipe_dest_q[2];
+  assign rd_data  = pipe_high_q[2] ? ram_hi_rdata : ram_lo_rdata;
+  assign rd_last  = pipe_last_q[2];
+  assign rd_bytes = pipe_bytes_q[2];
+  assign rd_bad   = pipe_bad_q[2];
 
 endmodule

@@ -4,7 +4,6 @@ module fwd_table (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        scan_en,
 
   input  logic        lk_rd,
   input  logic [7:0]  lk_row,
@@ -39,7 +38,6 @@ module fwd_table (
   sram_256x32 u_ram (
     .clk       (clk),
     .test_mode (test_mode),
-    .scan_en   (scan_en),
     .cs        (lk_rd || host_start),
     .we        (host_start && host_wr),
     .addr      (lk_rd ? lk_row : host_row),

@@ -5,10 +5,6 @@ module mac_port (
   input  logic        clk,
   input  logic        chip_rst_n,
   input  logic        test_mode,
-  // No clock gate or memory here needs scan_en
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        mac_rst,
   input  logic        core_rst,
   input  logic        core_rst_n,

@@ -3,7 +3,6 @@
 module sram_256x32 (
   input  logic        clk,
   input  logic        test_mode,
-  input  logic        scan_en,
   input  logic        cs,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -14,7 +13,6 @@ module sram_256x32 (
 
   logic [31:0] dout;
   logic        read_q;
-  logic        rdata_clk;
   logic [31:0] rdata_q;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_ram (
@@ -42,17 +40,13 @@ module sram_256x32 (
     read_q <= cs & ~we;
   end
 
-  // Load the output register only after a read. In test mode it is never
-  // loaded, so the macro output cannot put an unknown value on a scan chain.
-  clock_gate u_rdata_gate (
-    .clk        (clk),
-    .enable     (read_q & ~test_mode),
-    .test_enable(scan_en),
-    .gclk       (rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk) begin
-    rdata_q <= dout;
+  // Load the output register only after a read, and never in test mode, so
+  // that the macro output cannot put an unknown value on a scan chain.
+  // Synthesis turns this enable into the register's clock gate.
+  always_ff @(posedge clk) begin
+    if (read_q && !test_mode) begin
+      rdata_q <= dout;
+    end
   end
 
   assign rdata = rdata_q;
