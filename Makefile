@@ -2,7 +2,8 @@
 
 include tools/tools.mk
 
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
+export FLOW_DIR
 STAMPS := $(FLOW_DIR)/stamps
 RTL := rtl/beguinet_pkg.sv $(filter-out rtl/beguinet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/beguinet.sdc
@@ -11,7 +12,9 @@ VIEWS := views/droop_monitor.lef views/droop_monitor_slow.lib
 # Make build/ a plain folder where the cache link is missing, as in CI
 $(shell if [ -L build ] && [ ! -d build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir -p build; fi)
 
-.PHONY: all synth floorplan pdn place equivalence early check-floorplan check-floorplan-bad picture cell-count clean FORCE
+.PHONY: all synth floorplan pdn place equivalence early check-floorplan check-floorplan-bad \
+	check-placed check-placed-bad ci-flow picture cell-count clean FORCE \
+	ci model-test cases-check signoff-function signoff
 
 all: place check-floorplan
 
@@ -53,11 +56,11 @@ $(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn.sum
 # Global placement and scan stitching
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v $(FLOW_DIR)/chains.txt &: $(STAMPS)/place.sum
 	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
-	@grep -E "^(place|scan):|^worst slack|^tns" $(FLOW_DIR)/place.log
+	@grep -E "^(place|scan|array):|^worst slack|^tns" $(FLOW_DIR)/place.log
 
 # Equivalence of the placed netlist
 $(FLOW_DIR)/equivalence.pass: $(STAMPS)/equivalence.sum
-	$(EQUIVALENCE) --netlist $(FLOW_DIR)/placed.v --stages $(FLOW_DIR)/stages \
+	$(EQUIVALENCE) --netlist $(FLOW_DIR)/placed.v --hints $(FLOW_DIR)/hints \
 	  --work $(FLOW_DIR)/equivalence $(RTL)
 	@touch $@
 
@@ -92,14 +95,64 @@ check-floorplan-bad:
 	@grep "^FAIL" $(FLOW_DIR)/check_bad.log
 	@echo "check-floorplan-bad: every planted fault was found"
 
+# Constraints, macros and supplies on the placed design
+check-placed: $(FLOW_DIR)/placed.def
+	$(LAYOUT) flow/check_placed.tcl > $(FLOW_DIR)/check_placed.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|check placed)" $(FLOW_DIR)/check_placed.log; exit $$status
+
+# Show that each of those checks fails on a planted fault
+check-placed-bad: $(FLOW_DIR)/placed.def
+	@if PLANT_FAULTS=1 $(LAYOUT) flow/check_placed.tcl > $(FLOW_DIR)/check_placed_bad.log 2>&1; then \
+	  cat $(FLOW_DIR)/check_placed_bad.log; echo "check-placed-bad: the planted faults passed"; exit 1; fi
+	@for rule in "every constraint matches" "every endpoint constrained" "macros placed legally" "every supply pin connected"; do \
+	  grep -q "^FAIL: .*$$rule" $(FLOW_DIR)/check_placed_bad.log || { echo "check-placed-bad: missed $$rule"; exit 1; }; \
+	done
+	@grep "^FAIL" $(FLOW_DIR)/check_placed_bad.log
+	@echo "check-placed-bad: every planted fault was found"
+
+# Continuous integration of the layout flow
+ci-flow: place
+	$(MAKE) check-floorplan check-floorplan-bad check-placed check-placed-bad equivalence early
+	@grep -E "^(worst slack|tns) max" $(FLOW_DIR)/place.log
+
+# Unit tests of the reference model
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# Regenerate the bench cases and require them to equal the committed ones
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases --exclude='*_bad*' && echo "cases-check: generated cases are up to date"
+
+# Sign-off of the sources: locked limits, design description, bench and mutants
+SIGNOFF_FUNCTION ?= lock,design,bench
+signoff-function:
+	signoff run signoff/beguinet.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+# Test command of the README, run by CI
+ci: model-test cases-check signoff-function ci-flow
+	@echo "ci: 4 passed, 0 failed"
+
+# Whole sign-off of the chip, after every stage that exists
+signoff: place
+	signoff run signoff/beguinet.toml
+
 # Picture of the placed layout
 picture: $(FLOW_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@grep "^picture:" $(FLOW_DIR)/picture.log
 
-# Standard cells by unit
-cell-count: $(FLOW_DIR)/synth.v
-	python3 scripts/cell_count.py $(FLOW_DIR)/synth.v > runs/cell_count.rst
+# Standard cells by unit, and at other array sizes
+ARRAY_CELLS := $(shell sed -n 's/.*parameter int ARRAY_CELLS = \([0-9]*\).*/\1/p' rtl/beguinet.sv)
+OTHER_ARRAY_SIZES := 12 16
+
+$(FLOW_DIR)/array%/synth.v: $(STAMPS)/synth.sum
+	ARRAY_CELLS=$* $(SYNTH) $(FLOW_DIR)/array$* $(RTL) > $(FLOW_DIR)/array$*.log 2>&1 || { tail -20 $(FLOW_DIR)/array$*.log; exit 1; }
+
+cell-count: $(FLOW_DIR)/synth.v $(foreach size,$(OTHER_ARRAY_SIZES),$(FLOW_DIR)/array$(size)/synth.v)
+	python3 scripts/cell_count.py $(FLOW_DIR)/synth.v --array-sizes $(ARRAY_CELLS)=$(FLOW_DIR)/synth.v \
+	  $(foreach size,$(OTHER_ARRAY_SIZES),$(size)=$(FLOW_DIR)/array$(size)/synth.v) > runs/cell_count.rst
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -280,36 +280,97 @@ foreach first $macros {
 cut_rows -halo_width_x 2 -halo_width_y 2
 
 # Gather the registers of each array cell by name
-set register_area 0.0
+set stop_masters [concat [dict values $scan_flops] [list $clock_gate_cell $lockup_latch]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ni [dict values $scan_flops]} {
     continue
   }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set register_area [expr {$register_area + $area}]
   if {[regexp {u_array/g_cell\[([0-9]+)\]\.u_cell/} [string map {\\ {}} [$inst getName]] -> position]} {
     lappend array_members($position) $inst
-    set array_area($position) [expr {[info exists array_area($position)] ? $array_area($position) + $area : $area}]
+  }
+}
+
+proc cell_area {inst dbu} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Walk back from each array cell's registers through its logic, up to other
+# registers, macros and pads. Logic that a single array cell reads joins that
+# cell's group, and logic shared by several, such as the step data fan-out,
+# stays free.
+proc fanin_logic {registers stop_masters} {
+  set seen {}
+  set nets {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {[dict exists $seen $driver] || ![$master isCore] || [$master getName] in $stop_masters} {
+          continue
+        }
+        dict set seen $driver 1
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $seen]
+}
+
+foreach position [array names array_members] {
+  foreach inst [fanin_logic $array_members($position) $stop_masters] {
+    dict lappend logic_owners $inst $position
+  }
+}
+foreach inst [dict keys $logic_owners] {
+  set owners [lsort -unique [dict get $logic_owners $inst]]
+  if {[llength $owners] == 1} {
+    lappend array_members([lindex $owners 0]) $inst
+  }
+}
+foreach position [array names array_members] {
+  set array_area($position) 0.0
+  foreach inst $array_members($position) {
+    set array_area($position) [expr {$array_area($position) + [cell_area $inst $dbu]}]
   }
 }
 
 # Fold the array into a ring of two rows below the reload channel, between
 # the buffer bands. Cells 0 to n/2-1 run east along the top row and the rest
 # come back west along the bottom row, so every neighbour link, the wrap
-# included, spans one cell. Each region is sized from its registers and the
-# design's ratio of all cell area to register area.
+# included, spans one cell. Each region holds its cell's registers and own
+# logic at the array density.
 set positions [lsort -integer [array names array_members]]
 if {[llength $positions] != $array_cells} {
   puts "floorplan: [llength $positions] array cells found by name, no array regions"
 } else {
-  set logic_ratio [expr {$cell_area / $register_area}]
   set largest [tcl::mathfunc::max {*}[lmap position $positions {set array_area($position)}]]
   set row_cells [expr {$array_cells / 2}]
   set ring_x0 [expr {$core_x + $mac_band + [width_of $upper] + $macro_channel}]
   set ring_x1 [expr {$core_x1 - $mac_band - [width_of $upper] - $macro_channel}]
   set region_width [expr {($ring_x1 - $ring_x0) / $row_cells}]
-  set region_height [expr {$largest * $logic_ratio / $array_density / $region_width}]
+  set region_height [expr {$largest / $array_density / $region_width}]
   set ring_top [expr {$ctx_b_y - $macro_channel}]
   foreach position $positions {
     set column [expr {$position < $row_cells ? $position : $array_cells - 1 - $position}]
@@ -325,6 +386,8 @@ if {[llength $positions] != $array_cells} {
     foreach inst $array_members($position) {
       $group addInst $inst
     }
+    puts [format "floorplan: array cell %d holds %d cells, %.0f um2" $position \
+      [llength $array_members($position)] $array_area($position)]
   }
   puts [format "floorplan: array ring of %d regions of %.0f x %.0f um" $array_cells $region_width $region_height]
 }

@@ -30,6 +30,17 @@ set start [clock seconds]
 global_placement -density $place_density {*}$place_options
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
+# Release the array regions. They keep each array cell together in global
+# placement, but legalization keeps every other cell out of them, which
+# pushed repair buffers up to 260 um away.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Stitch the chains by location
 source flow/scan_stitch.tcl
 
@@ -41,6 +52,16 @@ repair_tie_fanout $tie_low_cell/$tie_low_pin
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup at the slow corner
+estimate_parasitics -placement
+set start [clock seconds]
+repair_timing -setup -setup_margin $setup_margin
+puts "place: timing repair took [expr {[clock seconds] - $start}] s"
+
+# Legalize and join the supply pins of the new cells
+detailed_placement
+global_connect
 check_placement -verbose
 
 # Report timing at the slow corner
@@ -50,6 +71,7 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap input_pins fanout}
 report_design_area
+puts "place: [sta::endpoint_violation_count max] endpoints fail setup"
 
 # Save
 write_db $flow_dir/placed.odb

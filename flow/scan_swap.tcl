@@ -31,3 +31,34 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flops now scan flops, enable on [$scan_en_net getName]"
+
+# Move the test enable of inferred clock gates from the tie cell to scan_en.
+# Tied low, it would leave the flops behind such a gate unclocked in shift.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  if {$net eq "NULL" || $net eq $scan_en_net} {
+    continue
+  }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $tie_low_cell} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq ""} {
+    error "scan swap: test enable of [$inst getName] is driven by neither a tie cell nor scan_en"
+  }
+  $enable disconnect
+  $enable connect $scan_en_net
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  incr moved
+}
+puts "scan swap: $moved clock gates now take their test enable from [$scan_en_net getName]"

@@ -30,6 +30,9 @@ set threads 4
 
 # Synthesis
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_sdf*}
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_bits 4
+set synth_setup_uncertainty 1.2
 
 # Scan
 set scan_flops {
@@ -55,6 +58,7 @@ set start_utilization 0.53
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
+set manufacturing_grid 0.005
 set seal_ring_room 70.0
 set bondpad_size 70.0
 set pad_depth 180.0
@@ -93,7 +97,7 @@ set reload_channel 60.0
 set buffer_channel 60.0
 set mac_band 120.0
 set south_band 200.0
-set array_cells 12
+set array_cells 8
 set array_density 0.55
 
 # Power grid
@@ -113,4 +117,5 @@ set place_density 0.62
 set routing_layers Metal1-Metal5
 set timing_derate 0.05
 set place_options {-timing_driven}
+set setup_margin 0.0
 set rc_script $platform/setRC.tcl
