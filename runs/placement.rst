@@ -10,8 +10,8 @@ DRC are not judged yet, because the flow stops at placement.
 Results
 -------
 
-Cells are those of the synthesized netlist. Area is the standard cell area
-after placement, without the SRAMs and the monitor.
+Cells are those of the synthesized netlist. Area is the design area that
+the placer reports, the SRAMs and the monitor (0.67 mm2) included.
 
 =====================================  =======  =========  ========  ========  ========  ============  =======
 stage                                  WNS      TNS        hold      overflow  DRC       area          cells

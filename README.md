@@ -17,14 +17,47 @@ the droop monitor in the north-east keep-out and the array ring in the middle.
 
 ## Targets and results
 
-Figures come from commit `RESULTS_COMMIT` unless a row says otherwise; the run
+Figures come from commit `409a00f` unless a row says otherwise; the run
 names refer to [runs/README.rst](runs/README.rst).
 
-TARGETS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at the slow corner | 6.667 ns, no negative slack | WNS +0.17 ns, TNS 0 after placement | place-3 |
+| hold, both corners | no negative slack | not run yet (no clock tree) | |
+| frames delivered intact, all ports at line rate | 100% | 100% | bench `workload` |
+| cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | bench `workload`, `mixed` |
+| cells | about 32,000 planned; 64,000 in the locked limits | 92,636 (place-3); 62,744 without buffers, ties and clock gates (place-2) | place-3, place-2 |
+| array cells | 8 to 16 | 8 | |
+| starting utilization | 53% | 53.0% (55.6% after placement) | place-3 |
+| die | square, 60 pads, seal ring, fill | 3.05 x 3.05 mm, core 2.31 mm, 60 pads; no seal ring or fill yet | place-3 |
+| scan | 4 chains, balanced within one flop | 5,730 / 5,729 / 5,729 / 5,729 flops | place-3 |
+| equivalence, placed netlist against RTL | proved | proved | place-3 |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | not run yet | |
+| static IR drop at peak | 1.6% per rail | not run yet | |
+| supply EM at peak | 35% of the LEF DC limit | not run yet | |
+| clock trunks | twice minimum width and spacing | not run yet | |
+| DRC and LVS | clean | not run yet | |
 
 ## Status
 
-STATUS_TEXT
+The chip is **not signed off**. What is closed: the specification, the
+reference model, the full-size RTL at 8 array cells, the self-checking bench
+(11 runs, all passing), constraints for the three modes, and the flow through
+global placement with timing met at the slow corner, the placed netlist
+proved equal to the RTL, the floorplan and placed-design checks, and the
+early sign-off of the constraints. All of this runs in CI.
+
+What is open, in the order of the next work:
+
+- Clock trees, routing, fill, seal ring and GDS, and with them hold, the
+  clock, EM, IR, DRC and LVS checks and the whole sign-off run.
+- The mutation check of the sign-off command: the RTL as the check reads it
+  fails the bench, so no mutant score exists yet.
+- The cell count is nearly three times the planned 32,000 and above the
+  64,000 of the locked limits. Every register is kept by name and the kit
+  has no flip-flop with an enable, and the design holds about 23,000
+  registers against the 11,000 that the plan estimated. See
+  [runs/cell_count.rst](runs/cell_count.rst).
 
 ## Build and test
 
