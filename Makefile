@@ -14,7 +14,8 @@ $(shell if [ -L build ] && [ ! -d build ]; then mkdir -p "$$(readlink build)"; e
 
 .PHONY: all synth floorplan pdn place equivalence early check-floorplan check-floorplan-bad \
 	check-placed check-placed-bad ci-flow picture cell-count clean FORCE \
-	ci model-test cases-check signoff-function signoff
+	ci model-test cases-check signoff-function signoff \
+	cts groute clock-report clock-report-bad
 
 all: place check-floorplan
 
@@ -34,6 +35,12 @@ $(STAMPS)/pdn.sum: $(FLOW_DIR)/floorplan.odb FORCE
 
 $(STAMPS)/place.sum: $(FLOW_DIR)/pdn.odb FORCE
 	@$(call stamp,$< $(SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl)
+
+$(STAMPS)/cts.sum: $(FLOW_DIR)/placed.def FORCE
+	@$(call stamp,$(FLOW_DIR)/placed.odb $(SDC) flow/settings.tcl flow/cts.tcl flow/clock_trees.tcl)
+
+$(STAMPS)/groute.sum: $(FLOW_DIR)/cts.def FORCE
+	@$(call stamp,$(FLOW_DIR)/cts.odb $(SDC) flow/settings.tcl flow/route.tcl)
 
 $(STAMPS)/equivalence.sum: $(FLOW_DIR)/placed.v FORCE
 	@$(call stamp,$< $(RTL) $(VIEWS) tools/equivalence_job.py)
@@ -64,10 +71,30 @@ $(FLOW_DIR)/equivalence.pass: $(STAMPS)/equivalence.sum
 	  --work $(FLOW_DIR)/equivalence $(RTL)
 	@touch $@
 
+# Clock trees, timing repair after the tree and legalization
+$(FLOW_DIR)/cts.def: $(STAMPS)/cts.sum
+	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	@grep -E "^cts:|^worst slack|^tns" $(FLOW_DIR)/cts.log
+
+# Global routing
+$(FLOW_DIR)/groute.odb: $(STAMPS)/groute.sum
+	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/groute.log 2>&1 || { tail -20 $(FLOW_DIR)/groute.log; exit 1; }
+	@grep -E "^groute:|^Total |^worst slack|^tns" $(FLOW_DIR)/groute.log
+
+# Clock figures and slacks of one mode and corner after the tree
+$(FLOW_DIR)/clocks_cts_%.txt: $(FLOW_DIR)/cts.def flow/clock_report.tcl flow/clock_trees.tcl
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(LAYOUT) flow/clock_report.tcl > $(FLOW_DIR)/clocks_cts_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/clocks_cts_$*.log; exit 1; }
+
+CLOCK_FIGURES := $(foreach mode,func shift capture,$(FLOW_DIR)/clocks_cts_$(mode)_slow.txt) \
+	$(foreach mode,func shift capture,$(FLOW_DIR)/clocks_cts_$(mode)_fast.txt)
+
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.def
+cts: $(FLOW_DIR)/cts.def
+groute: $(FLOW_DIR)/groute.odb
 equivalence: $(FLOW_DIR)/equivalence.pass
 
 # Early sign-off of the constraints on the placed design
@@ -133,6 +160,19 @@ signoff-function:
 # Test command of the README, run by CI
 ci: model-test cases-check signoff-function ci-flow
 	@echo "ci: 4 passed, 0 failed"
+
+# Insertion delay and skew of every tree in every mode, and the slacks
+clock-report: $(CLOCK_FIGURES)
+	python3 scripts/clock_report.py $(CLOCK_FIGURES)
+
+# Show that the clock report fails a tree over its limit
+clock-report-bad: $(CLOCK_FIGURES)
+	@if python3 scripts/clock_report.py $(CLOCK_FIGURES) --max-skew 0.05 > $(FLOW_DIR)/clock_report_bad.log; then \
+	  cat $(FLOW_DIR)/clock_report_bad.log; echo "clock-report-bad: a skew limit of 0.05 ns passed"; exit 1; fi
+	@grep -q "^FAIL: skew of core in func at slow" $(FLOW_DIR)/clock_report_bad.log || \
+	  { cat $(FLOW_DIR)/clock_report_bad.log; echo "clock-report-bad: missed the core tree"; exit 1; }
+	@grep "^FAIL" $(FLOW_DIR)/clock_report_bad.log | head -3
+	@echo "clock-report-bad: the report failed on a skew limit below the measured skew"
 
 # Whole sign-off of the chip, after every stage that exists
 signoff: place

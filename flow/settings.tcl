@@ -22,6 +22,14 @@ set slow_libs [list \
   $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
   views/droop_monitor_slow.lib]
 
+# Fast corner, for hold
+set fast_libs [list \
+  $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $pdk_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  views/droop_monitor_fast.lib]
+
 # Design
 set top beguinet
 set sdc_file constraints/beguinet.sdc
@@ -119,3 +127,18 @@ set timing_derate 0.05
 set place_options {-timing_driven}
 set setup_margin 0.0
 set rc_script $platform/setRC.tcl
+
+# Clock trees
+set clock_cluster_size 8
+set clock_insertion_target 3.0
+set clock_insertion_limit 3.5
+set clock_skew_limit 0.6
+set clock_root_cell sg13g2_buf_8
+set clock_delay_cell sg13g2_buf_2
+set clock_delay_step 0.1
+set clock_trunk_rule clock_trunk
+set clock_trunk_scale 2
+set hold_margin 0.1
+
+# Global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

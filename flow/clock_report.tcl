@@ -1,0 +1,51 @@
+# Clock tree figures of one mode and corner
+
+source flow/settings.tcl
+source flow/clock_trees.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "cts"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : $sdc_mode}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set_thread_count $threads
+
+# Read the stage at one corner
+read_db $flow_dir/$stage.odb
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+estimate_parasitics -placement
+
+# Write the arrival spread of each tree
+set out [open $flow_dir/clocks_${stage}_${mode}_$corner.txt w]
+dict for {tree pins} [tree_sinks $test_clock_muxes] {
+  lassign [arrival_spread $pins] least mean most unclocked
+  set line [format "%s %s %s %d %d %.3f %.3f %.3f" $tree $mode $corner [llength $pins] $unclocked $least $mean $most]
+  puts $out $line
+  puts "clocks: $line"
+}
+
+# Write the worst slacks
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+set line [format "slack %s %s %.3f %.3f %.3f %d %d" $mode $corner $setup $tns $hold \
+  [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+puts $out $line
+puts "clocks: $line"
+close $out
+
+# Name the register clock pins that no clock reaches
+foreach pin [all_registers -clock_pins] {
+  if {abs([sta::Pin_arrival $pin rise max]) > 1e-3} {
+    puts "clocks: no clock at [get_full_name $pin]"
+  }
+}
+
+# Report the worst paths
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout}
