@@ -11,7 +11,8 @@ tree, and from the global routes after it.
 Results
 -------
 
-Area is the standard cell area without the SRAMs and the monitor. Hold is
+Area is the design area that the placer reports, the SRAMs and the monitor
+(0.67 mm2) included. Hold is
 the worst of both corners up to the tree, and of the slow corner at global
 routing, where only that corner was loaded.
 

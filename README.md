@@ -23,7 +23,7 @@ names refer to [runs/README.rst](runs/README.rst).
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at the slow corner | 6.667 ns, no negative slack | WNS +0.17 ns, TNS 0 after placement | place-3 |
-| hold, both corners | no negative slack | not run yet (no clock tree) | |
+| hold, both corners | no negative slack | +0.10 ns after the clock trees; -0.29 ns at the slow corner on global routes | cts-1, groute-1 |
 | frames delivered intact, all ports at line rate | 100% | 100% | bench `workload` |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | bench `workload`, `mixed` |
 | cells | about 32,000 planned; 64,000 in the locked limits | 92,636 (place-3); 62,744 without buffers, ties and clock gates (place-2) | place-3, place-2 |
@@ -32,10 +32,10 @@ names refer to [runs/README.rst](runs/README.rst).
 | die | square, 60 pads, seal ring, fill | 3.05 x 3.05 mm, core 2.31 mm, 60 pads; no seal ring or fill yet | place-3 |
 | scan | 4 chains, balanced within one flop | 5,730 / 5,729 / 5,729 / 5,729 flops | place-3 |
 | equivalence, placed netlist against RTL | proved | proved | place-3 |
-| clock insertion and skew | 3.5 ns and 0.6 ns per domain | not run yet | |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | at most 3.08 ns and 0.19 ns, every mode; tree means within 0.08 ns in test modes | cts-1 |
 | static IR drop at peak | 1.6% per rail | not run yet | |
 | supply EM at peak | 35% of the LEF DC limit | not run yet | |
-| clock trunks | twice minimum width and spacing | not run yet | |
+| clock trunks | twice minimum width and spacing | rule set on 5,064 trunk nets; not checked on routed wires yet | cts-1 |
 | DRC and LVS | clean | not run yet | |
 
 ## Status
@@ -45,12 +45,19 @@ reference model, the full-size RTL at 8 array cells, the self-checking bench
 (11 runs, all passing), constraints for the three modes, and the flow through
 global placement with timing met at the slow corner, the placed netlist
 proved equal to the RTL, the floorplan and placed-design checks, and the
-early sign-off of the constraints. All of this runs in CI.
+early sign-off of the constraints. All of this runs in CI. Clock trees are
+built for the three clocks to one insertion target and meet the insertion
+and skew limits in every mode (run `cts-1`).
 
 What is open, in the order of the next work:
 
-- Clock trees, routing, fill, seal ring and GDS, and with them hold, the
-  clock, EM, IR, DRC and LVS checks and the whole sign-off run.
+- Global routing leaves 892 tracks of overflow (mostly Metal2, where the
+  clock trunks cross the logic), so detailed routing, fill, seal ring and GDS
+  are not built, and with them the EM, IR, DRC, LVS and trunk checks and the
+  whole sign-off run. Hold fails by 0.29 ns on the global routes.
+- Capture mode misses setup by up to 5.0 ns: the SPI register reads have two
+  core periods in the field mode but one at speed, and the SRAM output
+  registers get no clock in capture, by design.
 - The mutation check of the sign-off command: the RTL as the check reads it
   fails the bench, so no mutant score exists yet.
 - The cell count is nearly three times the planned 32,000 and above the
