@@ -125,10 +125,16 @@ module mac_rx (
     end
   end
 
-  // Pack dibits in arrival order, first byte in bits 7:0
+  // Pack dibits in arrival order, first byte in bits 7:0. Decode the slot
+  // with constant selects, because Yosys writes a variable part-select as a
+  // select at a negative offset, which Verilator reads wrongly.
   always_ff @(posedge clk) begin
     if (state_q == RX_FRAME && crs_dv_q) begin
-      word_q[2*index_q +: 2] <= rxd_q;
+      for (int slot = 0; slot < 16; slot++) begin
+        if (index_q == 4'(slot)) begin
+          word_q[2*slot +: 2] <= rxd_q;
+        end
+      end
     end
   end
 
