@@ -153,9 +153,10 @@ cases-check:
 	diff -r tests/cases build/cases --exclude='*_bad*' && echo "cases-check: generated cases are up to date"
 
 # Sign-off of the sources: locked limits, design description, bench and mutants
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 8
 signoff-function:
-	signoff run signoff/beguinet.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+	signoff run signoff/beguinet.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Test command of the README, run by CI
 ci: model-test cases-check signoff-function ci-flow
