@@ -15,7 +15,7 @@ $(shell if [ -L build ] && [ ! -d build ]; then mkdir -p "$$(readlink build)"; e
 .PHONY: all synth floorplan pdn place equivalence early check-floorplan check-floorplan-bad \
 	check-placed check-placed-bad ci-flow picture cell-count clean FORCE \
 	ci model-test cases-check signoff-function signoff \
-	cts groute clock-report clock-report-bad
+	cts groute droute clock-report clock-report-bad
 
 all: place check-floorplan
 
@@ -41,6 +41,9 @@ $(STAMPS)/cts.sum: $(FLOW_DIR)/placed.def FORCE
 
 $(STAMPS)/groute.sum: $(FLOW_DIR)/cts.def FORCE
 	@$(call stamp,$(FLOW_DIR)/cts.odb $(SDC) flow/settings.tcl flow/route.tcl)
+
+$(STAMPS)/droute.sum: $(FLOW_DIR)/groute.odb FORCE
+	@$(call stamp,$< $(SDC) flow/settings.tcl flow/droute.tcl)
 
 $(STAMPS)/equivalence.sum: $(FLOW_DIR)/placed.v FORCE
 	@$(call stamp,$< $(RTL) $(VIEWS) tools/equivalence_job.py)
@@ -81,6 +84,11 @@ $(FLOW_DIR)/groute.odb: $(STAMPS)/groute.sum
 	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/groute.log 2>&1 || { tail -20 $(FLOW_DIR)/groute.log; exit 1; }
 	@grep -E "^groute:|^Total |^worst slack|^tns" $(FLOW_DIR)/groute.log
 
+# Antenna repair, fillers and detailed routing
+$(FLOW_DIR)/routed.odb: $(STAMPS)/droute.sum
+	THREADS=$(THREADS) $(LAYOUT) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1 || { tail -20 $(FLOW_DIR)/droute.log; exit 1; }
+	@grep -E "^droute:|^worst slack|^tns" $(FLOW_DIR)/droute.log
+
 # Clock figures and slacks of one mode and corner after the tree
 $(FLOW_DIR)/clocks_cts_%.txt: $(FLOW_DIR)/cts.def flow/clock_report.tcl flow/clock_trees.tcl
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
@@ -95,6 +103,7 @@ pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/placed.def
 cts: $(FLOW_DIR)/cts.def
 groute: $(FLOW_DIR)/groute.odb
+droute: $(FLOW_DIR)/routed.odb
 equivalence: $(FLOW_DIR)/equivalence.pass
 
 # Early sign-off of the constraints on the placed design

@@ -117,8 +117,9 @@ foreach cell $delay_cells {
   set_dont_touch $cell
 }
 
-# Give the trunks above the leaf buffers twice the width and spacing. A
-# trunk net drives only buffers, inverters and the test clock muxes.
+# Give the trunks above the leaf buffers and clock gates twice the width and
+# spacing. The walk stops at the clock gates, because the rule on their short
+# local branches took Metal2 tracks inside the logic.
 create_ndr -name $clock_trunk_rule -width *$clock_trunk_scale -spacing *$clock_trunk_scale
 set kinds {}
 set trunks 0
@@ -137,23 +138,16 @@ while {[llength $queue] > 0} {
     set master [[$inst getMaster] getName]
     if {![dict exists $kinds $master]} {
       set cell [lindex [get_lib_cells -quiet */$master] 0]
-      set kind sink
-      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-        set kind repeater
-      } elseif {$cell ne "" && [get_property $cell is_clock_gate]} {
-        set kind gate
-      }
-      dict set kinds $master $kind
+      set repeater [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+      dict set kinds $master $repeater
     }
-    set kind [dict get $kinds $master]
-    if {$kind ne "repeater"} {
+    if {![dict get $kinds $master]} {
       set trunk 0
+      continue
     }
-    if {$kind in {repeater gate}} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
       }
     }
   }

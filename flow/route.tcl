@@ -4,15 +4,20 @@ source flow/settings.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set_thread_count $threads
 
-# Read the clock trees at the slow corner
+# Read the clock trees at both corners
+define_corners slow fast
 read_db $flow_dir/cts.odb
 foreach lib $slow_libs {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
 }
 set ::env(SIGNOFF_MODE) $sdc_mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
+set_dont_use $dont_use_cells
 
 # Set the layers and their capacity. Metal2 and Metal3 keep most of their
 # tracks free for detailed routing, which crowding there slows down most.
@@ -24,12 +29,49 @@ foreach {layer adjustment} $layer_adjustments {
 # Route globally, keeping a result with overflow so that it can be judged
 set start [clock seconds]
 global_route -allow_congestion -verbose \
-  -congestion_report_file $flow_dir/congestion.rpt \
-  -guide_file $flow_dir/groute.guide
+  -congestion_report_file $flow_dir/congestion.rpt
 puts "groute: global routing took [expr {[clock seconds] - $start}] s"
 
-# Report timing on the routed wires
+# Report both corners on the routed wires
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts "groute: $stage, $corner corner"
+    report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end
+  }
+}
 estimate_parasitics -global_routing
+report_corners routed
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Repair hold on the global routes in the field mode, then in the test modes
+# with scan_en free, as after the clock tree. The router follows the new
+# buffers incrementally.
+global_route -start_incremental
+set start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin
+delete_clock [get_clocks {REF_CLK SPI_SCK}]
+set ::env(SIGNOFF_MODE) capture
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+puts "groute: hold repair took [expr {[clock seconds] - $start}] s"
+detailed_placement
+global_connect
+check_placement
+global_route -end_incremental -congestion_report_file $flow_dir/congestion.rpt
+write_guides $flow_dir/groute.guide
+
+# Report the test modes, then the field mode
+estimate_parasitics -global_routing
+puts "groute: test modes, scan_en free"
+report_corners repaired
+delete_clock [get_clocks CORE_CLK]
+set ::env(SIGNOFF_MODE) $sdc_mode
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+puts "groute: field mode"
+report_corners repaired
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -40,4 +82,5 @@ report_design_area
 
 # Save
 write_db $flow_dir/groute.odb
+write_def $flow_dir/groute.def
 puts "groute: written to $flow_dir/groute.odb"

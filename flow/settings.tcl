@@ -142,3 +142,8 @@ set hold_margin 0.1
 
 # Global routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Detailed routing
+set antenna_diode_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
