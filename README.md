@@ -23,7 +23,7 @@ names refer to [runs/README.rst](runs/README.rst).
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at the slow corner | 6.667 ns, no negative slack | WNS +0.17 ns, TNS 0 after placement | place-3 |
-| hold, both corners | no negative slack | +0.10 ns after the clock trees; -0.29 ns at the slow corner on global routes | cts-1, groute-1 |
+| hold, both corners | no negative slack | +0.08 ns on global routes | groute-2 |
 | frames delivered intact, all ports at line rate | 100% | 100% | bench `workload` |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | bench `workload`, `mixed` |
 | cells | about 32,000 planned; at most 1.5 times the 64,000 of the locked limits | 92,604 by the sign-off size check, which passes; 62,744 without buffers, ties and clock gates | place-3, place-2 |
@@ -35,7 +35,7 @@ names refer to [runs/README.rst](runs/README.rst).
 | clock insertion and skew | 3.5 ns and 0.6 ns per domain | at most 3.08 ns and 0.19 ns, every mode; tree means within 0.08 ns in test modes | cts-1 |
 | static IR drop at peak | 1.6% per rail | not run yet | |
 | supply EM at peak | 35% of the LEF DC limit | not run yet | |
-| clock trunks | twice minimum width and spacing | rule set on 5,064 trunk nets; not checked on routed wires yet | cts-1 |
+| clock trunks | twice minimum width and spacing | rule set on the 369 trunk nets above the leaf buffers; not checked on routed wires yet | cts-2 |
 | DRC and LVS | clean | not run yet | |
 
 ## Status
@@ -51,13 +51,17 @@ and skew limits in every mode (run `cts-1`).
 
 What is open, in the order of the next work:
 
-- Global routing leaves 892 tracks of overflow (mostly Metal2, where the
-  clock trunks cross the logic), so detailed routing, fill, seal ring and GDS
-  are not built, and with them the EM, IR, DRC, LVS and trunk checks and the
-  whole sign-off run. Hold fails by 0.29 ns on the global routes.
+- Global routing leaves 604 tracks of overflow (run `groute-2`), all at the
+  ends of the frame-buffer SRAM pairs, where the array ring's lower row, the
+  classifier's context table and a slot table are placed against the SRAMs.
+  Detailed routing is scripted but not run, so fill, seal ring and GDS are
+  not built, and with them the EM, IR, DRC, LVS and trunk checks and the
+  whole sign-off run.
 - Capture mode misses setup by up to 5.0 ns: the SPI register reads have two
   core periods in the field mode but one at speed, and the SRAM output
-  registers get no clock in capture, by design.
+  registers get no clock in capture, by design. Since the hold repair on
+  global routes, the `rmii3_txd[0]` scan-output path also misses capture
+  setup.
 - The mutation check of the sign-off command: the RTL as the check reads it
   fails the bench, so no mutant score exists yet.
 - The cell count is nearly three times the planned 32,000, although within
