@@ -5,7 +5,9 @@ The plan of Beguinet-IEC was reviewed before design work by reviewers who had
 only the requirements and the plan. Each finding below came with a concrete
 failing case. The specification carries every fix, and the last column names
 the testbench run (``+test=NAME``), script or sign-off check that covers it.
-A second reading of the plan found cases 10 to 13.
+A second reading of the plan found cases 10 to 13. Cases 14 to 16 came from
+the first runs of the testbench and of synthesis, and changed the
+architecture, so they are kept here with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +139,32 @@ A second reading of the plan found cases 10 to 13.
        or not, and every cut-through starts from that point.
      - ``mixed``: a tagged frame then untagged ones, every latency equal and at
        most 40
+   * - 14
+     - Port 0 cuts through back-to-back frames to port 2. The start event
+       crosses into REF_CLK and the receive words into CORE_CLK through
+       synchronizers, and as the clocks' phase drifts the latency moves between
+       27 and 30 core cycles from frame to frame.
+     - high
+     - The receiver notes the REF_CLK cycle of byte 19, the descriptor carries
+       it, and the transmitter raises ``tx_en`` ten cycles later. All four MACs
+       share REF_CLK, so the latency is 36 core cycles on every frame.
+     - ``workload`` and ``mixed``: every latency equal to the first
+   * - 15
+     - A Sync frame gets 2360 ns of residence added where 2400 ns passed at
+       the pins, because the receive SFD event toggles one edge after the SFD
+       is sampled and the transmit event one edge before the far end samples
+       it.
+     - medium
+     - The transmit SFD event toggles two edges later, so both stamps lie the
+       same distance from the pins.
+     - ``ptp`` and ``time_wrap``: correction within 4 core cycles of the
+       residence at the pins
+   * - 16
+     - The first synthesis at 12 array cells gives 133,569 cells against about
+       32,000 planned, because the kit has no flip-flop with an enable and no
+       clock gate was inferred.
+     - medium
+     - The array has 8 cells, the size nearest the plan, and synthesis infers
+       clock gates: 92,604 cells. The remaining excess comes from 22,917
+       registers against an estimate of 11,000, and stays open.
+     - cell count by unit and by array size with the runs; sign-off size check
