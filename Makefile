@@ -206,3 +206,46 @@ cell-count: $(FLOW_DIR)/synth.v $(foreach size,$(OTHER_ARRAY_SIZES),$(FLOW_DIR)/
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Scan shift and reset X checks
+CHECK_DIR := build/own_checks
+KIT_REF := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	views/droop_supply_pkg.sv views/droop_monitor_model.sv
+SIM_RTL := $(filter-out rtl/droop_monitor.sv,$(RTL))
+SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(SIMULATE_GATES)" --models $(SIM_MODELS) \
+	--netlist $(FLOW_DIR)/placed.v --chains $(FLOW_DIR)/chains.txt
+RESET_XCHECK = python3 scripts/reset_xcheck.py --models $(SIM_MODELS) --registers-from $(FLOW_DIR)/placed.v
+
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad reset-xcheck-netlist
+
+# Shift a pattern through every chain of the placed netlist
+scan-shift: $(FLOW_DIR)/placed.def
+	$(SCAN_SHIFT) --work $(CHECK_DIR)/scan_shift
+
+# Show that a chain cut short fails the shift check
+scan-shift-bad: $(FLOW_DIR)/placed.def
+	@if $(SCAN_SHIFT) --work $(CHECK_DIR)/scan_shift_bad --cut-chain 2; then \
+	  echo "scan-shift-bad: the cut chain passed"; exit 1; fi
+	@grep -q "^ERROR.*scan shift: chain 2 FAILED" $(CHECK_DIR)/scan_shift_bad/scan_shift.log && \
+	  grep -q "^scan shift: FAIL, 1 of 4 chains" $(CHECK_DIR)/scan_shift_bad/scan_shift.log || \
+	  { echo "scan-shift-bad: the failure is not the cut chain"; exit 1; }
+	@echo "scan-shift-bad: the cut chain was found"
+
+# No register with a reset and no output pin is unknown after reset
+reset-xcheck: $(FLOW_DIR)/placed.def
+	$(RESET_XCHECK) --simulator "$(SIMULATE)" --design $(SIM_RTL) --work $(CHECK_DIR)/reset_xcheck
+
+reset-xcheck-netlist: $(FLOW_DIR)/placed.def
+	$(RESET_XCHECK) --simulator "$(SIMULATE_GATES)" --view netlist --work $(CHECK_DIR)/reset_xcheck_netlist
+
+# Show that a register without its reset fails the reset check
+reset-xcheck-bad: $(FLOW_DIR)/placed.def
+	@if $(RESET_XCHECK) --simulator "$(SIMULATE)" --design $(SIM_RTL) --work $(CHECK_DIR)/reset_xcheck_bad \
+	  --patch tests/reset_xcheck_bad.patch; then echo "reset-xcheck-bad: the patched RTL passed"; exit 1; fi
+	@grep -q "X in register u_core/u_mac0/u_tx/state_q" $(CHECK_DIR)/reset_xcheck_bad/reset_xcheck.log || \
+	  { echo "reset-xcheck-bad: the failure is not the register without reset"; exit 1; }
+	@echo "reset-xcheck-bad: the register without reset was found"
