@@ -32,6 +32,8 @@ names refer to [runs/README.rst](runs/README.rst).
 | die | square, 60 pads, seal ring, fill | 3.05 x 3.05 mm, core 2.31 mm, 60 pads; no seal ring or fill yet | place-3 |
 | scan | 4 chains, balanced within one flop | 5,730 / 5,729 / 5,729 / 5,729 flops | place-3 |
 | equivalence, placed netlist against RTL | proved | proved | place-3 |
+| scan shift through every chain | each scan output its chain length behind | pass on the placed netlist | [own checks](runs/own_checks.rst) |
+| four-state reset | no control output unknown after reset | none of 15 pins and 6,492 reset bits unknown | [own checks](runs/own_checks.rst) |
 | clock insertion and skew | 3.5 ns and 0.6 ns per domain | at most 3.08 ns and 0.19 ns, every mode; tree means within 0.08 ns in test modes | cts-1 |
 | static IR drop at peak | 1.6% per rail | not run yet | |
 | supply EM at peak | 35% of the LEF DC limit | not run yet | |
@@ -47,7 +49,8 @@ global placement with timing met at the slow corner, the placed netlist
 proved equal to the RTL, the floorplan and placed-design checks, and the
 early sign-off of the constraints. All of this runs in CI. Clock trees are
 built for the three clocks to one insertion target and meet the insertion
-and skew limits in every mode (run `cts-1`).
+and skew limits in every mode (run `cts-1`). The scan shift simulation and
+the four-state reset check pass, outside CI.
 
 What is open, in the order of the next work:
 
