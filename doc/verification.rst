@@ -107,11 +107,13 @@ run              what it checks                                                 
                  counters ``RX_BAD``, ``RX_DROP`` and ``TX_DROP``
 ``lookup``       misses, row selection by frame ID, ROWS 0, VLAN tag, entry             Classifier, Forwarding and slot table
                  priority and slot windows
-``buffer_full``  ports 0 and 1 store and forward to port 2 at line rate until the        Ingress, Frame buffer and crossbar
-                 buffers overflow, then normal traffic on all ports
-``spi``          reset values and read-back of the register map, classifier shadow      SPI port, Droop monitor, Time-stamp unit
-                 words, accesses during traffic, counter clear, interrupts, droop
-                 monitor, time base, ``sync_in`` and ``sync_out``
+``buffer_full``  a frame with an odd dibit on port 1, then ports 0 and 1 store and       MAC receiver, Ingress, Frame buffer and crossbar
+                 forward to port 2 at line rate until the buffers overflow, normal
+                 traffic on all ports, and a frame cut by a full buffer behind a
+                 long frame
+``spi``          reset values and read-back of the register map, classifier shadow      SPI port, Classifier, Droop monitor, Time-stamp unit
+                 words and all 16 entries, accesses during traffic, counter clear,
+                 interrupts, droop monitor, time base, ``sync_in`` and ``sync_out``
 ``resets``       core datapath, each MAC, SPI chip select and chip reset in             Resets
                  mid-traffic, and an access right after each of them
 ``retarget``     live retarget of entry 0 from context 8 to 9 while frames run          Context store, Classifier
@@ -127,6 +129,21 @@ In ``buffer_full`` a frame may be dropped, but every frame that leaves must
 be whole and correct, and the delivered frames plus ``RX_DROP`` of ports 0
 and 1 plus ``TX_DROP`` of port 2 must add up to the frames offered.
 
+The ``buffer_full`` run starts with a 64-byte frame and one more dibit as the
+first frame of port 1, followed by a good frame. The odd last word reaches the
+receive FIFO one REF_CLK cycle after the word that wraps its pointer, so a
+wrong full flag would lose the end of the frame and the good frame after it.
+The run ends with a 1400-byte and a 1000-byte frame from port 1, both stored
+and forwarded to port 3. The second one is cut by the full buffer, and its end
+is received while port 3 still sends the first, so its bad flag must still be
+set when port 3 reaches it. It is counted in ``RX_BAD`` of port 1 and
+``TX_DROP`` of port 3, and it must not leave.
+
+In ``spi``, every classifier entry is committed with its own ``BASE``,
+``ROWS`` and ``CONTEXT``, and all 16 are then read back. Entry 0 is committed
+once more and entry 15 read again, so that a write that also lands in another
+entry is caught whichever entry it reaches.
+
 During a reset in ``resets``, a frame whose ingress or egress port is in
 reset may be lost, and a frame that leaves with a bad FCS is accepted while
 any reset is in progress. A frame with a good FCS must always match a due
@@ -137,8 +154,10 @@ Results
 -------
 
 All runs pass on the RTL. The wall times below are for one run at a time on
-one core. Together the runs take about 17 s, under the 40 s that the
-sign-off bench check allows.
+one core. The times of ``buffer_full`` and ``spi`` were taken while other
+simulations ran on the machine, which slowed ``workload`` from 2.3 s to 3.7 s.
+Together the runs took 28 s in the sign-off bench check on that loaded
+machine, under the 40 s that it allows.
 
 ===============  ======  ==============  =========  ==============================================
 run              result  simulated time  wall time  figures
@@ -147,8 +166,8 @@ run              result  simulated time  wall time  figures
 ``ptp``          pass    0.24 ms         0.7 s      correction error 0.1 to 0.4 ns over 32 frames
 ``errors``       pass    0.40 ms         1.0 s
 ``lookup``       pass    0.67 ms         1.4 s
-``buffer_full``  pass    0.93 ms         2.0 s      44 frames offered, 27 delivered, 17 dropped
-``spi``          pass    1.31 ms         2.5 s
+``buffer_full``  pass    1.18 ms         4.2 s      44 frames offered, 27 delivered, 17 dropped
+``spi``          pass    1.41 ms         4.8 s
 ``resets``       pass    0.99 ms         1.8 s      42 frames lost and 8 cut inside reset windows
 ``retarget``     pass    0.57 ms         1.1 s      60 frames with each context
 ``time_wrap``    pass    0.35 ms         0.7 s      correction error -6.5 to 1.0 ns
@@ -167,7 +186,30 @@ The bench does not check the following:
 - the scan modes, since ``test_mode`` and ``scan_en`` stay at 0,
 - SPI clocks below 25 MHz and receivers that see a shortened preamble,
 - the exact position of a ``sync_out`` pulse, which is only checked to lie
-  within 250 ns after a multiple of ``SYNC_OUT_PERIOD``.
+  within 250 ns after a multiple of ``SYNC_OUT_PERIOD``,
+- the ``lt`` flags right after a reload and the plane bits of the last cell,
+  because no context of the bench runs ``SELLT`` before a compare or uses
+  every field of cell 7.
+
+Mutants that change nothing at the pins
+---------------------------------------
+
+Some mutants of the sign-off mutation check cannot be caught by any test at
+the pins, because the value they change is never used:
+
+- A lost reset of ``header_last_q`` in an ingress unit. Every complete header
+  writes it before the lookup request that leads to its only use, and a
+  datapath reset clears that request.
+- A context SRAM output register loaded after a write as well as after a
+  read. Its only users, the host read and the reload beats, take it one
+  cycle after a read of their own, which overwrites it.
+- The test clock of the REF_CLK domains inverted. It acts only while
+  ``test_mode`` is high, and then every output pin is held low, ``txd[0]``
+  aside, which carries the scan output only while ``scan_en`` is high.
+- The start of the round robin among the readers of one frame buffer. It
+  only changes which of two readers gets a word first, by a few core cycles,
+  and every egress unit keeps words queued ahead of its MAC while
+  cut-through starts are timed in REF_CLK.
 
 Running
 -------

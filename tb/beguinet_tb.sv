@@ -334,7 +334,8 @@ module beguinet_tb;
 
   function automatic bit frame_bad(frame f);
     int length = f.data.size();
-    return f.corrupt_fcs || f.error_byte >= 0 || length < 64 || length > 1522;
+    return f.corrupt_fcs || f.error_byte >= 0 || f.extra_dibits > 0 || length < 64 ||
+           length > 1522;
   endfunction
 
   // Work out the bench setup's result for a frame
@@ -632,6 +633,18 @@ module beguinet_tb;
     set_irq_enable(5'h1F);
     load_bench_setup();
 
+    // Send 64 bytes and one more dibit as the first frame of port 1. Its odd last word is
+    // pushed one REF_CLK cycle after the word that wraps the receive FIFO pointer, while the
+    // FIFO still holds that word.
+    note("buffer_full: frame with a dribble dibit on port 1");
+    begin
+      frame dribble = make_frame(1, 64, BENCH_TYPE, 16'h8007);
+      dribble.extra_dibits = 1;
+      offer_bench(dribble);
+      offer_bench(make_frame(1, 80, BENCH_TYPE, 16'h8007));
+    end
+    wait_traffic();
+
     // Fill with long frames at line rate from ports 0 and 1 to port 2
     note("buffer_full: ports 0 and 1 to port 2 at line rate");
     for (int i = 0; i < 22; i++)
@@ -657,9 +670,11 @@ module beguinet_tb;
 
     // Frames cut by a full buffer end bad and are dropped at egress
     for (int p = 0; p < 2; p++) begin
+      int cut;
       reg_read(REG_COUNTERS + 8 * p + RX_BAD, value);
-      expected_count[p][RX_BAD] += int'(value);
-      if (int'(value) > expected_count[2][TX_DROP])
+      cut = int'(value) - expected_count[p][RX_BAD];
+      expected_count[p][RX_BAD] += cut;
+      if (cut < 0 || cut > expected_count[2][TX_DROP])
         fail($sformatf("buffer_full: port %0d counts %0d bad frames", p, value));
     end
     note($sformatf("buffer_full: %0d offered, %0d delivered, %0d dropped", offered,
@@ -675,6 +690,19 @@ module beguinet_tb;
     for (int i = 0; i < 4; i++)
       for (int p = 0; p < 4; p++) offer_bench(make_frame(p, 101 + 21 * i, BENCH_TYPE,
                                                          16'h8004 + 16'(p ^ 2), 40));
+    wait_traffic();
+
+    // Cut the second of two long frames to port 3. Its end is received while port 3 still
+    // sends the first, and it must be dropped there as bad.
+    note("buffer_full: frame cut by the buffer behind a long frame");
+    begin
+      frame cut = make_frame(1, 1000, BENCH_TYPE, 16'h8007);
+      offer_bench(make_frame(1, 1400, BENCH_TYPE, 16'h8007));
+      account(cut);
+      expected_count[1][RX_BAD]++;
+      expected_count[3][TX_DROP]++;
+      send_queue[1].push_back(cut);
+    end
     wait_traffic();
     finish_traffic_checks();
   endtask
@@ -795,7 +823,7 @@ module beguinet_tb;
     note("spi: classifier entries");
     foreach (entries[i]) begin
       int e = entries[i];
-      bit [31:0] config_word = {1'b1, 7'h55, 8'(e), 8'(16 * e), 2'b11, 6'(e + 40)};
+      bit [31:0] config_word = classifier_config(e);
       reg_write(REG_CLS + 4 * e, 32'hABC0_0000 | e);
       reg_write(REG_CLS + 4 * e + 1, {16'(e + 'h200), 16'(e + 'h100)});
       reg_expect(REG_CLS + 4 * e, 0);
@@ -805,7 +833,15 @@ module beguinet_tb;
       reg_expect(REG_CLS + 4 * e + 1, {16'(e + 'h200), 16'(e + 'h100)});
       reg_expect(REG_CLS + 4 * e + 2, config_word & 32'h80FF_FF3F);
     end
-    foreach (entries[i]) reg_write(REG_CLS + 4 * entries[i] + 2, 0);
+
+    // Commit every entry, then read them all back
+    note("spi: each classifier entry keeps its own fields");
+    for (int e = 0; e < 16; e++) reg_write(REG_CLS + 4 * e + 2, classifier_config(e));
+    for (int e = 0; e < 16; e++)
+      reg_expect(REG_CLS + 4 * e + 2, classifier_config(e) & 32'h80FF_FF3F);
+    reg_write(REG_CLS + 2, classifier_config(0));
+    reg_expect(REG_CLS + 4 * 15 + 2, classifier_config(15) & 32'h80FF_FF3F);
+    for (int e = 0; e < 16; e++) reg_write(REG_CLS + 4 * e + 2, 0);
 
     note("spi: forwarding rows and contexts");
     foreach (rows[i]) reg_write(REG_FWD + rows[i], {8'(rows[i]), 8'(~rows[i]), 8'(i), 8'h3C});
@@ -990,6 +1026,11 @@ module beguinet_tb;
     reg_write(REG_INCR_FRAC, 32'hAAAA_AAAB);
     expect_irq(5'b00000);
   endtask
+
+  // Classifier CFG word with a BASE, ROWS and CONTEXT of its own for each entry
+  function automatic bit [31:0] classifier_config(int e);
+    return {1'b1, 7'h55, 8'(e), 8'(16 * e), 2'b11, 6'(e + 40)};
+  endfunction
 
   // Difference of two sync_in captures against their sampling edges
   function automatic void check_capture_step(bit [63:0] first, bit [63:0] second, realtime step);

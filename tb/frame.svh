@@ -8,6 +8,7 @@ class frame;
   byte unsigned data[$];
   int gap = 12;
   int error_byte = -1;
+  int extra_dibits;
   bit corrupt_fcs;
 
   // Expected result at egress

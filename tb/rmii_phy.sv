@@ -50,6 +50,7 @@ module rmii_phy #(
     dibits.push_back(2'b11);
     foreach (line_bytes[i])
       for (int k = 0; k < 4; k++) dibits.push_back(line_bytes[i][2*k +: 2]);
+    repeat (f.extra_dibits) dibits.push_back(2'b10);
 
     // Send it, stamping the sampling edges
     foreach (dibits[k]) begin
