@@ -361,14 +361,18 @@ foreach position [array names array_members] {
 # come back west along the bottom row, so every neighbour link, the wrap
 # included, spans one cell. Each region holds its cell's registers and own
 # logic at the array density.
+#
+# The ring stays a full lane away from the buffer pairs. The SRAMs block
+# Metal1 to Metal4, so every vertical wire that passes a pair, and every wire
+# that leaves its channel, turns in the lane beside the pair's inner end.
 set positions [lsort -integer [array names array_members]]
 if {[llength $positions] != $array_cells} {
   puts "floorplan: [llength $positions] array cells found by name, no array regions"
 } else {
   set largest [tcl::mathfunc::max {*}[lmap position $positions {set array_area($position)}]]
   set row_cells [expr {$array_cells / 2}]
-  set ring_x0 [expr {$core_x + $mac_band + [width_of $upper] + $macro_channel}]
-  set ring_x1 [expr {$core_x1 - $mac_band - [width_of $upper] - $macro_channel}]
+  set ring_x0 [expr {$core_x + $mac_band + [width_of $upper] + $ring_clearance}]
+  set ring_x1 [expr {$core_x1 - $mac_band - [width_of $upper] - $ring_clearance}]
   set region_width [expr {($ring_x1 - $ring_x0) / $row_cells}]
   set region_height [expr {$largest / $array_density / $region_width}]
   set ring_top [expr {$ctx_b_y - $macro_channel}]

@@ -102,9 +102,10 @@ set keepout_size 250.0
 set monitor_master droop_monitor
 set macro_channel 40.0
 set reload_channel 60.0
-set buffer_channel 60.0
+set buffer_channel 100.0
 set mac_band 120.0
 set south_band 200.0
+set ring_clearance 100.0
 set array_cells 8
 set array_density 0.55
 
