@@ -11,23 +11,45 @@ slow corner was loaded. Overflow is in tracks, and DRC stays empty until
 the flow routes in detail. Cells are those of the synthesized
 netlist.
 
-========  ============  ============  =====  ========  =====  ========  ===  ========  =======
-run       commit        stage         WNS    TNS       hold   overflow  DRC  area mm2  cells
-========  ============  ============  =====  ========  =====  ========  ===  ========  =======
-synth-1   6660396       synthesis     -5.21  -13017    --     --        --   --        128,452
-place-1   0237131       placement     -3.93  -4190.59  --     --        --   3.35      133,569
-place-2   842f423       placement     +0.17  0.00      --     --        --   2.95      92,564
-place-3   409a00f       placement     +0.17  0.00      --     --        --   2.95      92,636
-cts-1     2f1d30f       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
-groute-1  2f1d30f       global route  +0.21  0.00      -0.29  892       --   3.03      92,636
-cts-2     2edac2a       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
-groute-2  2edac2a       global route  +0.27  0.00      +0.08  604       --   3.04      92,636
-========  ============  ============  =====  ========  =====  ========  ===  ========  =======
+=========  ============  ============  =====  ========  =====  ========  ===  ========  =======
+run        commit        stage         WNS    TNS       hold   overflow  DRC  area mm2  cells
+=========  ============  ============  =====  ========  =====  ========  ===  ========  =======
+synth-1    6660396       synthesis     -5.21  -13017    --     --        --   --        128,452
+place-1    0237131       placement     -3.93  -4190.59  --     --        --   3.35      133,569
+place-2    842f423       placement     +0.17  0.00      --     --        --   2.95      92,564
+place-3    409a00f       placement     +0.17  0.00      --     --        --   2.95      92,636
+cts-1      2f1d30f       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
+groute-1   2f1d30f       global route  +0.21  0.00      -0.29  892       --   3.03      92,636
+cts-2      2edac2a       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
+groute-2   2edac2a       global route  +0.27  0.00      +0.08  604       --   3.04      92,636
+groute-3   0f47e32       global route  +0.20  0.00      +0.10  365       --   3.04      92,636
+groute-4   trial         global route  -0.32  -0.45     +0.10  1,149     --   3.05      92,636
+groute-5   trial         global route  -0.17  -0.17     +0.10  2,516     --   3.04      92,636
+groute-6   trial         global route  0.00   0.00      +0.10  484       --   3.05      92,636
+groute-7   0f47e32       global route  +0.40  0.00      +0.10  248       --   3.03      92,636
+groute-8   trial         global route  -1.35  -5.51     +0.10  4,703     --   3.04      92,636
+groute-9   trial         global route  +0.39  0.00      +0.10  1,102     --   3.04      92,636
+groute-10  trial         global route  +0.09  0.00      +0.10  639       --   3.03      92,636
+groute-11  trial         global route  --     --        --     2,898     --   --        92,636
+groute-12  trial         global route  --     --        --     1,359     --   --        92,636
+groute-13  trial         global route  +0.06  0.00      +0.10  960       --   3.05      92,636
+groute-14  trial         global route  +0.30  0.00      +0.10  255       --   3.04      92,636
+groute-15  trial         global route  +0.25  0.00      +0.10  514       --   3.03      92,636
+groute-16  trial         global route  +0.32  0.00      +0.10  287       --   3.03      92,636
+=========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout.
 ``place-2`` used the RTL as it stood before the classifier, register bank,
 frame buffer and egress were pipelined; ``place-3`` is the same flow on the
-pipelined RTL, as CI builds it.
+pipelined RTL, as CI builds it. Rows marked ``trial`` ran a change that was
+rejected at global routing, or the committed flow on a second placement seed
+(``groute-7`` and ``groute-9``); the routing record says what each tried.
+
+The runs from ``groute-3`` on each change the floorplan and are placed
+anew. ``groute-7``, ``groute-9``, ``groute-11``, ``groute-14`` and
+``groute-16`` repeat ``groute-3``, the committed flow, ``groute-5``,
+``groute-13`` and ``groute-15`` with a second seed of global placement. ``groute-11`` and ``groute-12`` were
+stopped in the hold repair, so their overflow is that of the first route.
 
 Records
 -------
@@ -39,5 +61,6 @@ record                    what it decided
 ``cell_count.rst``        cells by unit, and the array size of 8
 ``placement.rst``         clock gating, synthesis margin and the order of placement steps
 ``cts.rst``               clock trees to one insertion target, and the routing overflow
-``routing.rst``           the trunk rule on the trunks alone, and hold repair on global routes
+``routing.rst``           the trunk rule on the trunks alone, hold repair on global routes,
+                          and the wider buffer channels and lanes beside the pairs
 ========================  ==============================================================
