@@ -23,7 +23,7 @@ names refer to [runs/README.rst](runs/README.rst).
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at the slow corner | 6.667 ns, no negative slack | WNS +0.17 ns, TNS 0 after placement | place-3 |
-| hold, both corners | no negative slack | +0.08 ns on global routes | groute-2 |
+| hold, both corners | no negative slack | +0.10 ns on global routes | groute-3 |
 | frames delivered intact, all ports at line rate | 100% | 100% | bench `workload` |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | bench `workload`, `mixed` |
 | cells | about 32,000 planned; at most 1.5 times the 64,000 of the locked limits | 92,604 by the sign-off size check, which passes; 62,744 without buffers, ties and clock gates | place-3, place-2 |
@@ -55,9 +55,10 @@ the four-state reset check pass, outside CI.
 
 What is open, in the order of the next work:
 
-- Global routing leaves 604 tracks of overflow (run `groute-2`), all at the
-  ends of the frame-buffer SRAM pairs, where the array ring's lower row, the
-  classifier's context table and a slot table are placed against the SRAMs.
+- Global routing leaves 365 tracks of overflow (run `groute-3`), mostly in
+  the lanes beside the frame-buffer SRAM pairs, which block Metal1 to
+  Metal4. The placer keeps no port's units near that port's pads and SRAMs,
+  and the next floorplan should.
   Detailed routing is scripted but not run, so fill, seal ring and GDS are
   not built, and with them the EM, IR, DRC, LVS and trunk checks and the
   whole sign-off run.
