@@ -144,6 +144,19 @@ In ``spi``, every classifier entry is committed with its own ``BASE``,
 once more and entry 15 read again, so that a write that also lands in another
 entry is caught whichever entry it reaches.
 
+The ``array`` run has two groups of programs for state that a reload must
+set. In the first, cell 2 selects with ``SELLT`` on the ``lt`` flag of cell 1
+from the first stepped half-word, while cell 1 only compares from half-word 4
+on (window 1). The first half-words must therefore pass unchanged, which they
+do only if the reload cleared ``lt`` for that port. The second group is three
+contexts in which only the last cell acts, and it sends its immediate
+(0x5A3C) on every step. The second context has the 14 control bits of that
+cell inverted, so the cell never runs and the data passes, and the third has
+the immediate inverted. The three frames of the group carry the same
+payload. If either part of the cell's field is never loaded, two of the
+contexts give the same output while their expected outputs differ, whatever
+value the cell held before.
+
 During a reset in ``resets``, a frame whose ingress or egress port is in
 reset may be lost, and a frame that leaves with a bad FCS is accepted while
 any reset is in progress. A frame with a good FCS must always match a due
@@ -156,8 +169,9 @@ Results
 All runs pass on the RTL. The wall times below are for one run at a time on
 one core. The times of ``buffer_full`` and ``spi`` were taken while other
 simulations ran on the machine, which slowed ``workload`` from 2.3 s to 3.7 s.
-Together the runs took 28 s in the sign-off bench check on that loaded
-machine, under the 40 s that it allows.
+The time of ``array`` was taken with the sign-off check's build, in which
+``workload`` took 3.6 s. Together the runs took 31 s in the sign-off bench
+check, under the 40 s that it allows.
 
 ===============  ======  ==============  =========  ==============================================
 run              result  simulated time  wall time  figures
@@ -172,7 +186,7 @@ run              result  simulated time  wall time  figures
 ``retarget``     pass    0.57 ms         1.1 s      60 frames with each context
 ``time_wrap``    pass    0.35 ms         0.7 s      correction error -6.5 to 1.0 ns
 ``mixed``        pass    0.24 ms         0.6 s      ``cut_through_cycles`` 36
-``array``        pass    1.10 ms         2.8 s
+``array``        pass    1.44 ms         4.4 s
 ===============  ======  ==============  =========  ==============================================
 
 Over all runs, the simulator's line coverage reaches 97.5% of the RTL's
@@ -186,16 +200,14 @@ The bench does not check the following:
 - the scan modes, since ``test_mode`` and ``scan_en`` stay at 0,
 - SPI clocks below 25 MHz and receivers that see a shortened preamble,
 - the exact position of a ``sync_out`` pulse, which is only checked to lie
-  within 250 ns after a multiple of ``SYNC_OUT_PERIOD``,
-- the ``lt`` flags right after a reload and the plane bits of the last cell,
-  because no context of the bench runs ``SELLT`` before a compare or uses
-  every field of cell 7.
+  within 250 ns after a multiple of ``SYNC_OUT_PERIOD``.
 
 Mutants that change nothing at the pins
 ---------------------------------------
 
 Some mutants of the sign-off mutation check cannot be caught by any test at
-the pins, because the value they change is never used:
+the pins, because the value they change is never used or only moves an
+internal event by a few core cycles:
 
 - A lost reset of ``header_last_q`` in an ingress unit. Every complete header
   writes it before the lookup request that leads to its only use, and a
@@ -206,10 +218,22 @@ the pins, because the value they change is never used:
 - The test clock of the REF_CLK domains inverted. It acts only while
   ``test_mode`` is high, and then every output pin is held low, ``txd[0]``
   aside, which carries the scan output only while ``scan_en`` is high.
-- The start of the round robin among the readers of one frame buffer. It
-  only changes which of two readers gets a word first, by a few core cycles,
-  and every egress unit keeps words queued ahead of its MAC while
-  cut-through starts are timed in REF_CLK.
+- The round robin among the readers of one frame buffer, at its start or
+  turned into a fixed order. Two readers compete only for a multicast frame
+  or two frames from the same ingress port. Each reader takes words only
+  while at most two wait in its egress unit, so once its queue is full it
+  asks for one word every 48 core cycles, the time its MAC needs to send
+  one. The reader that loses waits one cycle in the steady state and about
+  six at the start of a frame, while the MAC sends the preamble and SFD
+  (96 core cycles) before it needs the first word. Cut-through starts are
+  timed from the receiver in REF_CLK, and store-and-forward starts do not
+  wait for data. Back-to-back multicast frames of 64 to 1000 bytes from
+  port 0, cut through and stored and forwarded, pass the bench with this
+  mutant as without it, both to ports 2 and 3 while ports 2 and 3 send to
+  ports 0 and 1, and to ports 1 and 3 or 1 to 3 with the other ports idle.
+  A later release of the frame's slot, by a few
+  core cycles, could only change which frame a full buffer drops, and the
+  bench accepts any such drop.
 
 Running
 -------

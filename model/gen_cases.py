@@ -12,7 +12,7 @@ if __package__ in (None, ""):
 from . import ptp
 from .array import (ADD, AND, CMP, MASK, MOV, NOP, OR, OUT, OUTEQ, SEL, SELLT, SHL, SHR, SUB, XOR,
                     A_D, A_IMM, A_LEFT, A_R0, A_R1, A_R2, A_R3, A_RIGHT, B_D, B_IMM, B_R0, B_R1,
-                    WIN_0, WIN_1, WIN_ALWAYS, WIN_NEVER, Cell, Plane, plane_to_words)
+                    WIN_0, WIN_1, WIN_ALWAYS, WIN_NEVER, Cell, Plane, decode_cell, plane_to_words)
 from .casefile import CaseFrame, CaseWriter
 from .chip import Chip, cls_address, ctx_address, default_fwd_address, forward_word, fwd_address
 from .classifier import Entry
@@ -564,6 +564,25 @@ def array_programs(cells):
     # Every cell writes the output in every phase
     programs.append(("all cells out", plane(
         [cell(OUT, a=A_IMM, imm=0x1000 + index) for index in range(cells)])))
+
+    # Less-than flag straight after a reload
+    programs.append(("sellt after reload", plane([
+        cell(NOP),
+        cell(CMP, a=A_D, b=B_IMM, win=WIN_1, imm=0x8000),
+        cell(SELLT, a=A_IMM, b=B_D, imm=0x0F0F),
+        cell(OUT, a=A_LEFT, last=True),
+    ], w1=(4, 255))))
+
+    # Last cell's field, then its control bits and its immediate complemented. The three
+    # frames carry the same payload, so a field part that never loads makes two of them equal.
+    field = cell(OUT, a=A_IMM, imm=0x5A3C)
+    control_mask = (1 << 14) - 1
+    variants = [("last cell out", field.encode()),
+                ("last cell control inverted", field.encode() ^ control_mask),
+                ("last cell immediate inverted", field.encode() ^ 0xFFFF << 14)]
+    for name, bits in variants:
+        program = plane([cell(NOP)] * last_cell + [decode_cell(bits)])
+        programs.append((name, program))
     return programs
 
 
@@ -591,10 +610,13 @@ def array_case(cells):
 
     # Build one payload list and send it on every port
     lengths = {"window saturation": [600]}
+    shared = {}
     plan = []
     for number, (name, _) in enumerate(programs):
         for length in lengths.get(name, [64, 128]):
             payload = bytes(case.rng.randrange(256) for _ in range(length - 20))
+            if name.startswith("last cell"):
+                payload = shared.setdefault(length, payload)
             plan.append((number, name, length, payload))
     for number, name, length, payload in plan:
         for port in range(4):
