@@ -31,7 +31,7 @@ names refer to [runs/README.rst](runs/README.rst).
 | starting utilization | 53% | 53.0% (55.6% after placement) | place-3 |
 | die | square, 60 pads, seal ring, fill | 3.05 x 3.05 mm, core 2.31 mm, 60 pads; no seal ring or fill yet | place-3 |
 | scan | 4 chains, balanced within one flop | 5,730 / 5,729 / 5,729 / 5,729 flops | place-3 |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | sign-off `mutants`, commit `d58c028` |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants`, commit `5ec5631` |
 | equivalence, placed netlist against RTL | proved | proved | place-3 |
 | scan shift through every chain | each scan output its chain length behind | pass on the placed netlist | [own checks](runs/own_checks.rst) |
 | four-state reset | no control output unknown after reset | none of 15 pins and 6,492 reset bits unknown | [own checks](runs/own_checks.rst) |
@@ -67,8 +67,8 @@ What is open, in the order of the next work:
   registers get no clock in capture, by design. Since the hold repair on
   global routes, the `rmii3_txd[0]` scan-output path also misses capture
   setup.
-- Mutants that still survive the bench: the mutation check passes (27 of 30
-  over all modules, 17 of 20 in control logic), and the survivors are listed
+- Mutants that still survive the bench: the mutation check passes (28 of 30
+  over all modules, 18 of 20 in control logic), and the survivors are listed
   with their reasons in [doc/verification.rst](doc/verification.rst).
 - The cell count is nearly three times the planned 32,000, although within
   the size check of the locked limits. The design holds about 23,000
