@@ -58,6 +58,7 @@ capture.
 Hand-off views
 --------------
 
-``make views`` builds the views that chip integration needs from the routed
-database: the GDS with seal ring and fill, a LEF abstract, Liberty at the
-slow, typical and fast corners, the netlist, SPEF and the SDC of each mode.
+The views that chip integration needs come from the routed database: the
+GDS with seal ring and fill, a LEF abstract, Liberty at the slow, typical and
+fast corners, the netlist, SPEF and the SDC of each mode. The flow does not
+reach the routed database yet, so none of them is built.

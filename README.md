@@ -82,10 +82,13 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit tests, checks that the generated bench cases are up
-to date, runs the sign-off command on the design and the bench, and takes the
-chip through synthesis, floorplan, power grid and global placement with the
-floorplan, equivalence and early constraint checks. `make signoff` rebuilds
-every stage from a clean checkout and runs the whole sign-off.
+to date, runs the sign-off command on the design, the bench and its mutants,
+and takes the chip through synthesis, floorplan, power grid and global
+placement with the floorplan, placed-design, equivalence and early constraint
+checks. `make cts groute clock-report` continues to the clock trees and
+global routing, and `make scan-shift reset-xcheck` runs the scan and reset
+simulations. `make signoff` builds the stages that CI builds and runs the
+whole sign-off, which cannot pass until the chip is routed.
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst)
 (synthesis, layout, simulation and equivalence), the IHP SG13G2 kit under
@@ -100,10 +103,11 @@ verdict `SIGNOFF PASS` signs the chip off.
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
+| `tests/` | bench cases, bad inputs of the own checks, scan and reset benches |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | timing constraints of the three modes |
 | `flow/` | layout scripts by stage |
 | `tools/` | synthesis script and tool invocations |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run records, report excerpts and the layout picture |
 | `views/` | droop monitor black-box view |
