@@ -4,9 +4,13 @@ include = "signoff/beguinet.limits.toml"
 design = "design.json"
 patience = 3
 
+# Stage whose database is judged; a run on an earlier stage sets -D stage=placed
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final.def"
+def = "build/flow/$stage.def"
 gds = "build/flow/final.gds"
 
 # Corners, with the pad ring's and the droop monitor's timing views
