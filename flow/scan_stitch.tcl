@@ -128,6 +128,21 @@ proc serpentine {flops band} {
   return $ordered
 }
 
+# Keep a synchronizer's first stage off the end of a tree's segment, where it
+# would feed a lockup latch or the scan output as well as its second stage
+proc end_off_first_stage {segment} {
+  set last [expr {[llength $segment] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    if {![string match *stage1_q* [plain_name [lindex $segment $index 0]]]} {
+      break
+    }
+  }
+  if {$index == $last} {
+    return $segment
+  }
+  return [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
+}
+
 # Return the net on a flop's Q, making one if Q is unused
 proc output_net {block inst} {
   set q [$inst findITerm Q]
@@ -156,18 +171,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set trees [lsort -unique [lmap flop $members($chain) {lindex $flop 1}]]
   set order {}
   foreach tree [concat [lsort [lsearch -all -inline -not -glob $trees *core_clk*]] [lsearch -all -inline -glob $trees *core_clk*]] {
-    lappend order {*}[serpentine [lsearch -all -inline -exact -index 1 $members($chain) $tree] 100000]
-  }
-
-  # Keep a synchronizer's first stage off the end of the chain
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index > 0} {incr index -1} {
-    if {![string match *stage1_q* [plain_name [lindex $order $index 0]]]} {
-      break
-    }
-  }
-  if {$index != $last} {
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    set segment [serpentine [lsearch -all -inline -exact -index 1 $members($chain) $tree] 100000]
+    lappend order {*}[end_off_first_stage $segment]
   }
 
   set scan_in [format $scan_in_port $chain]

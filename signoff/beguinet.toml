@@ -36,6 +36,17 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Kit views as the layout reads them: the flow platform's technology, cell
+# and pad LEFs, so that the pad ring's corners and fillers are known
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+
+# Bond pads over the pad cells, physical only
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
 [[macro]]
 name = "droop_monitor"
 lef = "views/droop_monitor.lef"
@@ -93,6 +104,14 @@ reason = "FIFO words are written a full pointer synchronization before the read 
 scheme = "synchroniser"
 from = ["u_core.u_mac*.u_rx.sfd_q", "u_core.u_mac*.u_tx.sfd_q", "u_core.u_mac*.u_tx.underrun_q"]
 reason = "SFD and underrun events are toggles from REF_CLK registers. A frame gives at most one toggle of each in hundreds of REF_CLK cycles, far longer than the synchronizer needs."
+
+# Synthesis merges the top bit of each Gray count with the top bit of its
+# binary count, since the two are equal, so that bit leaves from the binary
+# register
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mac*.start_bin_q", "u_core.u_mac*.u_rx_fifo.rd_bin_q", "u_core.u_mac*.u_rx_fifo.wr_bin_q", "u_core.u_mac*.u_tx_fifo.rd_bin_q", "u_core.u_mac*.u_tx_fifo.wr_bin_q"]
+reason = "The top bit of a Gray-coded pointer or start count equals the top bit of its binary count, and synthesis keeps one register for both; it still changes at most once per write, read or start, like the other Gray bits."
 
 [[crossing]]
 scheme = "synchroniser"
