@@ -61,6 +61,8 @@ record                    what it decided
 ``cell_count.rst``        cells by unit, and the array size of 8
 ``placement.rst``         clock gating, synthesis margin and the order of placement steps
 ``cts.rst``               clock trees to one insertion target, and the routing overflow
+``own_checks.rst``        scan shift simulation and four-state reset check
+``signoff_placed.rst``    crossing and structure checks on the placed design
 ``routing.rst``           the trunk rule on the trunks alone, hold repair on global routes,
                           and the wider buffer channels and lanes beside the pairs
 ========================  ==============================================================

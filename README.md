@@ -33,6 +33,7 @@ names refer to [runs/README.rst](runs/README.rst).
 | scan | 4 chains, balanced within one flop | 5,730 / 5,729 / 5,729 / 5,729 flops | place-3 |
 | mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants`, commit `5ec5631` |
 | equivalence, placed netlist against RTL | proved | proved | place-3 |
+| clock-domain crossings and netlist structure | every crossing listed and built as listed | crossings 19 of 19, structure 7 of 7 on the placed design | [sign-off on placed design](runs/signoff_placed.rst) |
 | scan shift through every chain | each scan output its chain length behind | pass on the placed netlist | [own checks](runs/own_checks.rst) |
 | four-state reset | no control output unknown after reset | none of 15 pins and 6,492 reset bits unknown | [own checks](runs/own_checks.rst) |
 | clock insertion and skew | 3.5 ns and 0.6 ns per domain | at most 3.08 ns and 0.19 ns, every mode; tree means within 0.08 ns in test modes | cts-1 |
