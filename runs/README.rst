@@ -18,6 +18,7 @@ synth-1    6660396       synthesis     -5.21  -13017    --     --        --   --
 place-1    0237131       placement     -3.93  -4190.59  --     --        --   3.35      133,569
 place-2    842f423       placement     +0.17  0.00      --     --        --   2.95      92,564
 place-3    409a00f       placement     +0.17  0.00      --     --        --   2.95      92,636
+place-4    51d14f2       placement     +0.30  0.00      --     --        --   2.95      92,636
 cts-1      2f1d30f       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
 groute-1   2f1d30f       global route  +0.21  0.00      -0.29  892       --   3.03      92,636
 cts-2      2edac2a       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
@@ -41,7 +42,9 @@ groute-16  trial         global route  +0.32  0.00      +0.10  287       --   3.
 The synthesis row gives the synthesizer's own estimate before layout.
 ``place-2`` used the RTL as it stood before the classifier, register bank,
 frame buffer and egress were pipelined; ``place-3`` is the same flow on the
-pipelined RTL, as CI builds it. Rows marked ``trial`` ran a change that was
+pipelined RTL, as CI builds it, and ``place-4`` the flow of the last CI run,
+with wider buffer channels and the scan stitch that keeps synchronizer first
+stages off the ends of tree segments. Rows marked ``trial`` ran a change that was
 rejected at global routing, or the committed flow on a second placement seed
 (``groute-7`` and ``groute-9``); the routing record says what each tried.
 

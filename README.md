@@ -22,7 +22,7 @@ names refer to [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 6.667 ns, no negative slack | WNS +0.17 ns, TNS 0 after placement | place-3 |
+| core clock, setup at the slow corner | 6.667 ns, no negative slack | WNS +0.30 ns, TNS 0 after placement | place-4 (commit `51d14f2`) |
 | hold, both corners | no negative slack | +0.10 ns on global routes | groute-3 |
 | frames delivered intact, all ports at line rate | 100% | 100% | bench `workload` |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | bench `workload`, `mixed` |
