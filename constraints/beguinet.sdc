@@ -122,9 +122,8 @@ if {!$test} {
     set_max_delay 6.667 -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_clocks SPI_SCK]
     # Drop hold between the asynchronous clocks, because every such path ends in a synchronizer or a held word
     set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks SPI_SCK]
-    # Bound the request toggle and the held command to two CORE_CLK periods.
-    # The register bank reads the command only after the two-stage request synchronizer, and its read decode needs more than one period.
-    set_max_delay 13.333 -ignore_clock_latency -from [get_clocks SPI_SCK] -to [get_clocks CORE_CLK]
+    # Bound the request toggle and the held command to one CORE_CLK period
+    set_max_delay 6.667 -ignore_clock_latency -from [get_clocks SPI_SCK] -to [get_clocks CORE_CLK]
     # Drop hold between the asynchronous clocks, because every such path ends in a synchronizer or a held word
     set_false_path -hold -from [get_clocks SPI_SCK] -to [get_clocks CORE_CLK]
 }

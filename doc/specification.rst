@@ -483,9 +483,14 @@ run between transfers. The release is timed by ``spi_cs_n`` against SPI_SCK
 as a recovery check, and ``spi_cs_n`` must be high while ``rst_n`` rises. So
 the first transfer after a chip reset needs no SPI_SCK edge beforehand.
 
-A request crosses to CORE_CLK as a toggle through a two-stage synchronizer,
-with address and data held stable until the register bank answers. Read
-data comes back the same way and is held until the transfer ends.
+A request crosses to CORE_CLK as a toggle through a two-stage synchronizer.
+The SPI side holds the command and the write data stable until the next
+command edge, and the core side copies them into CORE_CLK registers in the
+cycle after the synchronized toggle. The register bank decodes only those
+copies, so no path from an SPI_SCK register to the bank's logic is longer
+than one register stage, which also holds in capture mode, where both sides
+run on CORE_CLK. Read data comes back the same way and is held until the
+transfer ends.
 
 Droop monitor
 -------------

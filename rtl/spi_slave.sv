@@ -42,6 +42,11 @@ module spi_slave (
 
   logic        req_sync;
   logic        req_seen_q;
+  logic        req_new;
+  logic        req_valid_q;
+  logic        req_write_q;
+  logic [14:0] req_addr_q;
+  logic [31:0] req_wdata_q;
   logic        pending_write_q;
   logic        ack_toggle_q;
   logic        bank_up_q;
@@ -136,10 +141,32 @@ module spi_slave (
     .q    (req_sync)
   );
 
-  assign req_valid = req_sync ^ req_seen_q;
-  assign req_write = ~cmd_read_q;
-  assign req_addr  = cmd_addr_q;
-  assign req_wdata = wdata_q;
+  assign req_new = req_sync ^ req_seen_q;
+
+  // Copy the command into CORE_CLK registers in the cycle after the
+  // synchronized request, so that the register bank decodes it from core
+  // registers. This keeps every path out of the SPI_SCK registers to one
+  // register stage, also in capture mode, where both run on CORE_CLK.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid_q <= 1'b0;
+      req_write_q <= 1'b0;
+      req_addr_q  <= '0;
+      req_wdata_q <= '0;
+    end else begin
+      req_valid_q <= req_new;
+      if (req_new) begin
+        req_write_q <= ~cmd_read_q;
+        req_addr_q  <= cmd_addr_q;
+        req_wdata_q <= wdata_q;
+      end
+    end
+  end
+
+  assign req_valid = req_valid_q;
+  assign req_write = req_write_q;
+  assign req_addr  = req_addr_q;
+  assign req_wdata = req_wdata_q;
 
   // Track the request and return the answer
   always_ff @(posedge clk or negedge rst_n) begin

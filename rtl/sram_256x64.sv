@@ -40,12 +40,12 @@ module sram_256x64 (
     read_q <= cs & ~we;
   end
 
-  // Load the output register only after a read, and never in test mode, so
-  // that the macro output cannot put an unknown value on a scan chain.
-  // Synthesis turns this enable into the register's clock gate.
+  // Load the output register after a read. In test mode it loads zero on
+  // every edge instead, so that the macro output cannot put an unknown value
+  // on a scan chain and the register keeps its clock for capture.
   always_ff @(posedge clk) begin
-    if (read_q && !test_mode) begin
-      rdata_q <= dout;
+    if (read_q || test_mode) begin
+      rdata_q <= test_mode ? 64'd0 : dout;
     end
   end
 

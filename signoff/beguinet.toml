@@ -143,7 +143,7 @@ reason = "Request and acknowledge toggles of the SPI bridge. A new request toggl
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi.cmd_addr_q", "u_core.u_spi.cmd_read_q", "u_core.u_spi.wdata_q"]
-reason = "Command, address and write data are held in SPI_SCK registers from before the request toggle until the next command edge, and the register bank takes them only with the synchronized request."
+reason = "Command, address and write data are held in SPI_SCK registers from before the request toggle until the next command edge, and CORE_CLK registers copy them only in the cycle after the synchronized request."
 
 [[crossing]]
 scheme = "qualified"
