@@ -249,3 +249,39 @@ reset-xcheck-bad: $(FLOW_DIR)/placed.def
 	@grep -q "X in register u_core/u_mac0/u_tx/state_q" $(CHECK_DIR)/reset_xcheck_bad/reset_xcheck.log || \
 	  { echo "reset-xcheck-bad: the failure is not the register without reset"; exit 1; }
 	@echo "reset-xcheck-bad: the register without reset was found"
+
+# Hand-off views of the final database, each written in a layout session of its own
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_LAYOUT = VIEW_DIR=$(VIEW_DIR) $(LAYOUT) flow/views.tcl
+VIEW_DEPS := $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.tcl
+
+.PHONY: views views-netlist views-spef views-sdc views-lef views-lib
+
+$(VIEW_DIR)/beguinet.v $(VIEW_DIR)/beguinet_pg.v &: $(VIEW_DEPS)
+	@mkdir -p $(VIEW_DIR)
+	VIEW=netlist $(VIEW_LAYOUT) > $(VIEW_DIR)/netlist.log 2>&1 || { tail -20 $(VIEW_DIR)/netlist.log; exit 1; }
+
+$(VIEW_DIR)/beguinet_%.spef: $(VIEW_DEPS)
+	@mkdir -p $(VIEW_DIR)
+	VIEW=spef RC=$* $(VIEW_LAYOUT) > $(VIEW_DIR)/spef_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/spef_$*.log; exit 1; }
+
+$(VIEW_DIR)/beguinet_%.sdc: $(VIEW_DEPS) $(SDC)
+	@mkdir -p $(VIEW_DIR)
+	VIEW=sdc MODE=$* $(VIEW_LAYOUT) > $(VIEW_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/sdc_$*.log; exit 1; }
+
+$(VIEW_DIR)/beguinet.lef: $(VIEW_DEPS)
+	@mkdir -p $(VIEW_DIR)
+	VIEW=lef $(VIEW_LAYOUT) > $(VIEW_DIR)/lef.log 2>&1 || { tail -20 $(VIEW_DIR)/lef.log; exit 1; }
+
+$(VIEW_DIR)/beguinet_slow.lib: $(VIEW_DIR)/beguinet_max.spef
+$(VIEW_DIR)/beguinet_fast.lib: $(VIEW_DIR)/beguinet_min.spef
+$(VIEW_DIR)/beguinet_%.lib: $(VIEW_DEPS) $(SDC)
+	VIEW=lib CORNER=$* $(VIEW_LAYOUT) > $(VIEW_DIR)/lib_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/lib_$*.log; exit 1; }
+
+views-netlist: $(VIEW_DIR)/beguinet.v $(VIEW_DIR)/beguinet_pg.v
+views-spef: $(VIEW_DIR)/beguinet_max.spef $(VIEW_DIR)/beguinet_min.spef
+views-sdc: $(foreach mode,func shift capture,$(VIEW_DIR)/beguinet_$(mode).sdc)
+views-lef: $(VIEW_DIR)/beguinet.lef
+views-lib: $(VIEW_DIR)/beguinet_slow.lib $(VIEW_DIR)/beguinet_fast.lib
+views: views-netlist views-spef views-sdc views-lef views-lib $(FLOW_DIR)/final.gds
+	@ls $(VIEW_DIR)/beguinet* $(FLOW_DIR)/final.gds
