@@ -15,7 +15,7 @@ $(shell if [ -L build ] && [ ! -d build ]; then mkdir -p "$$(readlink build)"; e
 .PHONY: all synth floorplan pdn place equivalence early check-floorplan check-floorplan-bad \
 	check-placed check-placed-bad ci-flow picture cell-count clean FORCE \
 	ci model-test cases-check signoff-function signoff \
-	cts groute droute clock-report clock-report-bad
+	cts groute droute eco clock-report clock-report-bad final-clock-report
 
 all: place check-floorplan
 
@@ -44,6 +44,9 @@ $(STAMPS)/groute.sum: $(FLOW_DIR)/cts.def FORCE
 
 $(STAMPS)/droute.sum: $(FLOW_DIR)/groute.odb FORCE
 	@$(call stamp,$< $(SDC) flow/settings.tcl flow/droute.tcl)
+
+$(STAMPS)/eco.sum: $(FLOW_DIR)/routed.odb FORCE
+	@$(call stamp,$< $(SDC) flow/settings.tcl flow/eco.tcl)
 
 $(STAMPS)/equivalence.sum: $(FLOW_DIR)/placed.v FORCE
 	@$(call stamp,$< $(RTL) $(VIEWS) tools/equivalence_job.py)
@@ -89,6 +92,18 @@ $(FLOW_DIR)/routed.odb: $(STAMPS)/droute.sum
 	THREADS=$(THREADS) $(LAYOUT) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1 || { tail -20 $(FLOW_DIR)/droute.log; exit 1; }
 	@grep -E "^droute:|^worst slack|^tns" $(FLOW_DIR)/droute.log
 
+# Timing ECO on the routed chip, which writes the final database
+$(FLOW_DIR)/final.def: $(STAMPS)/eco.sum
+	THREADS=$(THREADS) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	@grep -E "^eco:|^worst slack|^tns" $(FLOW_DIR)/eco.log
+
+# Clock figures and slacks of one mode and corner on the final chip
+$(FLOW_DIR)/clocks_final_%.txt: $(FLOW_DIR)/final.def flow/clock_report.tcl flow/clock_trees.tcl
+	STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(LAYOUT) flow/clock_report.tcl > $(FLOW_DIR)/clocks_final_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/clocks_final_$*.log; exit 1; }
+
+FINAL_CLOCK_FIGURES := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(FLOW_DIR)/clocks_final_$(mode)_$(corner).txt))
+
 # Clock figures and slacks of one mode and corner after the tree
 $(FLOW_DIR)/clocks_cts_%.txt: $(FLOW_DIR)/cts.def flow/clock_report.tcl flow/clock_trees.tcl
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
@@ -104,6 +119,7 @@ place: $(FLOW_DIR)/placed.def
 cts: $(FLOW_DIR)/cts.def
 groute: $(FLOW_DIR)/groute.odb
 droute: $(FLOW_DIR)/routed.odb
+eco: $(FLOW_DIR)/final.def
 equivalence: $(FLOW_DIR)/equivalence.pass
 
 # Early sign-off of the constraints on the placed design
@@ -174,6 +190,10 @@ ci: model-test cases-check signoff-function ci-flow
 # Insertion delay and skew of every tree in every mode, and the slacks
 clock-report: $(CLOCK_FIGURES)
 	python3 scripts/clock_report.py $(CLOCK_FIGURES)
+
+# The same figures on the final chip, with its extracted wires
+final-clock-report: $(FINAL_CLOCK_FIGURES)
+	python3 scripts/clock_report.py $(FINAL_CLOCK_FIGURES)
 
 # Show that the clock report fails a tree over its limit
 clock-report-bad: $(CLOCK_FIGURES)
@@ -285,3 +305,32 @@ views-lef: $(VIEW_DIR)/beguinet.lef
 views-lib: $(VIEW_DIR)/beguinet_slow.lib $(VIEW_DIR)/beguinet_fast.lib
 views: views-netlist views-spef views-sdc views-lef views-lib $(FLOW_DIR)/final.gds
 	@ls $(VIEW_DIR)/beguinet* $(FLOW_DIR)/final.gds
+
+# Width, spacing and rule of every clock trunk net on the routed design
+TRUNK_DEF ?= $(FLOW_DIR)/routed.def
+VIEW_CHECK_DIR ?= build/views
+
+.PHONY: trunk-check trunk-check-bad
+
+trunk-check: $(TRUNK_DEF)
+	python3 scripts/trunk_check.py $(TRUNK_DEF)
+
+# Show that the trunk check fails on a copy of the DEF with a net off its rule, a narrowed
+# segment and a wire of another net at the least spacing beside a trunk
+TRUNK_PLANTED = sed -n 's/^trunk check: planted $(1) \([^ ,]*\).*/\1/p' $(VIEW_CHECK_DIR)/trunk_plant.log
+
+trunk-check-bad: $(TRUNK_DEF)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@python3 scripts/trunk_check.py $(TRUNK_DEF) --plant-faults $(VIEW_CHECK_DIR)/trunk_bad.def \
+	  > $(VIEW_CHECK_DIR)/trunk_plant.log || { cat $(VIEW_CHECK_DIR)/trunk_plant.log; exit 1; }
+	@grep "^trunk check: planted" $(VIEW_CHECK_DIR)/trunk_plant.log
+	@if python3 scripts/trunk_check.py $(VIEW_CHECK_DIR)/trunk_bad.def --most 0 > $(VIEW_CHECK_DIR)/trunk_bad.log; then \
+	  cat $(VIEW_CHECK_DIR)/trunk_bad.log; echo "trunk-check-bad: the planted faults passed"; exit 1; fi
+	@bare=$$($(call TRUNK_PLANTED,rule off net)); narrowed=$$($(call TRUNK_PLANTED,narrowed segment on net)); \
+	  beside=$$($(call TRUNK_PLANTED,neighbour of net)); \
+	  host=$$(sed -n 's/^trunk check: planted neighbour of net [^ ]* on net \([^,]*\),.*/\1/p' $(VIEW_CHECK_DIR)/trunk_plant.log); \
+	  grep -F "FAIL: net $$bare does not carry rule" $(VIEW_CHECK_DIR)/trunk_bad.log && \
+	  grep -F "FAIL: net $$narrowed: " $(VIEW_CHECK_DIR)/trunk_bad.log | grep "wide, below" && \
+	  grep -F "FAIL: net $$beside: " $(VIEW_CHECK_DIR)/trunk_bad.log | grep -F "um from $$host, below" || \
+	  { tail -20 $(VIEW_CHECK_DIR)/trunk_bad.log; echo "trunk-check-bad: a planted fault was missed"; exit 1; }
+	@echo "trunk-check-bad: every planted fault was found"
