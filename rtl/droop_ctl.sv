@@ -64,12 +64,14 @@ module droop_ctl (
   assign mon_enable = enable_q;
   assign mon_start  = start_q;
 
-  // Load the count only when it is new, and never in test mode
+  // Load the count only when it is new. In test mode load zero on every edge
+  // instead, which keeps the monitor output off the scan chains and keeps the
+  // register clocked for capture.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_q <= '0;
-    end else if (done) begin
-      last_q <= mon_count;
+    end else if (done || test_mode) begin
+      last_q <= test_mode ? 12'd0 : mon_count;
     end
   end
 
