@@ -314,3 +314,35 @@ trunk-check-bad: $(TRUNK_DEF)
 	  grep -F "FAIL: net $$beside: " $(VIEW_CHECK_DIR)/trunk_bad.log | grep -F "um from $$host, below" || \
 	  { tail -20 $(VIEW_CHECK_DIR)/trunk_bad.log; echo "trunk-check-bad: a planted fault was missed"; exit 1; }
 	@echo "trunk-check-bad: every planted fault was found"
+
+# Current density of the core supplies against the technology LEF, from the IR analysis of sign-off
+IR_DIR ?= build/signoff/beguinet/ir
+EM_DEF ?= $(FLOW_DIR)/final.def
+
+.PHONY: em-check em-check-bad
+
+em-check: $(EM_DEF)
+	python3 scripts/em_check.py $(IR_DIR) --def $(EM_DEF)
+
+# Show that the check fails on a planted over-current, and on a line, a file and a table it cannot read
+em-check-bad:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@if python3 scripts/em_check.py tests/fixtures/em_bad --def tests/fixtures/em_small.def > $(VIEW_CHECK_DIR)/em_bad.log; then \
+	  cat $(VIEW_CHECK_DIR)/em_bad.log; echo "em-check-bad: the over-current passed"; exit 1; fi
+	@grep -F "FAIL: VDD: Metal1 wire (10.000 10.000) (50.000 10.000)" $(VIEW_CHECK_DIR)/em_bad.log && \
+	  grep -F "FAIL: VDD: Via1 via (50.000 10.000) (50.000 10.000)" $(VIEW_CHECK_DIR)/em_bad.log || \
+	  { cat $(VIEW_CHECK_DIR)/em_bad.log; echo "em-check-bad: a planted over-current was missed"; exit 1; }
+	@for input in unreadable missing empty; do \
+	  rm -rf $(VIEW_CHECK_DIR)/em_$$input && mkdir -p $(VIEW_CHECK_DIR)/em_$$input && \
+	  cp tests/fixtures/em_good/*.csv $(VIEW_CHECK_DIR)/em_$$input/; done
+	@echo "Metal1,50.0000,10.0000,Metal1,90.0000,10.0000,none" >> $(VIEW_CHECK_DIR)/em_unreadable/VDD.current.csv
+	@rm $(VIEW_CHECK_DIR)/em_missing/VSS.voltage.csv
+	@: > $(VIEW_CHECK_DIR)/em_empty/VSS.current.csv
+	@for expected in "unreadable:is not a number" "missing:is missing" "empty:is empty"; do \
+	  input=$${expected%%:*}; message=$${expected#*:}; \
+	  if python3 scripts/em_check.py $(VIEW_CHECK_DIR)/em_$$input --def tests/fixtures/em_small.def \
+	    > $(VIEW_CHECK_DIR)/em_$$input.log; then echo "em-check-bad: the $$input input passed"; exit 1; fi; \
+	  grep "^FAIL: .*$$message" $(VIEW_CHECK_DIR)/em_$$input.log || \
+	    { cat $(VIEW_CHECK_DIR)/em_$$input.log; echo "em-check-bad: the $$input input failed for another reason"; exit 1; }; \
+	done
+	@echo "em-check-bad: the over-current and every unreadable input failed"

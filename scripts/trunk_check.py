@@ -131,7 +131,7 @@ def via_rule_shapes(words, routing):
     """Metal shapes of a DEF via made by a via rule, around its origin."""
     cut_x, cut_y = (int(value) for value in fields(words, "CUTSIZE"))
     space_x, space_y = (int(value) for value in fields(words, "CUTSPACING"))
-    rows, columns = (int(value) for value in fields(words, "ROWCOL"))
+    rows, columns = (int(value) for value in fields(words, "ROWCOL")) if "ROWCOL" in words else (1, 1)
     bottom, _, top = fields(words, "LAYERS")
     enclosure = [int(value) for value in fields(words, "ENCLOSURE")]
     origin = [int(value) for value in fields(words, "ORIGIN")] if "ORIGIN" in words else [0, 0]
