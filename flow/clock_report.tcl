@@ -17,7 +17,11 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
-estimate_parasitics -placement
+if {[file exists $flow_dir/$stage.spef]} {
+  read_spef $flow_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the arrival spread of each tree
 set out [open $flow_dir/clocks_${stage}_${mode}_$corner.txt w]

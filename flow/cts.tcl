@@ -176,9 +176,33 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: functional repair took [expr {[clock seconds] - $start}] s"
 
+# Repair setup in capture mode. Every register runs on CORE_CLK there, so
+# paths inside the REF_CLK and SPI_SCK domains, which have 20 and 40 ns in
+# the field, must meet the at-speed period too. The functional clocks are
+# deleted first, which also drops their port delays and crossing exceptions.
+delete_clock [get_clocks {REF_CLK SPI_SCK}]
+set ::env(SIGNOFF_MODE) capture
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_worst_slack -max
+set start [clock seconds]
+repair_timing -setup -setup_margin $setup_margin
+puts "cts: capture setup repair took [expr {[clock seconds] - $start}] s"
+
+# Repair the field mode again, since the capture repair resizes cells on
+# field paths too
+delete_clock [get_clocks CORE_CLK]
+set ::env(SIGNOFF_MODE) $sdc_mode
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_worst_slack -max
+set start [clock seconds]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: second functional repair took [expr {[clock seconds] - $start}] s"
+
 # Repair hold in the test modes too, with scan_en left free so that shift
-# and capture paths are both timed. The functional clocks are deleted first,
-# which also drops their port delays and crossing exceptions.
+# and capture paths are both timed
 delete_clock [get_clocks {REF_CLK SPI_SCK}]
 set ::env(SIGNOFF_MODE) capture
 read_sdc $sdc_file

@@ -147,6 +147,24 @@ foreach inst [$block getInsts] {
     [$inst findITerm iovss] connect [$block findNet IOVSS]
   }
 }
+# Join the rings inside the pad cells to the supply nets. Abutment gives
+# each ring a net of its own, which the supply pads' pins short where they
+# touch it.
+foreach net [$block getNets] {
+  if {![string match *_RING [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set supply [$block findNet [string toupper [[$iterm getMTerm] getName]]]
+    if {$supply eq "NULL"} {
+      error "floorplan: pad ring pin [[$iterm getMTerm] getName] has no supply net"
+    }
+    $iterm disconnect
+    $iterm connect $supply
+  }
+  odb::dbNet_destroy $net
+}
+
 set pad_names [array names used_pads]
 place_bondpad -bond $bondpad_cell -offset [list 5.0 [expr {-$bondpad_size}]] $pad_names
 remove_io_rows
@@ -178,6 +196,36 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# Move an SRAM along x until the rails that it cuts end clear of the top
+# straps. A rail that ends under a TopMetal1 strap gets a via stack beside
+# the SRAM grid's own vias there, and the two break the cut spacing rules.
+proc clear_of_straps {x width {direction both}} {
+  global core_x top_strap_pitch top_strap_width site_width
+  set rail_gap 2.0
+  set margin 3.0
+  set step [expr {$top_strap_pitch / 2.0}]
+  set first [expr {$core_x + $top_strap_pitch / 4.0}]
+  for {set move 0} {$move <= $step / 2.0} {set move [expr {$move + $site_width}]} {
+    set candidates [dict get [dict create \
+      both [list [expr {$x + $move}] [expr {$x - $move}]] \
+      west [list [expr {$x - $move}]]] $direction]
+    foreach candidate $candidates {
+      set clear 1
+      foreach end [list [expr {$candidate - $rail_gap}] [expr {$candidate + $width + $rail_gap}]] {
+        set offset [expr {fmod($end - $first + 100 * $step, $step)}]
+        set distance [expr {min($offset, $step - $offset) - $top_strap_width / 2.0}]
+        if {$distance < $margin} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "floorplan: no position near $x keeps the rails clear of the straps"
+}
+
 # Fence the monitor into the north-east keep-out, its pins facing the core
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $monitor_master} {
@@ -192,7 +240,7 @@ create_blockage -region [list $keepout_x $keepout_y $core_x1 $core_y1]
 # Stack the context SRAMs in the north band, facing the reload channel
 set ctx_a [find_macro $block *u_ctx_store/u_ram_a/u_ram]
 set ctx_b [find_macro $block *u_ctx_store/u_ram_b/u_ram]
-set ctx_x [expr {$keepout_x - $macro_channel - [width_of $ctx_a]}]
+set ctx_x [clear_of_straps [expr {$keepout_x - $macro_channel - [width_of $ctx_a]}] [width_of $ctx_a] west]
 set ctx_a_y [expr {$core_y1 - [height_of $ctx_a]}]
 set ctx_b_y [expr {$ctx_a_y - $reload_channel - [height_of $ctx_b]}]
 place_fixed $ctx_a $ctx_x $ctx_a_y R0
@@ -225,6 +273,7 @@ foreach port {0 1 2 3} {
   } else {
     set x [expr {$core_x1 - $mac_band - [width_of $lower]}]
   }
+  set x [clear_of_straps $x [width_of $lower]]
   set right [expr {$x + [width_of $lower]}]
   set top_limit $core_y1
   if {$right > $ctx_x - $macro_channel} {
@@ -250,7 +299,7 @@ foreach {upper_port lower_port} {0 1 2 3} {
 # Put the forwarding table above the south band, pins toward the classifier
 set table [find_macro $block *u_fwd_table/u_ram/u_ram]
 set table_x [expr {($core_x + $core_x1 - [width_of $table]) / 2.0}]
-set table_x [expr {floor($table_x / $site_width) * $site_width}]
+set table_x [clear_of_straps [expr {floor($table_x / $site_width) * $site_width}] [width_of $table]]
 place_fixed $table $table_x [expr {$core_y + $south_band}] MX
 
 # Check the channels between macros

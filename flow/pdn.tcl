@@ -93,12 +93,18 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Return 1 if a box keeps clear of every blocker of other nets on its layer
+# Return 1 if a box keeps clear of every blocker on its layer. A blocker of
+# the same net may also overlap the box, but not stand closer than the
+# spacing without touching it, which leaves a notch.
 proc clear_of {blockers net_name layer rect spacing} {
   lassign $rect x0 y0 x1 y1
   foreach {blocker_net blocker_layer bx0 by0 bx1 by1} $blockers {
-    if {$blocker_net ne $net_name && $blocker_layer eq $layer && $x0 < $bx1 + $spacing && $bx0 < $x1 + $spacing \
-        && $y0 < $by1 + $spacing && $by0 < $y1 + $spacing} {
+    if {$blocker_layer ne $layer} {
+      continue
+    }
+    set near [expr {$x0 < $bx1 + $spacing && $bx0 < $x1 + $spacing && $y0 < $by1 + $spacing && $by0 < $y1 + $spacing}]
+    set touching [expr {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1}]
+    if {$near && ($blocker_net ne $net_name || !$touching)} {
       return 0
     }
   }
@@ -138,8 +144,11 @@ foreach inst [$block getInsts] {
   set reach [expr {[$master getWidth] / 2.0 / $dbu - $pad_strap_width / 2.0 - $pad_strap_spacing}]
   foreach net_name {VDD VSS} preferred [list [expr {-$reach / 2.0}] [expr {$reach / 2.0}]] {
 
-    # Find the innermost top metal shape of the pin, in the pad's own frame
+    # Find the innermost top metal shape of the pin, in the pad's own frame.
+    # The stub starts on the pin's own TopMetal2 shape where it has one, since
+    # the supply pads' TopMetal2 obstruction reaches past the landing's start.
     set pin_end 0
+    set stub_start 0
     foreach mpin [[[$inst findITerm [string tolower $net_name]] getMTerm] getMPins] {
       foreach shape [$mpin getGeometry] {
         set layer [$shape getTechLayer]
@@ -148,8 +157,12 @@ foreach inst [$block getInsts] {
           set pin_start [expr {[$shape yMin] / double($dbu)}]
           set pin_end [expr {[$shape yMax] / double($dbu)}]
         }
+        if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
+          set stub_start [expr {max($stub_start, [$shape yMin] / double($dbu))}]
+        }
       }
     }
+    set stub_start [expr {max($stub_start, $pin_start)}]
 
     # Measure the rings of this side as depths into the pad
     lassign [pad_span $box $side $dbu 0 0 0 0] edge_x edge_y
@@ -168,7 +181,7 @@ foreach inst [$block getInsts] {
     }
     set gap_middle [expr {($pad_depth + $ring_near) / 2.0}]
     set bridge_layer [expr {$side in {west east} ? "TopMetal2" : "TopMetal1"}]
-    set spans [list TopMetal2 $pin_start [expr {$gap_middle + 4.0}] $bridge_layer [expr {$gap_middle - 4.0}] $ring_far]
+    set spans [list TopMetal2 $stub_start [expr {$gap_middle + 4.0}] $bridge_layer [expr {$gap_middle - 4.0}] $ring_far]
     if {$pin_layer eq "TopMetal1"} {
       lappend spans TopMetal1 $pin_start $pin_end
     }

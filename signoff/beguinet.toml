@@ -4,14 +4,16 @@ include = "signoff/beguinet.limits.toml"
 design = "design.json"
 patience = 3
 
-# Stage whose database is judged; a run on an earlier stage sets -D stage=placed
+# Flow folder and stage whose database is judged; a run on an earlier stage
+# sets -D stage=placed, and one on another copy of the flow -D flow=build/NAME
 [vars]
+flow = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/$stage.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/$stage.def"
+gds = "$flow/final.gds"
 
 # Corners, with the pad ring's and the droop monitor's timing views
 [[corner]]

@@ -1,0 +1,120 @@
+# Beguinet-IEC timing ECO on the routed chip
+
+source flow/settings.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
+
+# Read the routed chip and its extracted wires at both corners
+define_corners slow fast
+read_db $flow_dir/routed.odb
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $routing_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+read_spef -corner slow $flow_dir/routed.spef
+read_spef -corner fast $flow_dir/routed.spef
+
+# Load one mode's constraints
+proc load_mode {mode} {
+  global sdc_file
+  if {[llength [all_clocks]] > 0} {
+    delete_clock [all_clocks]
+  }
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $sdc_file
+}
+
+proc report_mode {mode} {
+  load_mode $mode
+  puts "eco: $mode mode"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+set block [ord::get_db_block]
+
+# Record the pins of every signal net, to find the nets that the repair changes
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set before [net_pins $block]
+
+# Repair setup and hold in the field mode, then setup in capture mode
+remove_fillers
+global_route -start_incremental
+report_mode func
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+report_mode capture
+repair_timing -setup -setup_margin $setup_margin
+
+# Repair the field mode again, since the capture repair resizes cells on
+# field paths too
+report_mode func
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold in the test modes with scan_en free, so that shift and
+# capture paths are both timed
+load_mode capture
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Drop the wires of every net whose pins changed or moved, so that the router
+# connects them anew
+set after [net_pins $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets changed"
+global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+
+# Route the changed nets, repair antennas on them, and fill the rows again
+detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
+detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+filler_placement $filler_cells
+global_connect
+check_antennas -report_file $flow_dir/eco_antenna.rpt
+
+# Save before extraction, which drops the router's patches
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+puts "eco: written to $flow_dir/final.odb"
+
+# Extract the final wires for the timing reports of each mode and corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+puts "eco: parasitics written to $flow_dir/final.spef"
