@@ -378,7 +378,6 @@ def check_net(net, folder, wiring, vias, pin_shapes, layers, order, args):
                 raise InputError(f"{current_path}:{line}: '{layer}' is no routing layer of the technology")
         box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
         middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        tile = (int(middle[0] // TILE), int(middle[1] // TILE))
 
         # A wire takes, along its length, the width of the widest supply shape
         # there, and the narrowest of these over the whole length
@@ -399,15 +398,14 @@ def check_net(net, folder, wiring, vias, pin_shapes, layers, order, args):
             wire_rows.append((current_ma / limit, layer0, width, current_ma, limit, box))
             continue
 
-        # A via takes its share of the cuts of the via array that holds it
+        # A via takes its share of the cuts of its array. The analysis may
+        # join an array to nodes of the wires beside it, so the array that
+        # meets the segment and holds most of its ends is taken.
         bottom, top = sorted((layer0, layer1), key=order.index)
         position = order.index(bottom)
         if order[position + 2] != top:
             raise InputError(f"{current_path}:{line}: {layer0} and {layer1} are not neighbours")
         cut = order[position + 1]
-        # The analysis may join an array to nodes of the wires beside it, so
-        # an array that meets the box of the segment will do, the one that
-        # holds most of its ends first
         ends = ((x0, y0), (x1, y1))
         found = {via for tile in tiles_of(box) for via in via_index.get((bottom, top, *tile), ()) if meets(via[3:], box)}
         if not found and in_cell(((layer0, x0, y0), (layer1, x1, y1))):
