@@ -288,7 +288,8 @@ def ptp_case(cells):
 def errors(cells):
     case = Case("errors", 1003, [
         "Good frames interleaved with corrupted-FCS, rx_er, short (40 bytes), long",
-        "(1530 bytes) and runt (16 bytes) frames. Ports 0 and 1 cut through (bad",
+        "(1530 bytes) and runt (16 bytes) frames, ending with frames of only the",
+        "header (20 and 21 bytes). Ports 0 and 1 cut through (bad",
         "frames leave with an inverted FCS), ports 2 and 3 store and forward (bad",
         "frames are dropped). Frames noted as hit use entry 0 (ports 0 and 1) or",
         "entry 1 (ports 2 and 3), whose context adds 1 to every half-word.",
@@ -312,6 +313,7 @@ def errors(cells):
         ("good", 64, {}), ("runt", 16, {}), ("good", 65, {}), ("short", 40, {}),
         ("hit rx_er", 96, {"rx_error": True}), ("good", 64, {}), ("hit", 128, {}),
         ("fcs", 200, {"fcs_corrupt": True}), ("good", 64, {}),
+        ("header", 20, {}), ("hit header", 20, {}), ("hit header", 21, {}), ("good", 64, {}),
     ]
     for port in range(4):
         fid_base = 0x8000 if port < 2 else 0x8100
