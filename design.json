@@ -84,7 +84,8 @@
    "+test=retarget",
    "+test=time_wrap",
    "+test=mixed",
-   "+test=array"
+   "+test=array",
+   "+test=corners"
   ]
  },
  "spec": "doc/specification.rst",

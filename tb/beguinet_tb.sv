@@ -59,7 +59,9 @@ module beguinet_tb;
 
   spi_host spi (.spi_sck, .spi_cs_n, .spi_mosi, .spi_miso);
 
-  // Clocks
+  // Clocks. The corners run stops CORE_CLK low for a while to starve a transmitter.
+  bit core_clock_held = 0;
+
   initial begin
     realtime high;
     void'($value$plusargs("period_ns=%f", core_period));
@@ -69,6 +71,7 @@ module beguinet_tb;
       #(high);
       core_clk = 1'b0;
       #(core_period - high);
+      wait (!core_clock_held);
     end
   end
 
@@ -498,6 +501,7 @@ module beguinet_tb;
     for (int p = 0; p < 4; p++) begin
       if (expected_count[p][RX_DROP] > 0) bits[IRQ_RX_DROP] = 1;
       if (expected_count[p][TX_DROP] > 0) bits[IRQ_TX_DROP] = 1;
+      if (expected_count[p][TX_UNDERRUN] > 0) bits[IRQ_UNDERRUN] = 1;
     end
     return bits;
   endfunction
@@ -693,15 +697,20 @@ module beguinet_tb;
     wait_traffic();
 
     // Cut the second of two long frames to port 3. Its end is received while port 3 still
-    // sends the first, and it must be dropped there as bad.
+    // sends the first, and it must be dropped there as bad. The buffer is still full when
+    // the header of a third frame is complete, so ingress drops that one.
     note("buffer_full: frame cut by the buffer behind a long frame");
     begin
       frame cut = make_frame(1, 1000, BENCH_TYPE, 16'h8007);
+      frame refused = make_frame(1, 64, BENCH_TYPE, 16'h8007);
       offer_bench(make_frame(1, 1400, BENCH_TYPE, 16'h8007));
       account(cut);
       expected_count[1][RX_BAD]++;
       expected_count[3][TX_DROP]++;
       send_queue[1].push_back(cut);
+      expected_count[1][RX_FRAMES]++;
+      expected_count[1][RX_DROP]++;
+      send_queue[1].push_back(refused);
     end
     wait_traffic();
     finish_traffic_checks();
@@ -1252,6 +1261,194 @@ module beguinet_tb;
                    board.delivered, board.offered, board.excused, board.cut_by_reset));
   endtask
 
+  // Corners: the whole low register block, SPI transfers that run on, droop samples closer
+  // than their window, a starved transmitter and the pins in test mode
+
+  // Reset value and writable bits of an address below the counters. Returns 0 for
+  // registers that the sweep leaves alone, because a write there resets or loads something.
+  function automatic bit register_layout(int address, output bit [31:0] reset_value,
+                                         output bit [31:0] writable);
+    reset_value = 0;
+    writable = 0;
+    case (address)
+      REG_CTRL, REG_TIME_NS_LO, REG_TIME_NS_HI, REG_TIME_FRAC, REG_TIME_CMD: return 0;
+      REG_ID:              reset_value = CHIP_ID;
+      REG_STATUS:          reset_value = 32'hF1;
+      REG_IRQ_ENABLE:      writable = 32'h1F;
+      REG_TIME_SET_NS_LO, REG_TIME_SET_NS_HI, REG_TIME_SET_FRAC, REG_SYNC_OUT_PERIOD:
+        writable = '1;
+      REG_INCR_NS: begin
+        reset_value = 6;
+        writable = 32'hFF;
+      end
+      REG_INCR_FRAC: begin
+        reset_value = 32'hAAAA_AAAB;
+        writable = '1;
+      end
+      REG_DROOP_CTRL:      writable = 32'h1;
+      REG_DROOP_PERIOD: begin
+        reset_value = 1000;
+        writable = 32'hFFFF;
+      end
+      REG_DROOP_THRESH:    writable = 32'hFFF;
+      REG_DROOP_MIN:       reset_value = 32'hFFF;
+      default:
+        if (address >= REG_DEFAULT_FWD && address < REG_DEFAULT_FWD + 4) writable = '1;
+    endcase
+    return 1;
+  endfunction
+
+  task automatic check_register_map();
+    bit [31:0] reset_value;
+    bit [31:0] writable;
+    note("corners: every address below the counters");
+    reg_expect(REG_CTRL, 0);
+    for (int address = 0; address < REG_COUNTERS; address++) begin
+      if (!register_layout(address, reset_value, writable)) continue;
+      if (writable != 0) reg_expect(address, reset_value);
+      reg_write(address, '1);
+      reg_expect(address, (reset_value & ~writable) | writable);
+      if (writable != 0) reg_write(address, reset_value);
+    end
+    reg_expect(REG_IRQ_STATUS, 0);
+
+    // Holes in the counter and classifier blocks
+    for (int p = 0; p < 4; p++) begin
+      reg_write(REG_COUNTERS + 8 * p + 7, '1);
+      reg_expect(REG_COUNTERS + 8 * p + 7, 0);
+    end
+    for (int e = 0; e < 16; e++) begin
+      reg_write(REG_CLS + 4 * e + 3, '1);
+      reg_expect(REG_CLS + 4 * e + 3, 0);
+    end
+    for (int e = 0; e < 16; e++) reg_expect(REG_CLS + 4 * e + 2, 0);
+  endtask
+
+  // A host may give SPI_SCK edges after the 56th. The write still lands after edge 55.
+  task automatic check_long_transfers();
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit [7:0] status;
+    note("corners: transfers with extra SPI_SCK edges");
+    spi.transfer(1'b0, 15'(REG_DEFAULT_FWD + 1), 32'h1234_5678, unused, status, 60);
+    check_status(status, REG_DEFAULT_FWD + 1);
+    write_state = 1;
+    spi.transfer(1'b1, 15'(REG_DEFAULT_FWD + 1), 32'h0, value, status, 64);
+    check_status(status, REG_DEFAULT_FWD + 1);
+    read_state = 1;
+    if (value != 32'h1234_5678)
+      fail($sformatf("DEFAULT_FWD1 reads %08h in a transfer of 64 edges, expected 12345678",
+                     value));
+    reg_expect(REG_DEFAULT_FWD + 1, 32'h1234_5678);
+    reg_write(REG_DEFAULT_FWD + 1, 0);
+  endtask
+
+  // Ask for a sample every 10 cycles, far less than the monitor's 64-cycle window
+  task automatic check_fast_droop();
+    note("corners: droop period shorter than a sample");
+    set_irq_enable(5'b00010);
+    reg_write(REG_DROOP_PERIOD, 10);
+    reg_write(REG_DROOP_THRESH, 1600);
+    reg_write(REG_DROOP_CTRL, 1);
+    #(3000.0);
+    reg_expect(REG_DROOP_LAST, 1800);
+    reg_expect(REG_DROOP_MIN, 1800);
+    expect_irq(5'b00000);
+    droop_supply_pkg::supply_mv = 1000;
+    #(3000.0);
+    reg_expect(REG_DROOP_LAST, 1500);
+    reg_expect(REG_DROOP_MIN, 1500);
+    expect_irq(5'b00010);
+    droop_supply_pkg::supply_mv = 1200;
+    #(3000.0);
+    reg_expect(REG_DROOP_LAST, 1800);
+    reg_expect(REG_DROOP_MIN, 1500);
+    reg_write(REG_DROOP_CTRL, 0);
+    clear_irq(5'b00010);
+    expect_irq(5'b00000);
+    reg_write(REG_DROOP_MIN, 0);
+    reg_write(REG_DROOP_PERIOD, 1000);
+    reg_write(REG_DROOP_THRESH, 0);
+    set_irq_enable(5'h1F);
+  endtask
+
+  // Stop CORE_CLK for 6 us while port 2 sends a stored frame. The transmit FIFO runs dry,
+  // so the frame must end early with an inverted FCS, and the frame queued behind it must
+  // leave whole once the rest of the starved frame has been discarded.
+  task automatic check_underrun();
+    frame starved = make_frame(0, 400, BENCH_TYPE, 16'h8006);
+    frame behind = make_frame(1, 120, BENCH_TYPE, 16'h8006);
+    note("corners: transmitter starved by a stopped core clock");
+    load_bench_setup();
+    starved.starve = 1;
+    offer_bench(starved);
+    #(10_000.0);
+    offer_bench(behind);
+    @(posedge tx_en[2]);
+    #(2000.0);
+    core_clock_held = 1;
+    #(6000.0);
+    core_clock_held = 0;
+    expected_count[2][TX_UNDERRUN]++;
+    wait_traffic();
+    if (board.starved != 1)
+      fail($sformatf("%0d starved frames seen at port 2, expected 1", board.starved));
+    board.finish();
+    check_counters();
+    expect_irq(counted_events());
+    clear_irq(5'h1F);
+  endtask
+
+  // Every output is low in capture mode. In shift mode txd[0] carries the scan chains.
+  task automatic check_outputs_low(string mode, bit with_scan);
+    for (int p = 0; p < 4; p++)
+      if (tx_en[p] !== 1'b0 || txd[p][1] !== 1'b0 || (with_scan && txd[p][0] !== 1'b0))
+        fail($sformatf("%s: port %0d has tx_en %b and txd %b", mode, p, tx_en[p], txd[p]));
+    if (sync_out !== 1'b0 || spi_miso !== 1'b0 || irq_n !== 1'b0)
+      fail($sformatf("%s: sync_out %b, spi_miso %b, irq_n %b", mode, sync_out, spi_miso, irq_n));
+  endtask
+
+  task automatic check_test_mode();
+    note("corners: pins in test mode");
+    pins_valid = 0;
+    irq_known = 0;
+    rst_n = 1'b0;
+    #(100.0);
+    test_mode = 1'b1;
+    #(100.0);
+    check_outputs_low("capture mode in reset", 1);
+    rst_n = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      #(97.0);
+      check_outputs_low("capture mode", 1);
+    end
+    scan_en = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      #(97.0);
+      check_outputs_low("shift mode", 0);
+    end
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    #(100.0);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_corners();
+    start_run();
+    check_register_map();
+    check_long_transfers();
+    check_fast_droop();
+    check_underrun();
+    check_test_mode();
+
+    // Back in the field mode after a chip reset
+    note("corners: field mode after test mode");
+    start_run();
+    reg_write(REG_DEFAULT_FWD + 2, 32'h0000_0019);
+    reg_expect(REG_DEFAULT_FWD + 2, 32'h0000_0019);
+    reg_expect(REG_IRQ_STATUS, 0);
+  endtask
+
   initial begin
     string test = "workload";
     void'($value$plusargs("test=%s", test));
@@ -1270,6 +1467,7 @@ module beguinet_tb;
       "time_wrap":   test_time_wrap();
       "mixed":       test_mixed();
       "array":       test_array();
+      "corners":     test_corners();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     board.finish();

@@ -19,6 +19,7 @@ class frame;
   byte unsigned out_data[$];
   byte unsigned alt_data[$];
   bit may_drop;
+  bit starve;
   int delivered;
 
   // Pin times of a sent frame: first preamble dibit, last SFD dibit,

@@ -41,6 +41,9 @@ class scoreboard;
   // Frames that an overflow may drop
   int lossy_delivered;
 
+  // Frames ended early by a starved transmitter
+  int starved;
+
   function automatic void expect_frame(frame f);
     for (int q = 0; q < 4; q++)
       if (f.mask[q]) begin
@@ -105,7 +108,16 @@ class scoreboard;
     return 1;
   endfunction
 
+  // A starved frame leaves with a part of its bytes, then an FCS
+  function automatic bit same_start(frame f, frame rx);
+    int n = rx.data.size() - 4;
+    if (n < 0 || n >= f.out_data.size()) return 0;
+    for (int i = 0; i < n; i++) if (rx.data[i] != f.out_data[i]) return 0;
+    return 1;
+  endfunction
+
   function automatic int match(frame f, frame rx);
+    if (f.starve) return same_start(f, rx) ? 1 : 0;
     if (same_bytes(f, rx, f.out_data)) return 1;
     if (f.alt_data.size() > 0 && same_bytes(f, rx, f.alt_data)) return 2;
     return 0;
@@ -174,11 +186,12 @@ class scoreboard;
       fail($sformatf("%s: bad preamble or partial byte", name));
       intact = 0;
     end
-    if (f.bad && fcs_of(rx.data) != ~good_fcs) begin
+    if (f.starve) starved++;
+    if ((f.bad || f.starve) && fcs_of(rx.data) != ~good_fcs) begin
       fail($sformatf("%s: FCS %08h, expected the inverted %08h", name, fcs_of(rx.data), ~good_fcs));
       intact = 0;
     end
-    if (!f.bad && fcs_of(rx.data) != good_fcs) begin
+    if (!f.bad && !f.starve && fcs_of(rx.data) != good_fcs) begin
       fail($sformatf("%s: FCS %08h, expected %08h", name, fcs_of(rx.data), good_fcs));
       intact = 0;
     end

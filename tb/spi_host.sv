@@ -24,7 +24,7 @@ module spi_host (
     spi_mosi = 1'b0;
   end
 
-  // Run one mode 0 transfer, cut short after stop_after edges
+  // Run one mode 0 transfer, cut short or run on after stop_after edges
   task automatic transfer(input bit read, input bit [14:0] address, input bit [31:0] write_data,
                           output bit [31:0] read_data, output bit [7:0] status,
                           input int stop_after = EDGES);
@@ -39,7 +39,7 @@ module spi_host (
     // Shift, sampling MISO before the chip reacts to the edge
     for (int edge_index = 0; edge_index < stop_after; edge_index++) begin
       spi_sck = 1'b1;
-      seen[55 - edge_index] = spi_miso;
+      if (edge_index < EDGES) seen[55 - edge_index] = spi_miso;
       #(LAUNCH_DELAY);
       if (edge_index < EDGES - 1) spi_mosi = sent[54 - edge_index];
       #(HALF_PERIOD - LAUNCH_DELAY);
