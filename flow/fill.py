@@ -1,0 +1,430 @@
+"""Fill Activ, GatPoly and the metals of the sealed GDS to the kit's density rules.
+
+Usage: python flow/fill.py --in SEALED.gds --out FILLED.gds --def DEF \
+           --settings flow/settings.tcl [--threads 4] [--report density.txt]
+
+The kit's filler.py takes far too long on a 3 mm die, so this is a fill of
+its own. A tiling processor works through the die in tiles of 96 um (at most
+--threads at a time) and finds, for each layer, where fill may go:
+
+- inside the seal ring, --seal-margin from its inner edge;
+- not in the droop monitor's keep-out, the square of keepout_size at the
+  core's north-east corner (read from the DEF's placement blockage and
+  checked against the monitor's place, as flow/floorplan.tcl derives it),
+  grown by --keepout-margin;
+- Activ and GatPoly: outside every cell's outline, grown by 1.1 um (AFil.c,
+  AFil.d, GFil.d, GFil.e); no device layer comes over a cell;
+- metals: off the macros (SRAMs, pad cells, bond pads, the monitor), by
+  their outline and obstructions, grown by a margin, and spaced from every
+  shape of the layer (MFil.c, TM1Fil.c, TM2Fil.c) and from TRANS.
+
+Fill shapes are placed on lattices that start at the die's origin and whose
+pitches divide the tile, so no shape crosses a tile edge, with KLayout's
+fill_region: a fill cell goes wherever its box fits. Activ squares and
+GatPoly squares take alternate sites of one checkerboard lattice, so that
+they never overlap. Each metal gets bars of 5 x 2 um, across the layer
+before it, and then 1.4 um squares in what is left. The fill cells are
+instantiated in the design's top cell. The density of every layer is then
+measured with flow/density.py, as the kit's deck does, and printed.
+"""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import time
+
+import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import density  # noqa: E402
+
+TILE = 96.0  # um; a multiple of every fill pitch below
+
+# Fill patterns: name, filler layer, shape (w, h), lattice steps, origin
+# offset, space to the layer's own shapes (um), margin to macros (um)
+# Activ and GatPoly: one fill cell of an Activ:filler square of 3.6 um
+# (AFil.a1, AFil.a: 1 to 5 um) under a GatPoly:filler square of 3.96 um that
+# overlaps it by 0.18 um all round (GFil.j, GatPoly:filler end cap over
+# Activ:filler), on a 4.8 um lattice: Activ squares 1.2 um apart (AFil.b
+# 0.42), GatPoly squares 0.84 um apart (GFil.c 0.8).
+FEOL_CELL = [((1, 22), (0.18, 0.18, 3.78, 3.78)), ((5, 22), (0.0, 0.0, 3.96, 3.96))]
+FEOL_STEP = 4.8
+FEOL_SPACE = 1.1  # AFil.c, GFil.d, GFil.e, GFil.f; covers AFil.c1, AFil.d and AFil.e
+
+# Metal fill patterns, for a layer whose bars run across (w, h) or along
+# (h, w): bar size and lattice steps. Bars are 5 um long at most (MFil.a2),
+# at least 2 um wide (MFil.a1 1.0) and at least 0.5 um apart (MFil.b 0.42).
+# The density of a pattern in free space is given; each layer takes the
+# normal one unless the whole layer would then end below TARGET_LOW (dense)
+# or above TARGET_HIGH (light), of the kit's global 35 to 60 %.
+PATTERNS = {
+    "light": ((5.0, 2.0), (6.0, 4.0)),   # 41.7 %
+    "normal": ((5.0, 2.0), (6.0, 3.0)),  # 55.6 %
+    "dense": ((5.0, 2.5), (6.0, 3.0)),   # 69.4 %
+}
+TARGET_LOW, TARGET_HIGH = 0.40, 0.56
+SMALL = ((1.4, 1.4), (2.4, 2.4))  # squares in what the bars leave, 1 um from them
+METALS = [
+    # name, drawing layer, bars along x, space to the layer's shapes, margin to macros
+    ("Metal1", 8, False, 1.0, 1.0),
+    ("Metal2", 10, True, 1.0, 1.0),
+    ("Metal3", 30, False, 1.0, 1.0),
+    ("Metal4", 50, True, 1.0, 1.0),
+    ("Metal5", 67, False, 1.0, 1.0),
+]
+# TopMetal fill: 5 to 10 um wide (TM1Fil.a, .a1), 3 um apart (TM1Fil.b),
+# 3.5 um from TopMetal (TM1Fil.c 3.0): 47 % in free space
+TOP_METALS = [
+    ("TopMetal1", 126, (9.0, 5.0), (12.0, 8.0), 3.5, 3.5),
+    ("TopMetal2", 134, (5.0, 9.0), (8.0, 12.0), 3.5, 3.5),
+]
+TRANS = (26, 0)
+TRANS_SPACE = {"FEOL": 1.1, "metal": 1.0, "top": 4.9}  # GFil.f, MFil.d, TM1Fil.d
+NOFILL_FEOL = [(1, 23), (5, 23)]
+NO_METAL_FILLER = (160, 0)
+EDGESEAL = (39, 0)
+EDGESEAL_BOUNDARY = (39, 4)  # the die, as the seal ring step drew it
+
+
+def log(message):
+    print(f"fill: {message}", flush=True)
+
+
+def settings_value(path, name):
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*set\s+%s\s+(\S+)" % re.escape(name), line)
+            if match:
+                return match.group(1)
+    raise SystemExit(f"fill: FAIL: {name} is not set in {path}")
+
+
+def def_keepout(def_file, monitor_master, keepout_size):
+    """The keep-out square: the DEF's placement blockage around the monitor,
+    checked against the square that floorplan.tcl derives from the monitor's
+    place (flush with the core's north-east corner)."""
+    units = 1000
+    blockages = []
+    monitor = None
+    section = None
+    with open(def_file) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] in ("SPECIALNETS", "NETS") and section is None:
+                break  # the routing comes after the blockages and components
+            elif words[0] in ("BLOCKAGES", "COMPONENTS") and section is None:
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section == "BLOCKAGES" and "PLACEMENT" in words and "RECT" in words:
+                numbers = [int(v) for v in re.findall(r"-?\d+", line.split("RECT", 1)[1])[:4]]
+                blockages.append(db.DBox(*[v / units for v in numbers]))
+            elif section == "COMPONENTS" and words[0] == "-" and len(words) > 2 and words[2] == monitor_master:
+                match = re.search(r"\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+                if not match:
+                    raise SystemExit(f"fill: FAIL: the {monitor_master} instance is not placed on one line")
+                monitor = (int(match.group(1)) / units, int(match.group(2)) / units, match.group(3))
+    return blockages, monitor
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--in", dest="input", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--report", help="file for the density table")
+    parser.add_argument("--seal-margin", type=float, default=10.0, help="um from the seal ring's inner edge")
+    parser.add_argument("--keepout-margin", type=float, default=5.0, help="um around the monitor's keep-out")
+    parser.add_argument("--bondpad-margin", type=float, default=12.0,
+                        help="um around bond pads (Pad.d1R recommends 11.2 to Activ)")
+    parser.add_argument("--stdcell-prefix", default="sg13g2_")
+    parser.add_argument("--macro", action="append",
+                        default=["sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler[0-9]*"],
+                        help="cells with the stdcell prefix that are macros all the same (pad ring)")
+    args = parser.parse_args()
+    start = time.time()
+    threads = max(1, min(args.threads, 4))
+
+    layout = db.Layout()
+    layout.read(args.input)
+    top = layout.top_cell()
+    dbu = layout.dbu
+    log(f"read {args.input}, top {top.name} ({time.time() - start:.1f} s)")
+
+    # Die and seal ring
+    ring_index = layout.find_layer(*EDGESEAL)
+    if ring_index is None:
+        raise SystemExit("fill: FAIL: no seal ring (EdgeSeal 39/0); run the seal ring step first")
+    ring = db.Region(top.begin_shapes_rec(ring_index)).merged()
+    inner = ring.holes()
+    if inner.is_empty():
+        raise SystemExit("fill: FAIL: the seal ring has no inside")
+    frame = inner.sized(-round(args.seal_margin / dbu))
+    boundary_index = layout.find_layer(*EDGESEAL_BOUNDARY)
+    boundary = db.Region(top.begin_shapes_rec(boundary_index)) if boundary_index is not None else db.Region()
+    die = (boundary.bbox() if not boundary.is_empty() else top.bbox()).to_dtype(dbu)
+    log(f"die {die}, fill frame: seal ring inside less {args.seal_margin:g} um, "
+        f"{frame.bbox().to_dtype(dbu)}")
+
+    # Droop monitor keep-out
+    monitor_master = settings_value(args.settings, "monitor_master")
+    keepout_size = float(settings_value(args.settings, "keepout_size"))
+    blockages, monitor = def_keepout(args.def_file, monitor_master, keepout_size)
+    if monitor is None:
+        raise SystemExit(f"fill: FAIL: no {monitor_master} in {args.def_file}")
+    monitor_cell = layout.cell(monitor_master)
+    if monitor_cell is None or monitor[2] != "N":
+        raise SystemExit(f"fill: FAIL: {monitor_master} not in the layout, or not placed R0 as the floorplan does")
+    size = monitor_cell.dbbox()
+    core_x1, core_y1 = monitor[0] + size.right, monitor[1] + size.top
+    derived = db.DBox(core_x1 - keepout_size, core_y1 - keepout_size, core_x1, core_y1)
+    holding = [box for box in blockages if box.contains(db.DPoint(monitor[0], monitor[1]))]
+    if holding:
+        if len(holding) > 1 or abs(holding[0].left - derived.left) > 0.01 or abs(holding[0].bottom - derived.bottom) > 0.01 \
+                or abs(holding[0].right - derived.right) > 0.01 or abs(holding[0].top - derived.top) > 0.01:
+            raise SystemExit(f"fill: FAIL: the DEF's keep-out {holding} is not the derived {derived}")
+        keepout = holding[0]
+        source = "the DEF's blockage, which matches the monitor's place"
+    else:
+        keepout = derived
+        source = "the monitor's place (no blockage in the DEF)"
+    log(f"droop monitor keep-out {keepout} from {source}, grown by {args.keepout_margin:g} um")
+    keepout_region = db.Region(keepout.enlarged(args.keepout_margin, args.keepout_margin).to_itype(dbu))
+
+    # Cell outlines: every instance of the top but vias and the seal ring
+    outlines = db.Region()
+    macros = db.Region()
+    bondpads = db.Region()
+    counts = {"cells": 0, "macros": 0}
+    for inst in top.each_inst():
+        name = inst.cell.name
+        if name.startswith("VIA_") or name == "sealring":
+            continue
+        box = inst.bbox()
+        outlines.insert(box)
+        counts["cells"] += 1
+        is_macro = not name.startswith(args.stdcell_prefix) or any(fnmatch.fnmatch(name, p) for p in args.macro)
+        if is_macro:
+            macros.insert(box)
+            counts["macros"] += 1
+            if name.startswith("bondpad"):
+                bondpads.insert(box)
+    outlines.merge()
+    macros.merge()
+    log(f"{counts['cells']} cell outlines, {counts['macros']} of them macros and pads "
+        f"({time.time() - start:.1f} s)")
+
+    def layers_of(pairs):
+        return [index for index in (layout.find_layer(*pair) for pair in pairs) if index is not None]
+
+    # Tiling processor: where each layer may take fill, tile by tile
+    keep = []
+    allowed = {}
+
+    class Receiver(db.TileOutputReceiver):
+        def __init__(self, name):
+            self.name = name
+
+        def put(self, ix, iy, tile, obj, dbu_, clip):
+            if not obj.is_empty():
+                allowed[(self.name, ix, iy)] = obj.dup()  # the processor frees obj
+
+    processor = db.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = dbu
+    processor.tile_size(TILE, TILE)
+    processor.tile_origin(die.left, die.bottom)
+    processor.tiles(int(-(-die.width() // TILE)), int(-(-die.height() // TILE)))
+    processor.tile_border(6.0, 6.0)
+
+    def add_input(name, obj):
+        keep.append(obj)
+        processor.input(name, obj)
+
+    def add_output(name):
+        keep.append(Receiver(name))
+        processor.output(f"o_{name}", keep[-1])
+
+    def um(value):
+        return round(value / dbu)
+
+    add_input("frame", frame)
+    trans = layers_of([TRANS])
+    script = ["var f = _tile & frame"]
+    if trans:
+        add_input("trans", db.RecursiveShapeIterator(layout, top, trans))
+
+    # Activ and GatPoly: off every cell and off the no-fill layers
+    feol_block = outlines.sized(um(FEOL_SPACE)) + keepout_region + bondpads.sized(um(args.bondpad_margin))
+    add_input("feol_block", feol_block)
+    expression = "f - feol_block"
+    nofill = layers_of(NOFILL_FEOL)
+    if nofill:
+        add_input("nofill_feol", db.RecursiveShapeIterator(layout, top, nofill))
+        expression += " - nofill_feol"
+    if trans:
+        expression += f" - trans.sized({um(TRANS_SPACE['FEOL'])})"
+    add_output("FEOL")
+    script.append(f"_output(o_FEOL, {expression})")
+
+    # Metals: off the macros, spaced from the layer's shapes; the area of
+    # those shapes is summed too, to choose each layer's pattern
+    metal_block = keepout_region + bondpads.sized(um(5.0))
+    no_metal = layers_of([NO_METAL_FILLER])
+    if no_metal:
+        add_input("no_metal", db.RecursiveShapeIterator(layout, top, no_metal))
+    existing = {}
+
+    class AreaReceiver(db.TileOutputReceiver):
+        def __init__(self, name):
+            self.name = name
+
+        def put(self, ix, iy, tile, obj, dbu_, clip):
+            existing[self.name] = existing.get(self.name, 0.0) + obj * dbu_ * dbu_
+
+    layer_specs = [(name, number, space, margin) for name, number, _along, space, margin in METALS] + \
+                  [(name, number, space, margin) for name, number, _bar, _steps, space, margin in TOP_METALS]
+    for name, number, space, margin in layer_specs:
+        add_input(f"block_{name}", metal_block + macros.sized(um(margin)))
+        shapes = layers_of([(number, 0), (number, 2), (number, 22), (number, 23)])
+        expression = f"f - block_{name}"
+        if shapes:
+            add_input(f"shapes_{name}", db.RecursiveShapeIterator(layout, top, shapes))
+            expression += f" - shapes_{name}.sized({um(space)})"
+        drawn = layers_of([(number, 0), (number, 22)])  # what the density deck counts
+        if drawn:
+            add_input(f"drawn_{name}", db.RecursiveShapeIterator(layout, top, drawn))
+            keep.append(AreaReceiver(name))
+            processor.output(f"a_{name}", keep[-1])
+            script.append(f"_output(a_{name}, (drawn_{name} & _tile).area)")
+        if no_metal:
+            expression += " - no_metal"
+        if trans:
+            expression += f" - trans.sized({um(TRANS_SPACE['top' if number > 100 else 'metal'])})"
+        add_output(name)
+        script.append(f"_output(o_{name}, {expression})")
+    processor.queue(";\n".join(script))
+    processor.execute("fill regions")
+    log(f"fill regions found in {len(allowed)} layer tiles ({time.time() - start:.1f} s)")
+
+    # Fill cells. Each layer is filled into a cell of its own first, so that
+    # a pattern can be tried and dropped; the chosen fill is then moved into
+    # the top cell, one instance per fill shape.
+    die_area = die.width() * die.height()
+    origin = db.DPoint(die.left, die.bottom).to_itype(dbu)
+
+    def vector(x, y):
+        return db.Vector(um(x), um(y))
+
+    def fill_cell(name, shapes):
+        cell = layout.create_cell(f"{top.name}_fill_{name}")
+        for layer, box in shapes:
+            cell.shapes(layout.layer(*layer)).insert(db.DBox(*box).to_itype(dbu))
+        return cell
+
+    def instance_count(holder, cell):
+        return sum(inst.size() if inst.is_regular_array() else 1
+                   for inst in holder.each_inst() if inst.cell_index == cell.cell_index())
+
+    def fill_layer(name, holder, cell, box, step, small=None):
+        """Fill every tile of a layer; return the shapes placed (bars, squares)."""
+        for (layer_name, _ix, _iy), region in sorted(allowed.items()):
+            if layer_name != name:
+                continue
+            remaining = db.Region() if small else None
+            holder.fill_region(region, cell.cell_index(), box, vector(step[0], 0), vector(0, step[1]),
+                               origin, remaining, vector(SMALL[1][0] - SMALL[0][0], SMALL[1][1] - SMALL[0][1]),
+                               None)
+            if small and not remaining.is_empty():
+                small_cell, small_box = small
+                holder.fill_region(remaining, small_cell.cell_index(), small_box,
+                                   vector(SMALL[1][0], 0), vector(0, SMALL[1][1]), origin, None, vector(0, 0), None)
+
+    summary = []
+    # Activ and GatPoly
+    holder = layout.create_cell(f"{top.name}_fill_feol_tmp")
+    cell = fill_cell("feol", [(layer, box) for layer, box in FEOL_CELL])
+    fill_layer("FEOL", holder, cell, db.DBox(0, 0, 3.96, 3.96).to_itype(dbu), (FEOL_STEP, FEOL_STEP))
+    count = instance_count(holder, cell)
+    top.move_instances(holder)
+    layout.delete_cell(holder.cell_index())
+    summary.append(f"Activ/GatPoly: {count} fill squares, "
+                   f"Activ +{100 * count * 3.6 * 3.6 / die_area:.1f}%, GatPoly +{100 * count * 3.96 * 3.96 / die_area:.1f}% of the die")
+
+    # Metal1 to Metal5: try the normal pattern, then a denser or lighter one
+    for name, number, along_x, _space, _margin in METALS:
+        small_cell = fill_cell(f"{name}_square", [((number, 22), (0, 0) + SMALL[0])])
+        small = (small_cell, db.DBox(0, 0, *SMALL[0]).to_itype(dbu))
+        tried = {}
+        choice = "normal"
+        while choice not in tried:
+            (width, height), (step_x, step_y) = PATTERNS[choice]
+            if not along_x:
+                width, height, step_x, step_y = height, width, step_y, step_x
+            holder = layout.create_cell(f"{top.name}_fill_{name}_{choice}_tmp")
+            cell = fill_cell(f"{name}_{choice}", [((number, 22), (0, 0, width, height))])
+            fill_layer(name, holder, cell, db.DBox(0, 0, width, height).to_itype(dbu), (step_x, step_y), small)
+            bars, squares = instance_count(holder, cell), instance_count(holder, small_cell)
+            added = bars * width * height + squares * SMALL[0][0] * SMALL[0][1]
+            ratio = (existing.get(name, 0.0) + added) / die_area
+            tried[choice] = (ratio, holder, cell, bars, squares)
+            if ratio < TARGET_LOW and choice == "normal":
+                choice = "dense"
+            elif ratio > TARGET_HIGH and choice == "normal":
+                choice = "light"
+        # The best: inside the targets, else the nearest to them
+        def distance(item):
+            ratio = item[1][0]
+            return max(TARGET_LOW - ratio, ratio - TARGET_HIGH, 0.0)
+        best, (ratio, holder, cell, bars, squares) = min(tried.items(), key=distance)
+        for other, (_r, other_holder, other_cell, _b, _s) in tried.items():
+            if other != best:
+                layout.delete_cell(other_holder.cell_index())
+                layout.delete_cell(other_cell.cell_index())
+        top.move_instances(holder)
+        layout.delete_cell(holder.cell_index())
+        summary.append(f"{name}: {best} bars ({', '.join(f'{k} {100 * v[0]:.1f}%' for k, v in tried.items())}), "
+                       f"{bars} bars and {squares} squares, "
+                       f"{100 * existing.get(name, 0.0) / die_area:.1f}% drawn + "
+                       f"{100 * (ratio - existing.get(name, 0.0) / die_area):.1f}% fill")
+
+    # TopMetal1 and TopMetal2
+    for name, number, bar, step, _space, _margin in TOP_METALS:
+        holder = layout.create_cell(f"{top.name}_fill_{name}_tmp")
+        cell = fill_cell(name, [((number, 22), (0, 0) + bar)])
+        fill_layer(name, holder, cell, db.DBox(0, 0, *bar).to_itype(dbu), step)
+        count = instance_count(holder, cell)
+        top.move_instances(holder)
+        layout.delete_cell(holder.cell_index())
+        summary.append(f"{name}: {count} bars, {100 * existing.get(name, 0.0) / die_area:.1f}% drawn + "
+                       f"{100 * count * bar[0] * bar[1] / die_area:.1f}% fill")
+    for line in summary:
+        log(line)
+    log(f"fill placed in the top cell ({time.time() - start:.1f} s)")
+
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.write_context_info = False
+    layout.write(args.out, options)
+    log(f"written to {args.out} ({time.time() - start:.1f} s)")
+
+    lines, failures = density.measure(layout, top, threads=threads)
+    for line in lines:
+        log(f"density: {line}")
+    if args.report:
+        with open(args.report, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+    log(f"{'PASS' if not failures else 'FAIL'}: {failures} density limits broken ({time.time() - start:.1f} s)")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
