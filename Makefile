@@ -346,3 +346,81 @@ em-check-bad:
 	    { cat $(VIEW_CHECK_DIR)/em_$$input.log; echo "em-check-bad: the $$input input failed for another reason"; exit 1; }; \
 	done
 	@echo "em-check-bad: the over-current and every unreadable input failed"
+
+# GDS closing: the final DEF streamed with KLayout and merged with the
+# cells' layouts, the kit's seal ring, and metal, Activ and GatPoly fill,
+# in that order, into one file: $(FLOW_DIR)/final.gds. The steps' files
+# and logs are in $(FLOW_DIR)/gds; the droop monitor's GDS cell is written
+# there from its LEF on every run, and never committed.
+GDS_DIR := $(FLOW_DIR)/gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_KLAYOUT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout
+GDS_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+# The LEFs as flow/settings.tcl lists them, technology first; each cell
+# library's GDS lies beside its LEF (lef/NAME.lef, gds/NAME.gds), so that a
+# cell's layout comes from the same kit or platform as its view
+GDS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lef $$io_lef $$sram_lefs $$monitor_lef $$bondpad_lef]' | tclsh)
+GDS_TECH_LEF := $(firstword $(GDS_LEFS))
+GDS_MONITOR_LEF := $(filter views/%,$(GDS_LEFS))
+GDS_FILES := $(foreach lef,$(filter-out $(GDS_TECH_LEF) $(GDS_MONITOR_LEF),$(GDS_LEFS)),$(subst /lef/,/gds/,$(lef:.lef=.gds)))
+GDS_MERGE = $(KLAYOUT_PYTHON) flow/gds_merge.py --lyt $(GDS_PLATFORM)/sg13g2.lyt --map $(GDS_PLATFORM)/sg13g2.map \
+	$(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	--blackbox droop_monitor=$(GDS_MONITOR_LEF) --blackbox-dir $(GDS_DIR)
+GDS_SCRIPTS := flow/gds_merge.py flow/seal_ring.py flow/fill.py flow/density.py
+
+$(STAMPS)/gds.sum: $(FLOW_DIR)/final.def FORCE
+	@$(call stamp,$< $(GDS_LEFS) $(GDS_FILES) $(GDS_SCRIPTS) flow/settings.tcl)
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds.sum
+	@mkdir -p $(GDS_DIR)
+	$(GDS_MERGE) --def $(FLOW_DIR)/final.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $(GDS_DIR)/merged.gds \
+	  > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
+	@grep -E "^gds_merge: (DEF|vias|PASS)" $(GDS_DIR)/merge.log
+	$(KLAYOUT_PYTHON) flow/seal_ring.py --def $(FLOW_DIR)/final.def --in $(GDS_DIR)/merged.gds --out $(GDS_DIR)/sealed.gds \
+	  > $(GDS_DIR)/seal_ring.log 2>&1 || { tail -20 $(GDS_DIR)/seal_ring.log; exit 1; }
+	@grep "^seal_ring: PASS" $(GDS_DIR)/seal_ring.log
+	$(KLAYOUT_PYTHON) flow/fill.py --in $(GDS_DIR)/sealed.gds --out $(GDS_DIR)/filled.gds --def $(FLOW_DIR)/final.def \
+	  --settings flow/settings.tcl --threads $(THREADS) --report $(GDS_DIR)/density.txt \
+	  > $(GDS_DIR)/fill.log 2>&1 || { tail -30 $(GDS_DIR)/fill.log; exit 1; }
+	@grep -E "^fill: (Activ|Metal|Top|density|PASS)" $(GDS_DIR)/fill.log
+	mv $(GDS_DIR)/filled.gds $@
+	rm -f $(GDS_DIR)/merged.gds $(GDS_DIR)/sealed.gds
+
+gds: $(FLOW_DIR)/final.gds
+
+# Show that the via guard of the merge fails when the technology LEF is not
+# read: a routed net with the LEF's vias, streamed once with the LEF's path
+# relative to nowhere, as a .lyt gives it, and once right
+gds-bad:
+	@mkdir -p $(GDS_DIR)
+	@if $(GDS_MERGE) --def tests/cases/gds_vias.def --lef lef/sg13g2_tech.lef $(foreach lef,$(wordlist 2,$(words $(GDS_LEFS)),$(GDS_LEFS)),--lef $(lef)) \
+	  --out $(GDS_DIR)/gds_bad.gds > $(GDS_DIR)/gds_bad.log 2>&1; then \
+	  cat $(GDS_DIR)/gds_bad.log; echo "gds-bad: the merge passed without the technology LEF"; exit 1; fi
+	@grep -q "^gds_merge: FAIL: 3 via kinds lost" $(GDS_DIR)/gds_bad.log || \
+	  { cat $(GDS_DIR)/gds_bad.log; echo "gds-bad: the merge failed, but not on the vias"; exit 1; }
+	@grep "^gds_merge: FAIL" $(GDS_DIR)/gds_bad.log
+	@$(GDS_MERGE) --def tests/cases/gds_vias.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $(GDS_DIR)/gds_good.gds \
+	  > $(GDS_DIR)/gds_good.log 2>&1 || { cat $(GDS_DIR)/gds_good.log; echo "gds-bad: the right LEFs failed"; exit 1; }
+	@grep "^gds_merge: vias placed" $(GDS_DIR)/gds_good.log
+	@echo "gds-bad: the vias lost without the technology LEF were found"
+
+# The kit's antenna deck made stricter, as 'signoff help closing' gives it
+# (ihp-sg13g2): a gate counts its diode only if the diode is on its own net
+# at that layer. Over half an hour on the chip; an antenna ratio up to 220
+# against the limit of 200 may stand.
+ANTENNA_DECKS := $(KIT_KLAYOUT)/tech/drc/rule_decks
+
+$(FLOW_DIR)/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+
+antenna-strict: $(FLOW_DIR)/final.gds $(FLOW_DIR)/antenna_strict.drc
+	klayout -b -r $(FLOW_DIR)/antenna_strict.drc -rd input=$(FLOW_DIR)/final.gds -rd topcell=beguinet \
+	  -rd report=$(FLOW_DIR)/antenna_strict.lyrdb -rd threads=$(THREADS) \
+	  > $(FLOW_DIR)/antenna_strict.log 2>&1 || { tail -20 $(FLOW_DIR)/antenna_strict.log; exit 1; }
+	@python3 -c 'import sys, collections, xml.etree.ElementTree as tree; \
+	  items = tree.parse(sys.argv[1]).getroot().find("items"); \
+	  counts = collections.Counter(item.findtext("category").strip("\x27") for item in items); \
+	  print("antenna-strict:", sum(counts.values()), "markers", dict(counts))' $(FLOW_DIR)/antenna_strict.lyrdb
+
+.PHONY: gds gds-bad antenna-strict
