@@ -15,7 +15,7 @@ $(shell if [ -L build ] && [ ! -d build ]; then mkdir -p "$$(readlink build)"; e
 .PHONY: all synth floorplan pdn place equivalence early check-floorplan check-floorplan-bad \
 	check-placed check-placed-bad ci-flow picture cell-count clean FORCE \
 	ci model-test cases-check signoff-function signoff \
-	cts groute droute clock-report clock-report-bad
+	cts groute droute eco clock-report clock-report-bad final-clock-report
 
 all: place check-floorplan
 
@@ -44,6 +44,9 @@ $(STAMPS)/groute.sum: $(FLOW_DIR)/cts.def FORCE
 
 $(STAMPS)/droute.sum: $(FLOW_DIR)/groute.odb FORCE
 	@$(call stamp,$< $(SDC) flow/settings.tcl flow/droute.tcl)
+
+$(STAMPS)/eco.sum: $(FLOW_DIR)/routed.odb FORCE
+	@$(call stamp,$< $(SDC) flow/settings.tcl flow/eco.tcl)
 
 $(STAMPS)/equivalence.sum: $(FLOW_DIR)/placed.v FORCE
 	@$(call stamp,$< $(RTL) $(VIEWS) tools/equivalence_job.py)
@@ -89,6 +92,18 @@ $(FLOW_DIR)/routed.odb: $(STAMPS)/droute.sum
 	THREADS=$(THREADS) $(LAYOUT) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1 || { tail -20 $(FLOW_DIR)/droute.log; exit 1; }
 	@grep -E "^droute:|^worst slack|^tns" $(FLOW_DIR)/droute.log
 
+# Timing ECO on the routed chip, which writes the final database
+$(FLOW_DIR)/final.def: $(STAMPS)/eco.sum
+	THREADS=$(THREADS) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	@grep -E "^eco:|^worst slack|^tns" $(FLOW_DIR)/eco.log
+
+# Clock figures and slacks of one mode and corner on the final chip
+$(FLOW_DIR)/clocks_final_%.txt: $(FLOW_DIR)/final.def flow/clock_report.tcl flow/clock_trees.tcl
+	STAGE=final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(LAYOUT) flow/clock_report.tcl > $(FLOW_DIR)/clocks_final_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/clocks_final_$*.log; exit 1; }
+
+FINAL_CLOCK_FIGURES := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(FLOW_DIR)/clocks_final_$(mode)_$(corner).txt))
+
 # Clock figures and slacks of one mode and corner after the tree
 $(FLOW_DIR)/clocks_cts_%.txt: $(FLOW_DIR)/cts.def flow/clock_report.tcl flow/clock_trees.tcl
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
@@ -104,6 +119,7 @@ place: $(FLOW_DIR)/placed.def
 cts: $(FLOW_DIR)/cts.def
 groute: $(FLOW_DIR)/groute.odb
 droute: $(FLOW_DIR)/routed.odb
+eco: $(FLOW_DIR)/final.def
 equivalence: $(FLOW_DIR)/equivalence.pass
 
 # Early sign-off of the constraints on the placed design
@@ -174,6 +190,10 @@ ci: model-test cases-check signoff-function ci-flow
 # Insertion delay and skew of every tree in every mode, and the slacks
 clock-report: $(CLOCK_FIGURES)
 	python3 scripts/clock_report.py $(CLOCK_FIGURES)
+
+# The same figures on the final chip, with its extracted wires
+final-clock-report: $(FINAL_CLOCK_FIGURES)
+	python3 scripts/clock_report.py $(FINAL_CLOCK_FIGURES)
 
 # Show that the clock report fails a tree over its limit
 clock-report-bad: $(CLOCK_FIGURES)

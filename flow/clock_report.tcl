@@ -20,13 +20,21 @@ source $rc_script
 if {[file exists $flow_dir/$stage.spef]} {
   read_spef $flow_dir/$stage.spef
 } else {
+  source flow/pad_loads.tcl
   estimate_parasitics -placement
 }
 
-# Write the arrival spread of each tree
+# Write the arrival spread of each tree, counted from the pad pin of its
+# clock pad. The board driver's delay into the bond pad stays out, since it
+# depends on the board.
+set block [ord::get_db_block]
+set origin_ports [dict create core core_clk u_ref_clk_mux ref_clk u_spi_clk_mux spi_sck]
 set out [open $flow_dir/clocks_${stage}_${mode}_$corner.txt w]
 dict for {tree pins} [tree_sinks $test_clock_muxes] {
-  lassign [arrival_spread $pins] least mean most unclocked
+  set port [expr {$mode eq "func" ? [dict get $origin_ports $tree] : "core_clk"}]
+  set pad_pin [get_pins [[port_pad $block $port] getName]/pad]
+  set origin [expr {[sta::Pin_arrival $pad_pin rise max] * 1e9}]
+  lassign [arrival_spread $pins $origin] least mean most unclocked
   set line [format "%s %s %s %d %d %.3f %.3f %.3f" $tree $mode $corner [llength $pins] $unclocked $least $mean $most]
   puts $out $line
   puts "clocks: $line"

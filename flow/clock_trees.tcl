@@ -41,8 +41,9 @@ proc tree_sinks {muxes} {
 }
 
 # Return the least, mean and largest late arrival of the rising clock edge
-# at the pins, in ns, and the count of pins that no clock reaches
-proc arrival_spread {pins} {
+# at the pins, in ns after the origin, and the count of pins that no clock
+# reaches
+proc arrival_spread {pins {origin 0.0}} {
   set least 1e9
   set most -1e9
   set sum 0.0
@@ -52,6 +53,7 @@ proc arrival_spread {pins} {
     if {abs($arrival) > 1e6} {
       continue
     }
+    set arrival [expr {$arrival - $origin}]
     set least [expr {min($least, $arrival)}]
     set most [expr {max($most, $arrival)}]
     set sum [expr {$sum + $arrival}]

@@ -60,6 +60,7 @@ foreach mux $test_clock_muxes {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
+source flow/pad_loads.tcl
 estimate_parasitics -placement
 
 # Delay the root of each tree until its mean insertion delay from the pad
@@ -168,6 +169,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold with the margin that the SRAM inputs need
+source flow/capture_bounds.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -194,6 +196,7 @@ puts "cts: capture setup repair took [expr {[clock seconds] - $start}] s"
 delete_clock [get_clocks CORE_CLK]
 set ::env(SIGNOFF_MODE) $sdc_mode
 read_sdc $sdc_file
+source flow/capture_bounds.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 set start [clock seconds]

@@ -31,6 +31,9 @@ proc load_mode {mode} {
   }
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $sdc_file
+  if {$mode eq "func"} {
+    source flow/capture_bounds.tcl
+  }
 }
 
 proc report_mode {mode} {

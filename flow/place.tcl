@@ -11,6 +11,7 @@ foreach lib $slow_libs {
 }
 set ::env(SIGNOFF_MODE) $sdc_mode
 read_sdc $sdc_file
+source flow/pad_loads.tcl
 source $rc_script
 set_timing_derate -early [expr {1.0 - $timing_derate}]
 set_timing_derate -late [expr {1.0 + $timing_derate}]
@@ -54,6 +55,7 @@ repair_design
 detailed_placement
 
 # Repair setup at the slow corner
+source flow/capture_bounds.tcl
 estimate_parasitics -placement
 set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin

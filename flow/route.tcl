@@ -16,6 +16,7 @@ foreach lib $fast_libs {
 set ::env(SIGNOFF_MODE) $sdc_mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
+source flow/pad_loads.tcl
 source $rc_script
 set_dont_use $dont_use_cells
 

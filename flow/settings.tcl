@@ -127,6 +127,7 @@ set routing_layers Metal1-Metal5
 set timing_derate 0.05
 set place_options {-timing_driven}
 set setup_margin 0.0
+set bond_pad_load 1.62
 set rc_script $platform/setRC.tcl
 
 # Clock trees
