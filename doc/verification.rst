@@ -19,7 +19,8 @@ part                   role
                        optional ``rx_er`` and a corrupted FCS, and captures
                        every transmission of the port
 ``spi_host``           runs 56-cycle mode 0 transfers at 25 MHz, and can raise
-                       ``spi_cs_n`` in the middle of a transfer
+                       ``spi_cs_n`` in the middle of a transfer or give more
+                       than 56 SPI_SCK edges
 ``case_file``          reads a case file into register writes and frames
 ``register_mirror``    keeps the classifier, forwarding rows and default
                        entries as written, to route the bench's own frames and
@@ -67,8 +68,8 @@ follow ``IRQ_STATUS & IRQ_ENABLE``. Every SPI transfer checks the pattern
 Bench setup
 -----------
 
-The runs ``spi``, ``resets``, ``buffer_full`` and ``time_wrap`` use frames
-that the bench makes itself, with this configuration:
+The runs ``spi``, ``resets``, ``buffer_full``, ``time_wrap`` and ``corners``
+use frames that the bench makes itself, with this configuration:
 
 ========================  ===================================================
 register                  value
@@ -103,14 +104,15 @@ run              what it checks                                                 
                  and ``cut_through_cycles``
 ``ptp``          correction field of event frames, Follow_Up and Delay_Resp             Correction field, Time-stamp unit
                  unchanged, tagged and untagged, both forwarding modes
-``errors``       bad FCS, ``rx_er``, short and long frames, runts, with the             MAC receiver, Forwarding and slot table
-                 counters ``RX_BAD``, ``RX_DROP`` and ``TX_DROP``
+``errors``       bad FCS, ``rx_er``, short and long frames, runts, frames of only the   MAC receiver, Forwarding and slot table
+                 header (20 and 21 bytes), with the counters ``RX_BAD``, ``RX_DROP``
+                 and ``TX_DROP``
 ``lookup``       misses, row selection by frame ID, ROWS 0, VLAN tag, entry             Classifier, Forwarding and slot table
                  priority and slot windows
 ``buffer_full``  a frame with an odd dibit on port 1, then ports 0 and 1 store and       MAC receiver, Ingress, Frame buffer and crossbar
                  forward to port 2 at line rate until the buffers overflow, normal
-                 traffic on all ports, and a frame cut by a full buffer behind a
-                 long frame
+                 traffic on all ports, a frame cut by a full buffer behind a long
+                 frame, and a frame that ingress refuses while the buffer is full
 ``spi``          reset values and read-back of the register map, classifier shadow      SPI port, Classifier, Droop monitor, Time-stamp unit
                  words and all 16 entries, accesses during traffic, counter clear,
                  interrupts, droop monitor, time base, ``sync_in`` and ``sync_out``
@@ -123,7 +125,14 @@ run              what it checks                                                 
                  prints ``cut_through_cycles``
 ``array``        the directed array programs from port 0 alone, then from all four      Offload array
                  ports at once, with the same expected results
+``corners``      every address from 0x0000 to 0x003F and the holes of the counter and   SPI port, Droop monitor, MAC transmitter,
+                 classifier blocks, transfers with 60 and 64 SPI_SCK edges, droop       Clocks and modes
+                 samples asked for every 10 cycles, a transmitter starved by a stopped
+                 core clock, and the output pins in test mode
 ===============  =====================================================================  ==============================================
+
+The bench has twelve runs, the most that the sign-off bench check takes, so a
+new check must go into one of them.
 
 In ``buffer_full`` a frame may be dropped, but every frame that leaves must
 be whole and correct, and the delivered frames plus ``RX_DROP`` of ports 0
@@ -137,7 +146,32 @@ The run ends with a 1400-byte and a 1000-byte frame from port 1, both stored
 and forwarded to port 3. The second one is cut by the full buffer, and its end
 is received while port 3 still sends the first, so its bad flag must still be
 set when port 3 reaches it. It is counted in ``RX_BAD`` of port 1 and
-``TX_DROP`` of port 3, and it must not leave.
+``TX_DROP`` of port 3, and it must not leave. A 64-byte frame follows it on
+port 1. Its header is complete while port 3 still sends the 1400-byte frame,
+so the buffer has no room and ingress must drop it, counting it in
+``RX_FRAMES`` and ``RX_DROP`` of port 1.
+
+In ``corners``, each address below the counters is written with all ones and
+read back. A read-write register must then read its field mask and is written
+back to its reset value, and every other address must keep its reset value (0
+for an unused one). ``CTRL``, ``TIME_CMD`` and the time registers are left out
+of this sweep, because a write there resets the chip or loads the time, and
+other runs check them.
+
+No traffic at the pins can starve a transmitter while CORE_CLK runs, because
+a cut-through frame leaves about 30 bytes behind its reception. ``corners``
+therefore holds CORE_CLK low for 6 us, 2 us after port 2 starts a stored
+400-byte frame, with no frame being received. The transmit FIFO runs dry, so
+the frame must leave as a part of its bytes followed by the inverted FCS of
+those bytes, ``TX_UNDERRUN`` of port 2 must count one and ``IRQ_STATUS`` must
+show bit 4. A 120-byte frame waits behind it in the egress queue, and must
+leave whole once the rest of the starved frame has been discarded.
+
+The run ends in test mode. With ``rst_n`` low, ``test_mode`` is raised, and
+every output must stay low (``irq_n`` included) while the chip runs on
+CORE_CLK with ``scan_en`` low, and every output but ``txd[0]`` of each port
+with ``scan_en`` high. After a chip reset in the field mode, a write and a
+read must work again.
 
 In ``spi``, every classifier entry is committed with its own ``BASE``,
 ``ROWS`` and ``CONTEXT``, and all 16 are then read back. Entry 0 is committed
@@ -170,15 +204,16 @@ All runs pass on the RTL. The wall times below are for one run at a time on
 one core. The times of ``buffer_full`` and ``spi`` were taken while other
 simulations ran on the machine, which slowed ``workload`` from 2.3 s to 3.7 s.
 The time of ``array`` was taken with the sign-off check's build, in which
-``workload`` took 3.6 s. Together the runs took 31 s in the sign-off bench
-check, under the 40 s that it allows.
+``workload`` took 3.6 s. The times of ``errors`` and ``corners`` come from the
+sign-off bench check, which runs four at a time. Together the twelve runs took
+30 s in that check, under the 40 s that it allows.
 
 ===============  ======  ==============  =========  ==============================================
 run              result  simulated time  wall time  figures
 ===============  ======  ==============  =========  ==============================================
 ``workload``     pass    1.01 ms         2.3 s      ``forwarded_pct`` 100, ``cut_through_cycles`` 36
 ``ptp``          pass    0.24 ms         0.7 s      correction error 0.1 to 0.4 ns over 32 frames
-``errors``       pass    0.40 ms         1.0 s
+``errors``       pass    0.41 ms         1.4 s
 ``lookup``       pass    0.67 ms         1.4 s
 ``buffer_full``  pass    1.18 ms         4.2 s      44 frames offered, 27 delivered, 17 dropped
 ``spi``          pass    1.41 ms         4.8 s
@@ -187,20 +222,52 @@ run              result  simulated time  wall time  figures
 ``time_wrap``    pass    0.35 ms         0.7 s      correction error -6.5 to 1.0 ns
 ``mixed``        pass    0.24 ms         0.6 s      ``cut_through_cycles`` 36
 ``array``        pass    1.44 ms         4.4 s
+``corners``      pass    0.76 ms         2.4 s      one frame starved, 3 of 3 delivered as expected
 ===============  ======  ==============  =========  ==============================================
-
-Over all runs, the simulator's line coverage reaches 97.5% of the RTL's
-lines and 96.7% of its branches (points inside the kit's models and the bench
-are left out).
 
 The bench does not check the following:
 
-- ``TX_UNDERRUN`` and its interrupt, because no traffic at the pins can starve
-  a transmitter while both ends run at 100 Mb/s,
-- the scan modes, since ``test_mode`` and ``scan_en`` stay at 0,
+- an underrun while CORE_CLK runs, which no traffic at the pins can cause,
+- scan shift and capture, since only the output pins are checked in test mode,
 - SPI clocks below 25 MHz and receivers that see a shortened preamble,
 - the exact position of a ``sync_out`` pulse, which is only checked to lie
   within 250 ns after a multiple of ``SYNC_OUT_PERIOD``.
+
+Coverage
+--------
+
+The sign-off coverage check builds the bench with line coverage and merges
+all twelve runs. It counts each module once, however many instances it has,
+and requires 90% of the lines and 90% of the branches. The table gives its
+figures on the RTL of commit 3d20fdb, with the bench before and after the
+``corners`` run, the header-only frames of ``errors`` and the refused frame
+of ``buffer_full`` were added.
+
+=========  =====================  =====================
+measure    eleven runs            twelve runs
+=========  =====================  =====================
+lines      99.24% (1444 of 1455)  99.66% (1450 of 1455)
+branches   97.15% (579 of 596)    99.16% (591 of 596)
+=========  =====================  =====================
+
+The five points that no run reaches cannot be reached from the pins:
+
+======================  ====================================  ==============================================
+place                   code                                  reason
+======================  ====================================  ==============================================
+``classifier.sv:72``    ``default`` of the host write decode  the register bank writes only words 0 to 2 of
+                                                              an entry, because word 3 is an unused address
+``reg_bank.sv:280``     ``default`` of the request state      the state register holds only its five named
+                                                              states from reset on
+``ingress.sv:162``      first word of a frame while the MAC   the MAC port takes a word only under
+to ``ingress.sv:164``   is not ready (a line and both arms    conditions that also set ``mac_ready``, and
+                        of its ``?:``)                        registers both in the same cycle, so
+                                                              ``rx_valid`` never comes with ``mac_ready`` low
+======================  ====================================  ==============================================
+
+They are not excluded in the sign-off configuration, because both figures
+pass the bar with them counted. If they are, each one takes a
+``[[coverage.exclude]]`` entry with the module and the text of its line.
 
 Mutants that change nothing at the pins
 ---------------------------------------
