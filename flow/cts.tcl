@@ -136,6 +136,9 @@ while {[llength $queue] > 0} {
       continue
     }
     set inst [$iterm getInst]
+    if {[string map {/u_cell {}} [$inst getName]] in $test_clock_muxes} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {![dict exists $kinds $master]} {
       set cell [lindex [get_lib_cells -quiet */$master] 0]
