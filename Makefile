@@ -13,7 +13,7 @@ VIEWS := views/droop_monitor.lef views/droop_monitor_slow.lib
 $(shell if [ -L build ] && [ ! -d build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir -p build; fi)
 
 .PHONY: all synth floorplan pdn place equivalence early check-floorplan check-floorplan-bad \
-	check-placed check-placed-bad ci-flow picture cell-count clean FORCE \
+	check-placed check-placed-bad ci-flow picture picture-final cell-count clean FORCE \
 	ci model-test cases-check signoff-function signoff \
 	cts groute droute eco clock-report clock-report-bad final-clock-report
 
@@ -212,6 +212,12 @@ signoff: place
 picture: $(FLOW_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@grep "^picture:" $(FLOW_DIR)/picture.log
+
+# Picture of the routed chip
+picture-final: $(FLOW_DIR)/final.def
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE=runs/beguinet_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1
+	@grep "^picture:" $(FLOW_DIR)/picture_final.log
 
 # Standard cells by unit, and at other array sizes
 ARRAY_CELLS := $(shell sed -n 's/.*parameter int ARRAY_CELLS = \([0-9]*\).*/\1/p' rtl/beguinet.sv)

@@ -136,7 +136,7 @@ while {[llength $queue] > 0} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string map {/u_cell {}} [$inst getName]] in $test_clock_muxes} {
+    if {[string map {\\/u_cell {} /u_cell {}} [$inst getName]] in $test_clock_muxes} {
       continue
     }
     set master [[$inst getMaster] getName]

@@ -84,6 +84,12 @@ repair_timing -hold -hold_margin $hold_margin
 load_mode capture
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair capture setup once more with scan_en held low, because that hold
+# repair pads the input paths, which capture mode times at speed
+load_mode capture
+repair_timing -setup -setup_margin $setup_margin
+report_mode capture
 detailed_placement
 check_placement
 

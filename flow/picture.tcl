@@ -1,10 +1,10 @@
-# Placed layout picture
+# Layout picture
 
 source flow/settings.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set image [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "runs/beguinet_placed.png"}]
 
-# Read the views and the placed DEF
+# Read the views and the DEF
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $io_lef
