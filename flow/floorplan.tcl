@@ -169,6 +169,23 @@ set pad_names [array names used_pads]
 place_bondpad -bond $bondpad_cell -offset [list 5.0 [expr {-$bondpad_size}]] $pad_names
 remove_io_rows
 
+# Move the signal ports from the bond pads' TopMetal2 to their Metal5, which
+# the bond pad pin also covers, so that no signal net reaches above the
+# routing layers. The supply ports stay on the top metal.
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $port_layer {*}$corners
+    }
+  }
+}
+
 # Find a macro by its hierarchical name. Names from the flat netlist carry
 # escapes before separators and brackets, which are dropped for matching.
 proc find_macro {block pattern} {

@@ -532,10 +532,16 @@ def check(args, settings):
     # take a double wire, so a taper passes within a row height of a cell on
     # the net and fails anywhere else.
     reach = row_height * dbu
-    segments, vias, tapers, taper_length = 0, 0, 0, 0.0
+    segments, vias, tapers, taper_length, covered_tapers = 0, 0, 0, 0.0, 0
     trunk_shapes = []
     for net, shapes in net_wires(args.def_file, set(trunks), design):
         boxes = [box for box in (instance_box(design, sizes, inst) for inst, _ in design.nets[net][0]) if box]
+        # A short taper that lies wholly inside a full-width wire of the net,
+        # as the router writes at some vias, narrows nothing
+        full_wires = defaultdict(list)
+        for kind, layer, x1, y1, x2, y2, width, off_rule in shapes:
+            if kind == "wire" and width >= round(scale * routing[layer]["width"] * dbu):
+                full_wires[layer].append((x1, y1, x2, y2))
         for kind, layer, x1, y1, x2, y2, width, off_rule in shapes:
             vias += kind == "via"
             full = False
@@ -543,9 +549,13 @@ def check(args, settings):
                 segments += 1
                 least = round(scale * routing[layer]["width"] * dbu)
                 full = width >= least
+                covered = any(x1 >= fx1 and y1 >= fy1 and x2 <= fx2 and y2 <= fy2
+                              for fx1, fy1, fx2, fy2 in full_wires[layer])
                 near_pin = any(x1 >= bx1 - reach and y1 >= by1 - reach and x2 <= bx2 + reach and y2 <= by2 + reach
                                for bx1, by1, bx2, by2 in boxes)
-                if not full and off_rule and near_pin:
+                if not full and covered:
+                    covered_tapers += 1
+                elif not full and off_rule and near_pin:
                     tapers += 1
                     taper_length += (max(x2 - x1, y2 - y1) - width) / dbu
                 elif not full:
@@ -554,6 +564,7 @@ def check(args, settings):
             trunk_shapes.append((net, layer, x1, y1, x2, y2, full))
     print(f"trunk check: {segments} segments and {vias} vias on the trunk nets")
     print(f"trunk check: {tapers} segments tapered at pins, {taper_length:.1f} um in all")
+    print(f"trunk check: {covered_tapers} narrow segments lie inside full-width wires of their net")
 
     # Index the full-width trunk wires by tile
     spacing_of = {layer: values[1] for layer, values in rule.items() if layer in routing}
