@@ -126,9 +126,10 @@ run              what it checks                                                 
 ``array``        the directed array programs from port 0 alone, then from all four      Offload array
                  ports at once, with the same expected results
 ``corners``      every address from 0x0000 to 0x003F and the holes of the counter and   SPI port, Droop monitor, MAC transmitter,
-                 classifier blocks, transfers with 60 and 64 SPI_SCK edges, droop       Clocks and modes
+                 classifier blocks, transfers with 60 and 64 SPI_SCK edges, droop       Correction field, Clocks and modes
                  samples asked for every 10 cycles, a transmitter starved by a stopped
-                 core clock, and the output pins in test mode
+                 core clock, PTP event frames that end before their correction
+                 field, and the output pins in test mode
 ===============  =====================================================================  ==============================================
 
 The bench has twelve runs, the most that the sign-off bench check takes, so a
@@ -166,6 +167,11 @@ the frame must leave as a part of its bytes followed by the inverted FCS of
 those bytes, ``TX_UNDERRUN`` of port 2 must count one and ``IRQ_STATUS`` must
 show bit 4. A 120-byte frame waits behind it in the egress queue, and must
 leave whole once the rest of the starved frame has been discarded.
+
+The PTP event frames of ``corners`` are 24 to 30 bytes long, so their data
+ends before the first byte of the correction field. They hold nothing to
+correct and must leave unchanged, with an inverted FCS because they are
+short.
 
 The run ends in test mode. With ``rst_n`` low, ``test_mode`` is raised, and
 every output must stay low (``irq_n`` included) while the chip runs on
@@ -206,7 +212,8 @@ simulations ran on the machine, which slowed ``workload`` from 2.3 s to 3.7 s.
 The time of ``array`` was taken with the sign-off check's build, in which
 ``workload`` took 3.6 s. The times of ``errors`` and ``corners`` come from the
 sign-off bench check, which runs four at a time. Together the twelve runs took
-30 s in that check, under the 40 s that it allows.
+30 to 34 s in that check, depending on the load of the machine, under the
+40 s that it allows.
 
 ===============  ======  ==============  =========  ==============================================
 run              result  simulated time  wall time  figures
@@ -222,7 +229,7 @@ run              result  simulated time  wall time  figures
 ``time_wrap``    pass    0.35 ms         0.7 s      correction error -6.5 to 1.0 ns
 ``mixed``        pass    0.24 ms         0.6 s      ``cut_through_cycles`` 36
 ``array``        pass    1.44 ms         4.4 s
-``corners``      pass    0.76 ms         2.4 s      one frame starved, 3 of 3 delivered as expected
+``corners``      pass    0.77 ms         2.7 s      one frame starved, 6 of 6 delivered as expected
 ===============  ======  ==============  =========  ==============================================
 
 The bench does not check the following:
@@ -301,6 +308,10 @@ internal event by a few core cycles:
   A later release of the frame's slot, by a few
   core cycles, could only change which frame a full buffer drops, and the
   bench accepts any such drop.
+- ``field_end`` stuck at 0 where it ends the hold of the correction field in
+  an egress unit. The unchanged ``field_end`` also clears the field flag in
+  the same cycle, so the hold lasts one more cycle, and the transmitter needs
+  those words only 22 bytes after its SFD.
 
 Running
 -------

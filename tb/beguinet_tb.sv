@@ -1393,10 +1393,21 @@ module beguinet_tb;
     wait_traffic();
     if (board.starved != 1)
       fail($sformatf("%0d starved frames seen at port 2, expected 1", board.starved));
-    board.finish();
-    check_counters();
-    expect_irq(counted_events());
-    clear_irq(5'h1F);
+  endtask
+
+  // PTP event frames whose data ends before the correction field hold nothing to correct,
+  // so they must leave unchanged, as bad frames because they are short
+  task automatic check_short_ptp();
+    note("corners: PTP event frames that end before their correction field");
+    for (int p = 0; p < 4; p++) begin
+      bit with_tag = p % 2;
+      frame f = make_frame(p, (with_tag ? 28 : 24) + 2 * (p / 2), PTP_TYPE, 16'h0002, 12,
+                           with_tag);
+      expect_bench(f);
+      f.ptp = 0;
+      offer(f);
+    end
+    wait_traffic();
   endtask
 
   // Every output is low in capture mode. In shift mode txd[0] carries the scan chains.
@@ -1439,6 +1450,9 @@ module beguinet_tb;
     check_long_transfers();
     check_fast_droop();
     check_underrun();
+    check_short_ptp();
+    finish_traffic_checks();
+    clear_irq(5'h1F);
     check_test_mode();
 
     // Back in the field mode after a chip reset
