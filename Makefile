@@ -204,9 +204,16 @@ clock-report-bad: $(CLOCK_FIGURES)
 	@grep "^FAIL" $(FLOW_DIR)/clock_report_bad.log | head -3
 	@echo "clock-report-bad: the report failed on a skew limit below the measured skew"
 
-# Whole sign-off of the chip, after every stage that exists
-signoff: place
-	signoff run signoff/beguinet.toml
+# Whole sign-off of the chip from a clean checkout: every stage, the GDS,
+# the hand-off views, sign-off, and the project's own checks on the result.
+# The own checks run after sign-off whatever its verdict, and the target
+# fails if sign-off or any of them fails.
+SIGNOFF_OUT := build/signoff/beguinet
+signoff: $(FLOW_DIR)/final.gds views
+	status=0; signoff run signoff/beguinet.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) || status=1; \
+	for check in final-clock-report trunk-check em-check scan-shift reset-xcheck; do \
+	  $(MAKE) $$check IR_DIR=$(SIGNOFF_OUT)/ir EM_DEF=$(FLOW_DIR)/final.def TRUNK_DEF=$(FLOW_DIR)/final.def || status=1; \
+	done; exit $$status
 
 # Picture of the placed layout
 picture: $(FLOW_DIR)/placed.def
