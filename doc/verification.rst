@@ -246,9 +246,9 @@ Coverage
 The sign-off coverage check builds the bench with line coverage and merges
 all twelve runs. It counts each module once, however many instances it has,
 and requires 90% of the lines and 90% of the branches. The table gives its
-figures on the RTL of commit 3d20fdb, with the bench before and after the
-``corners`` run, the header-only frames of ``errors`` and the refused frame
-of ``buffer_full`` were added.
+figures at commit 7ed472a, and on the same RTL with the bench as it was before
+the ``corners`` run, the header-only frames of ``errors`` and the refused
+frame of ``buffer_full`` were added.
 
 =========  =====================  =====================
 measure    eleven runs            twelve runs
@@ -279,7 +279,9 @@ pass the bar with them counted. If they are, each one takes a
 Mutants that change nothing at the pins
 ---------------------------------------
 
-Some mutants of the sign-off mutation check cannot be caught by any test at
+At commit 7ed472a the sign-off mutation check catches 28 of 30 mutants over
+all modules and 17 of 20 in control logic, both above their bars. Every
+survivor is one of those below. Some mutants cannot be caught by any test at
 the pins, because the value they change is never used or only moves an
 internal event by a few core cycles:
 

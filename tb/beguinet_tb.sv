@@ -1262,7 +1262,7 @@ module beguinet_tb;
   endtask
 
   // Corners: the whole low register block, SPI transfers that run on, droop samples closer
-  // than their window, a starved transmitter and the pins in test mode
+  // than their window, a starved transmitter, short PTP event frames and the pins in test mode
 
   // Reset value and writable bits of an address below the counters. Returns 0 for
   // registers that the sweep leaves alone, because a write there resets or loads something.
