@@ -457,3 +457,22 @@ antenna-strict: $(FLOW_DIR)/final.gds $(FLOW_DIR)/antenna_strict.drc
 	  print("antenna-strict:", sum(counts.values()), "markers", dict(counts))' $(FLOW_DIR)/antenna_strict.lyrdb
 
 .PHONY: gds gds-bad antenna-strict
+
+# Show that the corners run fails on a transmitter that sends a good FCS after an underrun
+CORNERS_BAD_DIR := build/cov/corners_bad
+
+.PHONY: corners-bad
+
+corners-bad:
+	@mkdir -p $(CORNERS_BAD_DIR)
+	patch -s -o - rtl/mac_tx.sv tb/corners_bad.patch > $(CORNERS_BAD_DIR)/mac_tx.sv
+	@printf '%s\n' $(filter-out rtl/mac_tx.sv,$(SIM_RTL)) $(CORNERS_BAD_DIR)/mac_tx.sv $(SIM_MODELS) \
+	  tb/bench_pkg.sv tb/rmii_phy.sv tb/spi_host.sv tb/beguinet_tb.sv > $(CORNERS_BAD_DIR)/files.f
+	-$(SIMULATE) beguinet_tb $(CORNERS_BAD_DIR)/files.f tb +test=corners +period_ns=6.667 \
+	  > $(CORNERS_BAD_DIR)/corners.log 2>&1
+	@grep -q "^BENCH FAIL" $(CORNERS_BAD_DIR)/corners.log || \
+	  { tail -20 $(CORNERS_BAD_DIR)/corners.log; echo "corners-bad: the patched transmitter passed the run"; exit 1; }
+	@grep -q "ERROR port 2: .*expected the inverted" $(CORNERS_BAD_DIR)/corners.log || \
+	  { grep ERROR $(CORNERS_BAD_DIR)/corners.log | head; echo "corners-bad: the failure is not the starved frame's FCS"; exit 1; }
+	@grep "ERROR" $(CORNERS_BAD_DIR)/corners.log | head -3
+	@echo "corners-bad: the good FCS after an underrun was found"
