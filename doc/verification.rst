@@ -334,3 +334,10 @@ droop monitor's model with its supply package in ``views``:
 A run prints its steps as it goes, and each error as a line with ``ERROR``
 that names the port, the frame (its number and ingress port) and what was
 expected.
+
+``make corners-bad`` runs ``corners`` in the simulator on a copy of the RTL
+whose transmitter sends a good FCS after an underrun. It passes only when the
+run fails with the error on the starved frame's FCS, which shows that the
+underrun check can fail. In the sign-off mutation check, ``corners`` also
+catches four mutants of its own (in the array, the droop controller and the
+start queue of a MAC).
