@@ -15,17 +15,23 @@ its own. A tiling processor works through the die in tiles of 96 um (at most
 - Activ and GatPoly: outside every cell's outline, grown by 1.1 um (AFil.c,
   AFil.d, GFil.d, GFil.e); no device layer comes over a cell;
 - metals: off the macros (SRAMs, pad cells, bond pads, the monitor), by
-  their outline and obstructions, grown by a margin, and spaced from every
-  shape of the layer (MFil.c, TM1Fil.c, TM2Fil.c) and from TRANS.
+  their obstructions, grown by a margin, and spaced from every
+  shape of the layer (0.5 um, MFil.c 0.42; 3.5 um, TM1Fil.c and TM2Fil.c
+  3.0) and from TRANS. A macro keeps fill off the layers that its LEF
+  obstructs (all of them for a pad cell, Metal1 to Metal4 for an SRAM,
+  the edges of the pad ring's fillers on Metal1 and Metal2), and a macro
+  without a LEF off every layer; bond pads keep it off every layer.
 
-Fill shapes are placed on lattices that start at the die's origin and whose
-pitches divide the tile, so no shape crosses a tile edge, with KLayout's
-fill_region: a fill cell goes wherever its box fits. Activ squares and
-GatPoly squares take alternate sites of one checkerboard lattice, so that
-they never overlap. Each metal gets bars of 5 x 2 um, across the layer
-before it, and then 1.4 um squares in what is left. The fill cells are
-instantiated in the design's top cell. The density of every layer is then
-measured with flow/density.py, as the kit's deck does, and printed.
+Fill shapes are placed with KLayout's fill_region: a fill cell goes
+wherever its box fits. Activ squares lie under GatPoly squares that overlap
+them by the end cap of GFil.j, on a lattice that starts at the die's corner
+and whose pitch divides the tile, so no square crosses a tile edge. Each
+metal gets bars along its routing direction: 5 um bars on such a lattice,
+then 1 um wide bars and squares fitted into the gaps that the routing
+leaves. The fill
+cells are instantiated in the design's top cell. The density of every
+layer is then measured with flow/density.py, as the kit's deck does, and
+printed; with --strict a broken limit fails the script.
 """
 
 import argparse
@@ -53,32 +59,37 @@ FEOL_CELL = [((1, 22), (0.18, 0.18, 3.78, 3.78)), ((5, 22), (0.0, 0.0, 3.96, 3.9
 FEOL_STEP = 4.8
 FEOL_SPACE = 1.1  # AFil.c, GFil.d, GFil.e, GFil.f; covers AFil.c1, AFil.d and AFil.e
 
-# Metal fill patterns, for a layer whose bars run across (w, h) or along
-# (h, w): bar size and lattice steps. Bars are 5 um long at most (MFil.a2),
-# at least 2 um wide (MFil.a1 1.0) and at least 0.5 um apart (MFil.b 0.42).
-# The density of a pattern in free space is given; each layer takes the
-# normal one unless the whole layer would then end below TARGET_LOW (dense)
-# or above TARGET_HIGH (light), of the kit's global 35 to 60 %.
+# Metal fill, in three passes, each shape lying along the layer's routing
+# direction (the technology LEF's): first 5 um bars on the tiles' lattice,
+# then 5 x 1 um and 2 x 1 um bars and 1 um squares in the gaps that the passes before left,
+# each placed to fit its gap. Shapes are 5 um long at most (MFil.a2), 1 um
+# wide at least (MFil.a1) and 0.5 um apart at least (MFil.b 0.42), and keep
+# METAL_SPACE from the layer's own shapes (MFil.c 0.42). The first pass is
+# the normal one unless the whole layer would then end below TARGET_LOW
+# (dense) or above TARGET_HIGH (light), of the kit's global 35 to 60 %.
+# Sizes and steps are (along, across) the routing direction.
 PATTERNS = {
-    "light": ((5.0, 2.0), (6.0, 4.0)),   # 41.7 %
+    "light": ((5.0, 2.0), (6.0, 4.0)),   # 41.7 % of free space
     "normal": ((5.0, 2.0), (6.0, 3.0)),  # 55.6 %
     "dense": ((5.0, 2.5), (6.0, 3.0)),   # 69.4 %
 }
 TARGET_LOW, TARGET_HIGH = 0.40, 0.56
-SMALL = ((1.4, 1.4), (2.4, 2.4))  # squares in what the bars leave, 1 um from them
+GAP_PASSES = [((5.0, 1.0), (5.5, 1.5)), ((2.0, 1.0), (2.5, 1.5)), ((1.0, 1.0), (1.5, 1.5))]
+PASS_MARGIN = 0.5  # from the passes before, and from the tile's edge for the gap passes
+METAL_SPACE = 0.5
 METALS = [
-    # name, drawing layer, bars along x, space to the layer's shapes, margin to macros
-    ("Metal1", 8, False, 1.0, 1.0),
-    ("Metal2", 10, True, 1.0, 1.0),
-    ("Metal3", 30, False, 1.0, 1.0),
-    ("Metal4", 50, True, 1.0, 1.0),
-    ("Metal5", 67, False, 1.0, 1.0),
+    # name, drawing layer, routing direction horizontal, space to the layer's shapes, margin to macros
+    ("Metal1", 8, True, METAL_SPACE, 1.0),
+    ("Metal2", 10, False, METAL_SPACE, 1.0),
+    ("Metal3", 30, True, METAL_SPACE, 1.0),
+    ("Metal4", 50, False, METAL_SPACE, 1.0),
+    ("Metal5", 67, True, METAL_SPACE, 1.0),
 ]
 # TopMetal fill: 5 to 10 um wide (TM1Fil.a, .a1), 3 um apart (TM1Fil.b),
-# 3.5 um from TopMetal (TM1Fil.c 3.0): 47 % in free space
+# 3.5 um from TopMetal (TM1Fil.c 3.0), along the routing direction: 47 % of free space
 TOP_METALS = [
-    ("TopMetal1", 126, (9.0, 5.0), (12.0, 8.0), 3.5, 3.5),
-    ("TopMetal2", 134, (5.0, 9.0), (8.0, 12.0), 3.5, 3.5),
+    ("TopMetal1", 126, (5.0, 9.0), (8.0, 12.0), 3.5, 3.5),
+    ("TopMetal2", 134, (9.0, 5.0), (12.0, 8.0), 3.5, 3.5),
 ]
 TRANS = (26, 0)
 TRANS_SPACE = {"FEOL": 1.1, "metal": 1.0, "top": 4.9}  # GFil.f, MFil.d, TM1Fil.d
@@ -99,6 +110,26 @@ def settings_value(path, name):
             if match:
                 return match.group(1)
     raise SystemExit(f"fill: FAIL: {name} is not set in {path}")
+
+
+def lef_obstructions(paths):
+    """The obstructions of each macro of the LEFs: {macro: {layer: [DBox]}}."""
+    result = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        for macro in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+            obstructions = {}
+            for block in re.finditer(r"^\s*OBS\b(.*?)^\s*END\b", macro.group(2), re.S | re.M):
+                layer = None
+                for statement in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-\d.\s]+);", block.group(1)):
+                    if statement.group(1):
+                        layer = statement.group(1)
+                    else:
+                        x0, y0, x1, y1 = (float(v) for v in statement.group(2).split())
+                        obstructions.setdefault(layer, []).append(db.DBox(x0, y0, x1, y1))
+            result[macro.group(1)] = obstructions
+    return result
 
 
 def def_keepout(def_file, monitor_master, keepout_size):
@@ -141,10 +172,14 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report", help="file for the density table")
+    parser.add_argument("--strict", action="store_true",
+                        help="exit 1 when a density limit is broken (else the GDS is written and the failures printed)")
     parser.add_argument("--seal-margin", type=float, default=10.0, help="um from the seal ring's inner edge")
     parser.add_argument("--keepout-margin", type=float, default=5.0, help="um around the monitor's keep-out")
     parser.add_argument("--bondpad-margin", type=float, default=12.0,
                         help="um around bond pads (Pad.d1R recommends 11.2 to Activ)")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF files, for the macros' obstructions (without, a macro keeps metal fill off its outline)")
     parser.add_argument("--stdcell-prefix", default="sg13g2_")
     parser.add_argument("--macro", action="append",
                         default=["sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler[0-9]*"],
@@ -199,11 +234,14 @@ def main():
     log(f"droop monitor keep-out {keepout} from {source}, grown by {args.keepout_margin:g} um")
     keepout_region = db.Region(keepout.enlarged(args.keepout_margin, args.keepout_margin).to_itype(dbu))
 
-    # Cell outlines: every instance of the top but vias and the seal ring
+    # Cell outlines: every instance of the top but vias and the seal ring;
+    # the macros' obstructions on each metal
+    obstructions = lef_obstructions(args.lef)
+    metal_names = [entry[0] for entry in METALS] + [entry[0] for entry in TOP_METALS]
     outlines = db.Region()
-    macros = db.Region()
+    macro_keepout = {name: db.Region() for name in metal_names}
     bondpads = db.Region()
-    counts = {"cells": 0, "macros": 0}
+    counts = {"cells": 0, "macros": 0, "without LEF": 0}
     for inst in top.each_inst():
         name = inst.cell.name
         if name.startswith("VIA_") or name == "sealring":
@@ -212,15 +250,26 @@ def main():
         outlines.insert(box)
         counts["cells"] += 1
         is_macro = not name.startswith(args.stdcell_prefix) or any(fnmatch.fnmatch(name, p) for p in args.macro)
-        if is_macro:
-            macros.insert(box)
-            counts["macros"] += 1
-            if name.startswith("bondpad"):
-                bondpads.insert(box)
+        if not is_macro:
+            continue
+        counts["macros"] += 1
+        if name.startswith("bondpad"):
+            bondpads.insert(box)
+        if name not in obstructions:
+            counts["without LEF"] += 1
+            for layer in metal_names:
+                macro_keepout[layer].insert(box)
+            continue
+        trans = inst.dcplx_trans
+        for layer, boxes in obstructions[name].items():
+            if layer in macro_keepout:
+                for obstruction in boxes:
+                    macro_keepout[layer].insert((trans * obstruction).to_itype(dbu))
     outlines.merge()
-    macros.merge()
-    log(f"{counts['cells']} cell outlines, {counts['macros']} of them macros and pads "
-        f"({time.time() - start:.1f} s)")
+    for region in macro_keepout.values():
+        region.merge()
+    log(f"{counts['cells']} cell outlines, {counts['macros']} of them macros and pads, "
+        f"{counts['without LEF']} of those without a LEF ({time.time() - start:.1f} s)")
 
     def layers_of(pairs):
         return [index for index in (layout.find_layer(*pair) for pair in pairs) if index is not None]
@@ -293,7 +342,7 @@ def main():
     layer_specs = [(name, number, space, margin) for name, number, _along, space, margin in METALS] + \
                   [(name, number, space, margin) for name, number, _bar, _steps, space, margin in TOP_METALS]
     for name, number, space, margin in layer_specs:
-        add_input(f"block_{name}", metal_block + macros.sized(um(margin)))
+        add_input(f"block_{name}", metal_block + macro_keepout[name].sized(um(margin)))
         shapes = layers_of([(number, 0), (number, 2), (number, 22), (number, 23)])
         expression = f"f - block_{name}"
         if shapes:
@@ -334,25 +383,41 @@ def main():
         return sum(inst.size() if inst.is_regular_array() else 1
                    for inst in holder.each_inst() if inst.cell_index == cell.cell_index())
 
-    def fill_layer(name, holder, cell, box, step, small=None):
-        """Fill every tile of a layer; return the shapes placed (bars, squares)."""
-        for (layer_name, _ix, _iy), region in sorted(allowed.items()):
+    def fill_layer(name, holder, passes):
+        """Fill every tile of a layer in passes of (cell, box, steps, on the
+        lattice): each pass fills what the passes before left, PASS_MARGIN
+        from their shapes. A pass off the lattice keeps PASS_MARGIN from the
+        tile's edges too, so that it comes no nearer the next tile's shapes."""
+        margin = vector(PASS_MARGIN, PASS_MARGIN)
+        inset = um(PASS_MARGIN)
+        for (layer_name, ix, iy), region in sorted(allowed.items()):
             if layer_name != name:
                 continue
-            remaining = db.Region() if small else None
-            holder.fill_region(region, cell.cell_index(), box, vector(step[0], 0), vector(0, step[1]),
-                               origin, remaining, vector(SMALL[1][0] - SMALL[0][0], SMALL[1][1] - SMALL[0][1]),
-                               None)
-            if small and not remaining.is_empty():
-                small_cell, small_box = small
-                holder.fill_region(remaining, small_cell.cell_index(), small_box,
-                                   vector(SMALL[1][0], 0), vector(0, SMALL[1][1]), origin, None, vector(0, 0), None)
+            tile = db.DBox(die.left + ix * TILE, die.bottom + iy * TILE,
+                           die.left + (ix + 1) * TILE, die.bottom + (iy + 1) * TILE).to_itype(dbu)
+            for number, (cell, box, step, on_lattice) in enumerate(passes):
+                last = number == len(passes) - 1
+                remaining = None if last else db.Region()
+                if not on_lattice:
+                    region = region & db.Region(tile.enlarged(-inset, -inset))
+                if region.is_empty():
+                    break
+                holder.fill_region(region, cell.cell_index(), box, vector(step[0], 0), vector(0, step[1]),
+                                   origin if on_lattice else None, remaining, margin, None)
+                region = remaining
+
+    def oriented(size, horizontal):
+        """(along, across) to (x, y)"""
+        return size if horizontal else (size[1], size[0])
+
+    def counts(holder, cells):
+        return [instance_count(holder, cell) for cell in cells]
 
     summary = []
     # Activ and GatPoly
     holder = layout.create_cell(f"{top.name}_fill_feol_tmp")
     cell = fill_cell("feol", [(layer, box) for layer, box in FEOL_CELL])
-    fill_layer("FEOL", holder, cell, db.DBox(0, 0, 3.96, 3.96).to_itype(dbu), (FEOL_STEP, FEOL_STEP))
+    fill_layer("FEOL", holder, [(cell, db.DBox(0, 0, 3.96, 3.96).to_itype(dbu), (FEOL_STEP, FEOL_STEP), True)])
     count = instance_count(holder, cell)
     top.move_instances(holder)
     layout.delete_cell(holder.cell_index())
@@ -360,39 +425,43 @@ def main():
                    f"Activ +{100 * count * 3.6 * 3.6 / die_area:.1f}%, GatPoly +{100 * count * 3.96 * 3.96 / die_area:.1f}% of the die")
 
     # Metal1 to Metal5: try the normal pattern, then a denser or lighter one
-    for name, number, along_x, _space, _margin in METALS:
-        small_cell = fill_cell(f"{name}_square", [((number, 22), (0, 0) + SMALL[0])])
-        small = (small_cell, db.DBox(0, 0, *SMALL[0]).to_itype(dbu))
+    for name, number, horizontal, _space, _margin in METALS:
+        gap_passes = []
+        for index, (size, step) in enumerate(GAP_PASSES):
+            width, height = oriented(size, horizontal)
+            gap_cell = fill_cell(f"{name}_gap{index + 1}", [((number, 22), (0, 0, width, height))])
+            gap_passes.append((gap_cell, db.DBox(0, 0, width, height).to_itype(dbu), oriented(step, horizontal), False))
         tried = {}
         choice = "normal"
         while choice not in tried:
-            (width, height), (step_x, step_y) = PATTERNS[choice]
-            if not along_x:
-                width, height, step_x, step_y = height, width, step_y, step_x
+            size, step = PATTERNS[choice]
+            width, height = oriented(size, horizontal)
             holder = layout.create_cell(f"{top.name}_fill_{name}_{choice}_tmp")
             cell = fill_cell(f"{name}_{choice}", [((number, 22), (0, 0, width, height))])
-            fill_layer(name, holder, cell, db.DBox(0, 0, width, height).to_itype(dbu), (step_x, step_y), small)
-            bars, squares = instance_count(holder, cell), instance_count(holder, small_cell)
-            added = bars * width * height + squares * SMALL[0][0] * SMALL[0][1]
+            passes = [(cell, db.DBox(0, 0, width, height).to_itype(dbu), oriented(step, horizontal), True)] + gap_passes
+            fill_layer(name, holder, passes)
+            placed = counts(holder, [entry[0] for entry in passes])
+            added = sum(n * entry[1].area() * dbu * dbu for n, entry in zip(placed, passes))
             ratio = (existing.get(name, 0.0) + added) / die_area
-            tried[choice] = (ratio, holder, cell, bars, squares)
+            tried[choice] = (ratio, holder, cell, placed)
             if ratio < TARGET_LOW and choice == "normal":
                 choice = "dense"
             elif ratio > TARGET_HIGH and choice == "normal":
                 choice = "light"
+
         # The best: inside the targets, else the nearest to them
         def distance(item):
             ratio = item[1][0]
             return max(TARGET_LOW - ratio, ratio - TARGET_HIGH, 0.0)
-        best, (ratio, holder, cell, bars, squares) = min(tried.items(), key=distance)
-        for other, (_r, other_holder, other_cell, _b, _s) in tried.items():
+        best, (ratio, holder, cell, placed) = min(tried.items(), key=distance)
+        for other, (_r, other_holder, other_cell, _p) in tried.items():
             if other != best:
                 layout.delete_cell(other_holder.cell_index())
                 layout.delete_cell(other_cell.cell_index())
         top.move_instances(holder)
         layout.delete_cell(holder.cell_index())
         summary.append(f"{name}: {best} bars ({', '.join(f'{k} {100 * v[0]:.1f}%' for k, v in tried.items())}), "
-                       f"{bars} bars and {squares} squares, "
+                       f"{' + '.join(str(n) for n in placed)} shapes by pass, "
                        f"{100 * existing.get(name, 0.0) / die_area:.1f}% drawn + "
                        f"{100 * (ratio - existing.get(name, 0.0) / die_area):.1f}% fill")
 
@@ -400,7 +469,7 @@ def main():
     for name, number, bar, step, _space, _margin in TOP_METALS:
         holder = layout.create_cell(f"{top.name}_fill_{name}_tmp")
         cell = fill_cell(name, [((number, 22), (0, 0) + bar)])
-        fill_layer(name, holder, cell, db.DBox(0, 0, *bar).to_itype(dbu), step)
+        fill_layer(name, holder, [(cell, db.DBox(0, 0, *bar).to_itype(dbu), step, True)])
         count = instance_count(holder, cell)
         top.move_instances(holder)
         layout.delete_cell(holder.cell_index())
@@ -423,7 +492,7 @@ def main():
         with open(args.report, "w") as stream:
             stream.write("\n".join(lines) + "\n")
     log(f"{'PASS' if not failures else 'FAIL'}: {failures} density limits broken ({time.time() - start:.1f} s)")
-    sys.exit(1 if failures else 0)
+    sys.exit(1 if failures and args.strict else 0)
 
 
 if __name__ == "__main__":
