@@ -384,7 +384,8 @@ em-check-bad:
 # cells' layouts, the kit's seal ring, and metal, Activ and GatPoly fill,
 # in that order, into one file: $(FLOW_DIR)/final.gds. The steps' files
 # and logs are in $(FLOW_DIR)/gds; the droop monitor's GDS cell is written
-# there from its LEF on every run, and never committed.
+# there from its LEF on every run, and never committed. The fill prints
+# each density rule; DENSITY_STRICT=1 makes a broken one fail the target.
 GDS_DIR := $(FLOW_DIR)/gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_KLAYOUT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout
@@ -414,8 +415,9 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sum
 	@grep "^seal_ring: PASS" $(GDS_DIR)/seal_ring.log
 	$(KLAYOUT_PYTHON) flow/fill.py --in $(GDS_DIR)/sealed.gds --out $(GDS_DIR)/filled.gds --def $(FLOW_DIR)/final.def \
 	  --settings flow/settings.tcl --threads $(THREADS) --report $(GDS_DIR)/density.txt \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(if $(filter 1,$(DENSITY_STRICT)),--strict) \
 	  > $(GDS_DIR)/fill.log 2>&1 || { tail -30 $(GDS_DIR)/fill.log; exit 1; }
-	@grep -E "^fill: (Activ|Metal|Top|density|PASS)" $(GDS_DIR)/fill.log
+	@grep -E "^fill: (Activ|Metal|Top|density|PASS|FAIL)" $(GDS_DIR)/fill.log
 	mv $(GDS_DIR)/filled.gds $@
 	rm -f $(GDS_DIR)/merged.gds $(GDS_DIR)/sealed.gds
 
