@@ -60,6 +60,8 @@ set_load 10.0 [all_outputs]
 # Limit fanout and transition
 set_max_fanout 8 [current_design]
 set_max_transition 2.5 [current_design]
+# Hold the output pins to 4.0 ns, because the 10 pF board load gives the output pads a 2.8 ns edge at the slow corner, inside their delay tables
+set_max_transition 4.0 [all_outputs]
 
 # Time the RMII and sync pins
 if {!$test} {

@@ -263,7 +263,30 @@ while {[llength $pins] > $scan_enable_fanout} {
   set pins $parents
   incr level
 }
+
+# Drive the top of the tree from a root buffer at its middle, and that from
+# a buffer beside the pad. The pad's own output cannot drive the long wires
+# to the top branches, which cross the core.
+set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins]}]
+set root_buffer [odb::dbInst_create $block [$db findMaster $scan_enable_root_buffer] "scan_en_tree_root"]
+set net [odb::dbNet_create $block "scan_en_tree_root_net"]
 foreach pin $pins {
-  [lindex $pin 0] connect $root_net
+  [lindex $pin 0] connect $net
 }
-puts "scan: scan enable tree of $buffers buffers in $level levels"
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
+[$root_buffer findITerm X] connect $net
+set pad_buffer [odb::dbInst_create $block [$db findMaster $scan_enable_root_buffer] "scan_en_tree_pad"]
+set net [odb::dbNet_create $block "scan_en_tree_pad_net"]
+[$root_buffer findITerm A] connect $net
+[$pad_buffer findITerm X] connect $net
+[$pad_buffer findITerm A] connect $root_net
+set core [$block getCoreArea]
+set pad_box [$scan_en_pad getBBox]
+set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+$pad_buffer setLocation $x $y
+$pad_buffer setPlacementStatus PLACED
+incr buffers 2
+puts "scan: scan enable tree of $buffers buffers in [expr {$level + 2}] levels"

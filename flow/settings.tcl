@@ -59,6 +59,7 @@ set tie_low_cell sg13g2_tielo
 set tie_low_pin L_LO
 set test_clock_muxes {u_ref_clk_mux u_spi_clk_mux}
 set scan_enable_buffer sg13g2_buf_4
+set scan_enable_root_buffer sg13g2_buf_16
 set scan_enable_fanout 8
 
 # Floorplan, die and pad ring
