@@ -27,8 +27,8 @@ wherever its box fits. Activ squares lie under GatPoly squares that overlap
 them by the end cap of GFil.j, on a lattice that starts at the die's corner
 and whose pitch divides the tile, so no square crosses a tile edge. Each
 metal gets bars along its routing direction: 5 um bars on such a lattice,
-then 1 um wide bars and squares fitted into the gaps that the routing
-leaves. The fill
+then 1 um wide bars and squares on finer lattices in the gaps that the
+routing leaves. The fill
 cells are instantiated in the design's top cell. The density of every
 layer is then measured with flow/density.py, as the kit's deck does, and
 printed; with --strict a broken limit fails the script.
@@ -59,23 +59,27 @@ FEOL_CELL = [((1, 22), (0.18, 0.18, 3.78, 3.78)), ((5, 22), (0.0, 0.0, 3.96, 3.9
 FEOL_STEP = 4.8
 FEOL_SPACE = 1.1  # AFil.c, GFil.d, GFil.e, GFil.f; covers AFil.c1, AFil.d and AFil.e
 
-# Metal fill, in three passes, each shape lying along the layer's routing
-# direction (the technology LEF's): first 5 um bars on the tiles' lattice,
-# then 5 x 1 um and 2 x 1 um bars and 1 um squares in the gaps that the passes before left,
-# each placed to fit its gap. Shapes are 5 um long at most (MFil.a2), 1 um
-# wide at least (MFil.a1) and 0.5 um apart at least (MFil.b 0.42), and keep
-# METAL_SPACE from the layer's own shapes (MFil.c 0.42). The first pass is
-# the normal one unless the whole layer would then end below TARGET_LOW
-# (dense) or above TARGET_HIGH (light), of the kit's global 35 to 60 %.
-# Sizes and steps are (along, across) the routing direction.
+# Metal fill, in passes, each shape lying along the layer's routing
+# direction (the technology LEF's): first 5 um bars, then 5 x 1 um and
+# 2 x 1 um bars and 1 um squares in the gaps that the passes before left.
+# Every pass lies on a lattice from the die's corner whose steps divide the
+# tile, so that shapes of one pass keep their lattice's spacing everywhere,
+# across tiles too (KLayout's own placement, fitted to each gap, brought
+# shapes of neighbouring rows to 0.16 um). Shapes are 5 um long at most
+# (MFil.a2), 1 um wide at least (MFil.a1) and 0.5 um apart at least (MFil.b
+# 0.42), and keep METAL_SPACE from the layer's own shapes (MFil.c 0.42). The
+# first pass is the normal one unless the whole layer would then end below
+# TARGET_LOW (dense) or above TARGET_HIGH (light, and no gap passes), of
+# the kit's global 35 to 60 %. Sizes and steps are (along, across) the
+# routing direction.
 PATTERNS = {
     "light": ((5.0, 2.0), (6.0, 4.0)),   # 41.7 % of free space
     "normal": ((5.0, 2.0), (6.0, 3.0)),  # 55.6 %
     "dense": ((5.0, 2.5), (6.0, 3.0)),   # 69.4 %
 }
 TARGET_LOW, TARGET_HIGH = 0.40, 0.56
-GAP_PASSES = [((5.0, 1.0), (5.5, 1.5)), ((2.0, 1.0), (2.5, 1.5)), ((1.0, 1.0), (1.5, 1.5))]
-PASS_MARGIN = 0.5  # from the passes before, and from the tile's edge for the gap passes
+GAP_PASSES = [((5.0, 1.0), (6.0, 1.5)), ((2.0, 1.0), (3.0, 1.5)), ((1.0, 1.0), (1.5, 1.5))]
+PASS_MARGIN = 0.5  # from the shapes of the passes before
 METAL_SPACE = 0.5
 METALS = [
     # name, drawing layer, routing direction horizontal, space to the layer's shapes, margin to macros
@@ -384,26 +388,20 @@ def main():
                    for inst in holder.each_inst() if inst.cell_index == cell.cell_index())
 
     def fill_layer(name, holder, passes):
-        """Fill every tile of a layer in passes of (cell, box, steps, on the
-        lattice): each pass fills what the passes before left, PASS_MARGIN
-        from their shapes. A pass off the lattice keeps PASS_MARGIN from the
-        tile's edges too, so that it comes no nearer the next tile's shapes."""
+        """Fill every tile of a layer in passes of (cell, box, steps), each
+        on its lattice: each pass fills what the passes before left,
+        PASS_MARGIN from their shapes."""
         margin = vector(PASS_MARGIN, PASS_MARGIN)
-        inset = um(PASS_MARGIN)
-        for (layer_name, ix, iy), region in sorted(allowed.items()):
+        for (layer_name, _ix, _iy), region in sorted(allowed.items()):
             if layer_name != name:
                 continue
-            tile = db.DBox(die.left + ix * TILE, die.bottom + iy * TILE,
-                           die.left + (ix + 1) * TILE, die.bottom + (iy + 1) * TILE).to_itype(dbu)
-            for number, (cell, box, step, on_lattice) in enumerate(passes):
+            for number, (cell, box, step) in enumerate(passes):
                 last = number == len(passes) - 1
                 remaining = None if last else db.Region()
-                if not on_lattice:
-                    region = region & db.Region(tile.enlarged(-inset, -inset))
-                if region.is_empty():
-                    break
                 holder.fill_region(region, cell.cell_index(), box, vector(step[0], 0), vector(0, step[1]),
-                                   origin if on_lattice else None, remaining, margin, None)
+                                   origin, remaining, margin, None)
+                if last or remaining.is_empty():
+                    break
                 region = remaining
 
     def oriented(size, horizontal):
@@ -417,7 +415,7 @@ def main():
     # Activ and GatPoly
     holder = layout.create_cell(f"{top.name}_fill_feol_tmp")
     cell = fill_cell("feol", [(layer, box) for layer, box in FEOL_CELL])
-    fill_layer("FEOL", holder, [(cell, db.DBox(0, 0, 3.96, 3.96).to_itype(dbu), (FEOL_STEP, FEOL_STEP), True)])
+    fill_layer("FEOL", holder, [(cell, db.DBox(0, 0, 3.96, 3.96).to_itype(dbu), (FEOL_STEP, FEOL_STEP))])
     count = instance_count(holder, cell)
     top.move_instances(holder)
     layout.delete_cell(holder.cell_index())
@@ -430,7 +428,7 @@ def main():
         for index, (size, step) in enumerate(GAP_PASSES):
             width, height = oriented(size, horizontal)
             gap_cell = fill_cell(f"{name}_gap{index + 1}", [((number, 22), (0, 0, width, height))])
-            gap_passes.append((gap_cell, db.DBox(0, 0, width, height).to_itype(dbu), oriented(step, horizontal), False))
+            gap_passes.append((gap_cell, db.DBox(0, 0, width, height).to_itype(dbu), oriented(step, horizontal)))
         tried = {}
         choice = "normal"
         while choice not in tried:
@@ -438,7 +436,9 @@ def main():
             width, height = oriented(size, horizontal)
             holder = layout.create_cell(f"{top.name}_fill_{name}_{choice}_tmp")
             cell = fill_cell(f"{name}_{choice}", [((number, 22), (0, 0, width, height))])
-            passes = [(cell, db.DBox(0, 0, width, height).to_itype(dbu), oriented(step, horizontal), True)] + gap_passes
+            passes = [(cell, db.DBox(0, 0, width, height).to_itype(dbu), oriented(step, horizontal))]
+            if choice != "light":  # the gap passes would fill what the light bars leave
+                passes += gap_passes
             fill_layer(name, holder, passes)
             placed = counts(holder, [entry[0] for entry in passes])
             added = sum(n * entry[1].area() * dbu * dbu for n, entry in zip(placed, passes))
@@ -469,7 +469,7 @@ def main():
     for name, number, bar, step, _space, _margin in TOP_METALS:
         holder = layout.create_cell(f"{top.name}_fill_{name}_tmp")
         cell = fill_cell(name, [((number, 22), (0, 0) + bar)])
-        fill_layer(name, holder, [(cell, db.DBox(0, 0, *bar).to_itype(dbu), step, True)])
+        fill_layer(name, holder, [(cell, db.DBox(0, 0, *bar).to_itype(dbu), step)])
         count = instance_count(holder, cell)
         top.move_instances(holder)
         layout.delete_cell(holder.cell_index())
@@ -477,6 +477,13 @@ def main():
                        f"{100 * count * bar[0] * bar[1] / die_area:.1f}% fill")
     for line in summary:
         log(line)
+    # Drop the fill cells that no pass used, and keep one top cell
+    for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
+        if cell.name.startswith(f"{top.name}_fill_") and cell.is_leaf():
+            layout.delete_cell(cell.cell_index())
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top.name]:
+        raise SystemExit(f"fill: FAIL: top cells {tops}, expected only {top.name}")
     log(f"fill placed in the top cell ({time.time() - start:.1f} s)")
 
     options = db.SaveLayoutOptions()
