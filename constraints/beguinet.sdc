@@ -57,11 +57,9 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Limit fanout and transition
+# Limit fanout
+# Leave the transition limits to the libraries (2.5 ns on the standard cells), because a limit on the design also binds the output ports, whose edge the 10 pF board load sets at 2.8 ns at the slow corner, inside the output pads' delay tables
 set_max_fanout 8 [current_design]
-set_max_transition 2.5 [current_design]
-# Hold the output pins to 4.0 ns, because the 10 pF board load gives the output pads a 2.8 ns edge at the slow corner, inside their delay tables
-set_max_transition 4.0 [all_outputs]
 
 # Time the RMII and sync pins
 if {!$test} {
