@@ -177,11 +177,6 @@ reason = "A lockup latch (sg13g2_dllrq_1) sits where a scan chain passes from on
 name = ["u_pad_rmii*_txd*/u_cell/pad", "u_pad_rmii*_tx_en/u_cell/pad", "u_pad_sync_out/u_cell/pad", "u_pad_spi_miso/u_cell/pad", "u_pad_irq_n/u_cell/pad"]
 reason = "Every output pin drives 10 pF on the board, above the 2.1 pF limit of sg13g2_IOPadOut16mA but inside its delay tables, which reach 15 pF."
 
-# Bond pads of the output pads, on the same board-facing nets
-[[timing.macro_pin]]
-name = ["IO_BOND_u_pad_rmii*_txd*/u_cell/pad", "IO_BOND_u_pad_rmii*_tx_en/u_cell/pad", "IO_BOND_u_pad_sync_out/u_cell/pad", "IO_BOND_u_pad_spi_miso/u_cell/pad", "IO_BOND_u_pad_irq_n/u_cell/pad"]
-reason = "The bond pad of each output pad sits on the pad's board-facing net, whose edge the 10 pF board load sets at 2.8 ns at the slow corner."
-
 # Power
 [power]
 # Take activity from the testbench run with all four ports cutting through back-to-back frames, the peak workload
