@@ -1,18 +1,4 @@
-"""Measure the layer densities of a GDS as the kit's density deck does.
-
-Usage: python flow/density.py GDS [--threads 4] [--report FILE]
-
-The chip area is the seal ring's boundary (EdgeSeal.boundary, 39/4), as in
-the deck when no prBoundary (189/0) is drawn, else the layout's extent. A
-layer counts its drawing, filler and mask shapes, less its slits, like the
-deck's derived layers. Local windows are 800 x 800 um, stepped by 400 um
-from the chip's lower left corner, with the deck's extra windows along the
-top and right edges that end on the chip's edge. Areas are summed over
-400 um tiles, in two tiled passes: one from the lower left corner and one
-aligned to the upper right corner for the edge windows.
-
-Limits are those of the kit's sg13g2_tech_default.json (density.drc).
-"""
+"""Layer density of a GDS"""
 
 import argparse
 import math

@@ -1,38 +1,4 @@
-"""Fill Activ, GatPoly and the metals of the sealed GDS to the kit's density rules.
-
-Usage: python flow/fill.py --in SEALED.gds --out FILLED.gds --def DEF \
-           --settings flow/settings.tcl [--threads 4] [--report density.txt]
-
-The kit's filler.py takes far too long on a 3 mm die, so this is a fill of
-its own. A tiling processor works through the die in tiles of 96 um (at most
---threads at a time) and finds, for each layer, where fill may go:
-
-- inside the seal ring, --seal-margin from its inner edge;
-- not in the droop monitor's keep-out, the square of keepout_size at the
-  core's north-east corner (read from the DEF's placement blockage and
-  checked against the monitor's place, as flow/floorplan.tcl derives it),
-  grown by --keepout-margin;
-- Activ and GatPoly: outside every cell's outline, grown by 1.1 um (AFil.c,
-  AFil.d, GFil.d, GFil.e); no device layer comes over a cell;
-- metals: off the macros (SRAMs, pad cells, bond pads, the monitor), by
-  their obstructions, grown by a margin, and spaced from every
-  shape of the layer (0.5 um, MFil.c 0.42; 3.5 um, TM1Fil.c and TM2Fil.c
-  3.0) and from TRANS. A macro keeps fill off the layers that its LEF
-  obstructs (all of them for a pad cell, Metal1 to Metal4 for an SRAM,
-  the edges of the pad ring's fillers on Metal1 and Metal2), and a macro
-  without a LEF off every layer; bond pads keep it off every layer.
-
-Fill shapes are placed with KLayout's fill_region: a fill cell goes
-wherever its box fits. Activ squares lie under GatPoly squares that overlap
-them by the end cap of GFil.j, on a lattice that starts at the die's corner
-and whose pitch divides the tile, so no square crosses a tile edge. Each
-metal gets bars along its routing direction: 5 um bars on such a lattice,
-then 1 um wide bars and squares on finer lattices in the gaps that the
-routing leaves. The fill
-cells are instantiated in the design's top cell. The density of every
-layer is then measured with flow/density.py, as the kit's deck does, and
-printed; with --strict a broken limit fails the script.
-"""
+"""Tiled fill of the sealed GDS"""
 
 import argparse
 import fnmatch

@@ -1,23 +1,4 @@
-"""Stream the final DEF to GDS with KLayout and merge in the cells' layouts.
-
-Usage (any Python with the klayout module, such as $PYTHON_EXE):
-
-    python flow/gds_merge.py --def DEF --out GDS --map MAP \
-        --lef TECH.lef --lef CELLS.lef ... --gds CELLS.gds ... \
-        --blackbox droop_monitor=views/droop_monitor.lef --blackbox-dir DIR
-
-The LEF and map paths are made absolute here. KLayout counts the relative
-paths of a technology file (.lyt) from the DEF's folder, and a DEF read
-without the technology LEF loses every via that the LEF defines, with a
-warning only. So the script counts the vias of the DEF, signal and supply
-nets apart, and fails unless each one is in the GDS with its cuts.
-
-Every cell that the DEF places must get its layout from one of the GDS
-files, and the script fails on any that does not. The exception is a black
-box, whose LEF names no layout: its cell is written from the LEF alone
-(outline, pin shapes and labels, no device layers) into --blackbox-dir and
-merged like the others.
-"""
+"""GDS merge of the final DEF"""
 
 import argparse
 import os

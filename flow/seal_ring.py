@@ -1,13 +1,4 @@
-"""Add the kit's seal ring to the merged GDS, sized to the DEF's die.
-
-Usage: python flow/seal_ring.py --def DEF --in MERGED.gds --out SEALED.gds
-
-Runs the kit's sealring.py (libs.tech/klayout/tech/scripts) in KLayout with
-the sg13g2 technology, which puts the seal ring PCell into the design's top
-cell at the origin, with no wrapper cell above it. The script then checks
-that the top cell is unchanged and alone, and that the seal ring's boundary
-(EdgeSeal.boundary, 39/4) is the die.
-"""
+"""Seal ring of the merged GDS"""
 
 import argparse
 import os
