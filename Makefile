@@ -428,13 +428,13 @@ gds: $(FLOW_DIR)/final.gds
 # relative to nowhere, as a .lyt gives it, and once right
 gds-bad:
 	@mkdir -p $(GDS_DIR)
-	@if $(GDS_MERGE) --def tests/cases/gds_vias.def --lef lef/sg13g2_tech.lef $(foreach lef,$(wordlist 2,$(words $(GDS_LEFS)),$(GDS_LEFS)),--lef $(lef)) \
+	@if $(GDS_MERGE) --def tests/fixtures/gds_vias.def --lef lef/sg13g2_tech.lef $(foreach lef,$(wordlist 2,$(words $(GDS_LEFS)),$(GDS_LEFS)),--lef $(lef)) \
 	  --out $(GDS_DIR)/gds_bad.gds > $(GDS_DIR)/gds_bad.log 2>&1; then \
 	  cat $(GDS_DIR)/gds_bad.log; echo "gds-bad: the merge passed without the technology LEF"; exit 1; fi
 	@grep -q "^gds_merge: FAIL: 3 via kinds lost" $(GDS_DIR)/gds_bad.log || \
 	  { cat $(GDS_DIR)/gds_bad.log; echo "gds-bad: the merge failed, but not on the vias"; exit 1; }
 	@grep "^gds_merge: FAIL" $(GDS_DIR)/gds_bad.log
-	@$(GDS_MERGE) --def tests/cases/gds_vias.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $(GDS_DIR)/gds_good.gds \
+	@$(GDS_MERGE) --def tests/fixtures/gds_vias.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $(GDS_DIR)/gds_good.gds \
 	  > $(GDS_DIR)/gds_good.log 2>&1 || { cat $(GDS_DIR)/gds_good.log; echo "gds-bad: the right LEFs failed"; exit 1; }
 	@grep "^gds_merge: vias placed" $(GDS_DIR)/gds_good.log
 	@echo "gds-bad: the vias lost without the technology LEF were found"
