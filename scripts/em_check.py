@@ -194,8 +194,8 @@ def read_supply_wiring(path, nets, layers, lef_vias, cells):
                             pins[net].append((head[index + 1].replace("\\", ""), head[index + 2]))
                 break
 
-    # Place the pin shapes of every cell on the nets
-    pin_shapes = defaultdict(list)
+    # Place the pin shapes and the outline of every cell on the nets
+    pin_shapes, outlines = defaultdict(list), defaultdict(list)
     for net, connections in pins.items():
         wildcards = {pin for inst, pin in connections if inst == "*"}
         named = [(inst, pin) for inst, pin in connections if inst != "*"]
@@ -205,12 +205,14 @@ def read_supply_wiring(path, nets, layers, lef_vias, cells):
                 continue
             for pin in wildcards & set(cell["pins"]):
                 pin_shapes[net] += [place(rect, x, y, orient, *cell["size"]) for rect in cell["pins"][pin]]
+                outlines[net].append(place(("Metal1", 0.0, 0.0, *cell["size"]), x, y, orient, *cell["size"]))
         for inst, pin in named:
             master, x, y, orient = components.get(inst, (None, 0, 0, "N"))
             cell = cells.get(master)
             if cell is not None:
                 pin_shapes[net] += [place(rect, x, y, orient, *cell["size"]) for rect in cell["pins"].get(pin, [])]
-    return wires, vias, pin_shapes
+                outlines[net].append(place(("Metal1", 0.0, 0.0, *cell["size"]), x, y, orient, *cell["size"]))
+    return wires, vias, pin_shapes, outlines
 
 
 def read_special_net(statement, net, dbu, via_defs, wires, vias):
@@ -286,6 +288,10 @@ def number(path, line, text):
     return value
 
 
+CELL_NODE_REACH = 0.7
+ABUTMENT_REACH = 2.0
+
+
 def tiles_of(box):
     for tile_x in range(int(box[0] // TILE), int(box[2] // TILE) + 1):
         for tile_y in range(int(box[1] // TILE), int(box[3] // TILE) + 1):
@@ -338,7 +344,7 @@ def holds(box, x1, y1, x2, y2, slack=0.003):
     return box[0] - slack <= x1 and box[1] - slack <= y1 and x2 <= box[2] + slack and y2 <= box[3] + slack
 
 
-def check_net(net, folder, wiring, vias, pin_shapes, layers, order, args):
+def check_net(net, folder, wiring, vias, pin_shapes, outlines, layers, order, args):
     """Judge every segment of one net and return its failures."""
     current_path = os.path.join(folder, f"{net}.current.csv")
     voltage_path = os.path.join(folder, f"{net}.voltage.csv")
@@ -356,9 +362,37 @@ def check_net(net, folder, wiring, vias, pin_shapes, layers, order, args):
     def on(index, layer, x, y):
         return any(holds(shape[1:], x, y, x, y) for shape in index.get((layer, int(x // TILE), int(y // TILE)), ()))
 
+    def near_pin(layer, x, y):
+        # The analysis puts a cell's node up to 0.63 um off the rail, inside
+        # the cell, and joins it to the rail with a segment of its own
+        tile_x, tile_y = int(x // TILE), int(y // TILE)
+        return any(holds(shape[1:], x, y, x, y, slack=CELL_NODE_REACH)
+                   for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                   for shape in pin_index.get((layer, tile_x + dx, tile_y + dy), ()))
+
+    # A Metal1 segment wholly inside the outline of a cell on the net, or a
+    # short one between two abutting cells, is the analysis's own model of
+    # the cells' supply wiring
+    outline_index = index_boxes(outlines, key=lambda item: item[:1])
+
+    def inside(x, y):
+        return any(holds(shape[1:], x, y, x, y) for shape in outline_index.get(("Metal1", int(x // TILE), int(y // TILE)), ()))
+
+    def inside_one_cell(ends):
+        (layer0, x0, y0), (layer1, x1, y1) = ends
+        if layer0 != "Metal1" or layer1 != "Metal1":
+            return False
+        if any(holds(shape[1:], min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+               for shape in outline_index.get(("Metal1", int(x0 // TILE), int(y0 // TILE)), ())):
+            return True
+        return math.hypot(x1 - x0, y1 - y0) <= ABUTMENT_REACH and inside(x0, y0) and inside(x1, y1)
+
     def in_cell(ends):
-        """Both ends lie on the supply wiring or on a cell's supply pin, and one on a pin."""
-        pinned = [on(pin_index, layer, x, y) for layer, x, y in ends]
+        """Both ends lie on the supply wiring or by a cell's supply pin, and one by a pin,
+        or the segment lies inside one cell."""
+        if inside_one_cell(ends):
+            return True
+        pinned = [near_pin(layer, x, y) for layer, x, y in ends]
         wired = [on(wire_index, layer, x, y) for layer, x, y in ends]
         return any(pinned) and all(pin or wire for pin, wire in zip(pinned, wired))
 
@@ -427,7 +461,7 @@ def check_net(net, folder, wiring, vias, pin_shapes, layers, order, args):
         row[0], row[2], row[4] = current_ma / limit, cuts, limit
 
     # Report the worst wires and vias
-    print(f"em check: {net}: {joints} segments inside cell pins or joining them, up to {joint_most:.4f} mA, "
+    print(f"em check: {net}: {joints} segments inside cells or joining their pins, up to {joint_most:.4f} mA, "
           f"left to the cell libraries")
     wire_rows.sort(key=lambda item: -item[0])
     via_rows.sort(key=lambda item: -item[0])
@@ -478,13 +512,14 @@ def main():
             raise InputError(f"{tech_lef} gives no DCCURRENTDENSITY for {', '.join(missing)}")
         print(f"em check: DC figures of {tech_lef}, budget {100 * args.budget:.0f}% of each")
         cells = read_cell_pins(cell_lefs)
-        wires, vias, pin_shapes = read_supply_wiring(args.def_file, set(args.nets), layers, lef_vias, cells)
+        wires, vias, pin_shapes, outlines = read_supply_wiring(args.def_file, set(args.nets), layers, lef_vias, cells)
         for net in args.nets:
             print(f"em check: {net}: {len(wires[net])} wires, {len(vias[net])} vias and {len(pin_shapes[net])} "
                   f"cell pin shapes in {args.def_file}")
             if not wires[net]:
                 raise InputError(f"{args.def_file} has no wires of {net}")
-            failures += check_net(net, args.folder, wires[net], vias[net], pin_shapes[net], layers, order, args)
+            failures += check_net(net, args.folder, wires[net], vias[net], pin_shapes[net], outlines[net], layers,
+                                  order, args)
     except (InputError, OSError, ValueError, KeyError, IndexError, StopIteration) as error:
         print(f"FAIL: {error}")
         print("em check: FAIL, the check could not run")
