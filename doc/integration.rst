@@ -58,7 +58,23 @@ capture.
 Hand-off views
 --------------
 
-The views that chip integration needs come from the routed database: the
-GDS with seal ring and fill, a LEF abstract, Liberty at the slow, typical and
-fast corners, the netlist, SPEF and the SDC of each mode. The flow does not
-reach the routed database yet, so none of them is built.
+The views come from the final database of the flow (``final.odb``, after
+the ECO stage) and are built by ``make views`` into ``build/flow/views``,
+each in a layout session of its own. The GDS is built by ``make gds``.
+
+=============================  ============================================================
+file                           contents
+=============================  ============================================================
+``final.gds``                  the chip with seal ring and fill, cells merged from the kit
+``beguinet.lef``               abstract of the chip
+``beguinet_slow.lib``          timing model at 1.08 V, 125 C, with maximum RC
+``beguinet_fast.lib``          timing model at 1.32 V, -40 C, with minimum RC
+``beguinet.v``                 netlist, and ``beguinet_pg.v`` with the supply pins
+``beguinet_max.spef``          parasitics at maximum RC, and ``beguinet_min.spef`` at minimum
+``beguinet_func.sdc``          constraints of the field mode, and of ``shift`` and ``capture``
+=============================  ============================================================
+
+The timing models are written from an SDC without the board driver, which
+would otherwise be counted into every arc. Each model is written alone in
+its session, because with both corners loaded the fast model would take the
+slow corner's delays.

@@ -37,9 +37,22 @@ groute-13  trial         global route  +0.06  0.00      +0.10  960       --   3.
 groute-14  trial         global route  +0.30  0.00      +0.10  255       --   3.04      92,636
 groute-15  trial         global route  +0.25  0.00      +0.10  514       --   3.03      92,636
 groute-16  trial         global route  +0.32  0.00      +0.10  287       --   3.03      92,636
+droute-1   trial         detail route  -0.67  -5.39     +0.07  214       619  3.02      87,126
+droute-2   trial         detail route  -1.62  -9.64     +0.08  240       7    3.04      87,090
+eco-1      trial         ECO           +0.01  0.00      +0.14  256       0    3.03      87,090
+eco-2      7700b54       ECO           +0.28  0.00      +0.13  175       0    3.01      87,090
+eco-3      64328c8       ECO           +0.29  0.00      +0.13  212       0    3.02      87,090
+eco-4      04582cb       ECO           +0.29  0.00      +0.14  212       0    3.02      87,090
+final      1919f98       ECO           +0.33  0.00      +0.13  185       0    3.01      87,090
 =========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
-The synthesis row gives the synthesizer's own estimate before layout.
+The synthesis row gives the synthesizer's own estimate before layout. From
+``droute-1`` on, the slacks are on the flow's own extraction, DRC counts the
+markers that the router's checker leaves, area is that after detailed
+routing, and overflow is that of the global route. The ECO rows give the
+field-mode setup at the slow corner and the worst hold of the field mode
+after the ECO, and the other modes are in ``detailed_routing.rst``. The
+cells fall to 87,090 with the RTL of commit ``46e19ee``.
 ``place-2`` used the RTL as it stood before the classifier, register bank,
 frame buffer and egress were pipelined; ``place-3`` is the same flow on the
 pipelined RTL, as CI builds it, and ``place-4`` the flow of the last CI run,
@@ -68,4 +81,7 @@ record                    what it decided
 ``signoff_placed.rst``    crossing and structure checks on the placed design
 ``routing.rst``           the trunk rule on the trunks alone, hold repair on global routes,
                           and the wider buffer channels and lanes beside the pairs
+``detailed_routing.rst``  the pad ring nets, SRAM placement against the straps, bond pad
+                          loads, capture bounds in the repairs and the ECO stage
+``signoff_final.rst``     the whole sign-off of the final chip, with its misses
 ========================  ==============================================================

@@ -115,6 +115,26 @@ MACs stays X, together with ``txd_q`` behind it and the transmit data pins:
    reset xcheck: X in register u_core/u_mac0/u_tx/txd_q[0]$_DFFE_PN0P_
    reset xcheck: 6507 pins and register bits checked, 24 unknown
 
+Run on the final RTL
+--------------------
+
+Both checks were run again on the placement of run ``final`` (RTL of
+commit ``dff4a01``, flow of commit ``1919f98``), in 98 s together on two
+threads. The netlist has 22,966 scan flops and 5 lockup latches.
+
+=====  =====  ==============  ===========
+chain  flops  first known     wrong bits
+=====  =====  ==============  ===========
+0      5742   after 5742      0 of 65
+1      5742   after 5742      0 of 65
+2      5741   after 5741      0 of 66
+3      5741   after 5741      0 of 66
+=====  =====  ==============  ===========
+
+The reset check of the RTL passed with 6,556 pins and register bits
+checked and none unknown. The netlist view of the reset check and the bad
+inputs were not run again.
+
 Not checked
 -----------
 

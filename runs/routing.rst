@@ -261,7 +261,10 @@ What failed or went unchecked
   of ports 1 to 3 and all four frame buffer read sides end up far from
   them, and which block lands at which pair end changes with the seed. A
   floorplan that holds each port's units by the data flow, with the
-  crossbar and egress ports in it, has not been tried.
+  crossbar and egress ports in it, has not been tried. Detailed routing was
+  later started with 214 tracks of overflow left, all of it on gcell edges
+  that still had free tracks, and routed without a marker once the pad ring
+  and the grid were mended (``detailed_routing.rst``).
 - The hold repair put four cells (``hold28213`` and the next) on the path
   to ``rmii3_txd[0]`` behind the scan output multiplexer, where the
   functional output and the end of scan chain 3 share it. In the capture

@@ -9,72 +9,81 @@ A host processor owns the chip through an SPI slave port. The chip is built in
 IHP SG13G2 at 150 MHz as one flat level, `beguinet`, with 60 pads, a seal ring
 and fill.
 
-<img src="runs/beguinet_placed.png" width="320" alt="placed chip">
+<img src="runs/beguinet_routed.png" width="320" alt="routed chip">
 
-The picture shows the placed chip (run `place-2`): pad ring, the eight frame
+The picture shows the routed chip (run `final`): pad ring, the eight frame
 buffer SRAMs beside the port MACs, the two context SRAMs in the north band,
-the droop monitor in the north-east keep-out and the array ring in the middle.
+the droop monitor in the north-east keep-out, and the routing over the core.
 
 ## Targets and results
 
-Figures come from commit `409a00f` unless a row says otherwise; the run
-names refer to [runs/README.rst](runs/README.rst).
+Layout figures come from run `final` (flow of commit `1919f98`, RTL frozen
+at commit `dff4a01`) and sign-off figures from run `signoff-2` on it, unless
+a row says otherwise. Run names refer to [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 6.667 ns, no negative slack | WNS +0.30 ns, TNS 0 after placement | place-4 (commit `51d14f2`) |
-| hold, both corners | no negative slack | +0.10 ns on global routes | groute-3 |
+| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.263 ns in the field and capture modes, +3.400 ns in shift | signoff-2 |
+| hold, every mode, both corners | no negative slack | +0.120 ns at the fast corner | signoff-2 |
 | frames delivered intact, all ports at line rate | 100% | 100% | bench `workload` |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | bench `workload`, `mixed` |
-| cells | about 32,000 planned; at most 1.5 times the 64,000 of the locked limits | 92,604 by the sign-off size check, which passes; 62,744 without buffers, ties and clock gates | place-3, place-2 |
+| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 87,058 by the sign-off size check, which passes (83,445 logic cells) | signoff-2 |
 | array cells | 8 to 16 | 8 | |
-| starting utilization | 53% | 53.0% (55.6% after placement) | place-3 |
-| die | square, 60 pads, seal ring, fill | 3.05 x 3.05 mm, core 2.31 mm, 60 pads; no seal ring or fill yet | place-3 |
-| scan | 4 chains, balanced within one flop | 5,730 / 5,729 / 5,729 / 5,729 flops | place-3 |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants`, commit `5ec5631` |
-| equivalence, placed netlist against RTL | proved | proved | place-3 |
-| clock-domain crossings and netlist structure | every crossing listed and built as listed | crossings 19 of 19, structure 7 of 7 on the placed design | [sign-off on placed design](runs/signoff_placed.rst) |
-| scan shift through every chain | each scan output its chain length behind | pass on the placed netlist | [own checks](runs/own_checks.rst) |
-| four-state reset | no control output unknown after reset | none of 15 pins and 6,492 reset bits unknown | [own checks](runs/own_checks.rst) |
-| clock insertion and skew | 3.5 ns and 0.6 ns per domain | at most 3.08 ns and 0.19 ns, every mode; tree means within 0.08 ns in test modes | cts-1 |
-| static IR drop at peak | 1.6% per rail | not run yet | |
-| supply EM at peak | 35% of the LEF DC limit | not run yet | |
-| clock trunks | twice minimum width and spacing | rule set on the 369 trunk nets above the leaf buffers; not checked on routed wires yet | cts-2 |
-| DRC and LVS | clean | not run yet | |
+| die | square, 60 pads, seal ring, fill | 3.038 x 3.038 mm (9.232 mm2), core 2.297 x 2.298 mm (5.280 mm2), 60 pads, seal ring, fill | final |
+| utilization | 53% at the start | 57.3% of the core with cells, taps and macros | final |
+| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops | final |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | at most 2.39 ns from the pad and 0.24 ns, every mode; tree means within 0.16 ns | final, own clock report |
+| clock trunks | twice minimum width and spacing | 323 trunk nets on the rule; 5 segments on 3 nets tapered away from pins (missed) | final, own trunk check |
+| routing | no open, short or marker | no marker, no open or short; 8.52 m of wire on Metal1 to Metal5 | signoff-2 |
+| DRC and LVS | clean | LVS clean; DRC 78 markers: density of Metal2 to Metal5, 34 of NW.b1 and 5 of M1.e beside the context SRAMs (missed) | signoff-2 |
+| fill density | the kit's rules | Metal2 to Metal5 under the minimum in some windows, Metal2 under it overall (missed) | final, own density report |
+| power at the `workload` run | measured | 76.5 mW (35.6 mW in the clock network) | signoff-2 |
+| static IR drop at peak | 1.6% per rail | 0.34% (4.1 mV) | signoff-2 |
+| supply EM at peak | 35% of the LEF DC limit | worst wire 24.5%, worst via 4.5% of the LEF figure | own EM check |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.16% of branches | signoff-2 |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff-2 |
+| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | signoff-2 |
+| scan shift through every chain | each scan output its chain length behind | pass on the placed netlist of run `final` | own checks |
+| four-state reset | no control output unknown after reset | none of 6,556 pins and register bits unknown | own checks |
 
 ## Status
 
-The chip is **not signed off**. What is closed: the specification, the
-reference model, the full-size RTL at 8 array cells, the self-checking bench
-(11 runs, all passing), constraints for the three modes, and the flow through
-global placement with timing met at the slow corner, the placed netlist
-proved equal to the RTL, the floorplan and placed-design checks, and the
-early sign-off of the constraints. All of this runs in CI. Clock trees are
-built for the three clocks to one insertion target and meet the insertion
-and skew limits in every mode (run `cts-1`). The scan shift simulation and
-the four-state reset check pass, outside CI.
+The chip is **not signed off**: the whole sign-off run `signoff-2` on the
+routed, filled chip with seal ring ends in `SIGNOFF FAIL`, with 27 checks
+passed. Every mode meets setup and hold at every corner on sign-off's own
+extraction, and routing, antennas, LVS, power, IR drop, coverage, mutants
+and the gate-level simulations pass. What fails is listed in
+[signoff/pending](signoff/pending) and in
+[runs/signoff_final.rst](runs/signoff_final.rst):
 
-What is open, in the order of the next work:
+- DRC: the fill cannot bring Metal2 to its density rules, nor Metal3 to
+  Metal5 in the windows of the core centre, where the routing is dense.
+  Metal2 in the power grid, or a fill fitted to each gap, needs a new layout
+  run.
+- DRC: 34 markers of NW.b1 beside the east edge of the context SRAM
+  `u_ctx_store/u_ram_a`, where the rows are cut only 2 um from it, and 5 of
+  M1.e along the pin edge of `u_ctx_store/u_ram_b`, not yet traced.
+- The sign-off record `runs/signoff.csv` holds the figures of a partial
+  run. The electrical check, which stopped on a configuration entry in
+  `signoff-2`, passes on its own run with the configuration as committed.
+- The own trunk check fails 5 segments on 3 of 323 trunk nets, which the
+  router tapered away from any pin.
 
-- Global routing leaves 365 tracks of overflow (run `groute-3`), mostly in
-  the lanes beside the frame-buffer SRAM pairs, which block Metal1 to
-  Metal4. The placer keeps no port's units near that port's pads and SRAMs,
-  and the next floorplan should.
-  Detailed routing is scripted but not run, so fill, seal ring and GDS are
-  not built, and with them the EM, IR, DRC, LVS and trunk checks and the
-  whole sign-off run.
-- Capture mode misses setup by up to 5.0 ns: the SPI register reads have two
-  core periods in the field mode but one at speed, and the SRAM output
-  registers get no clock in capture, by design. Since the hold repair on
-  global routes, the `rmii3_txd[0]` scan-output path also misses capture
-  setup.
-- Mutants that still survive the bench: the mutation check passes (28 of 30
-  over all modules, 18 of 20 in control logic), and the survivors are listed
-  with their reasons in [doc/verification.rst](doc/verification.rst).
-- The cell count is nearly three times the planned 32,000, although within
-  the size check of the locked limits. The design holds about 23,000
-  registers against the 11,000 that the plan estimated, and every register
-  is kept by name. See [runs/cell_count.rst](runs/cell_count.rst).
+**RTL freeze** is declared at commit `dff4a01`. Later RTL changes need a
+reason from a report, a review or a failing test. The die is 3,038.4 x
+3,038.4 um (9.232 mm2) and the core 2,297.28 x 2,298.24 um (5.280 mm2),
+with 57.3% utilization after routing (53% at the start).
+
+What CI covers: the model tests, the bench cases, sign-off of the design,
+bench and mutants, and the flow to global placement with its checks (the
+last CI run took 17.5 minutes). The flow beyond placement, the GDS, the
+views, the whole sign-off and the own checks on the result run with
+`make signoff`, outside CI.
+
+The sign-off size check counts 87,058 cells, nearly three times the planned 32,000 but within
+the size check of the locked limits. The design holds about 23,000
+registers against the 11,000 that the plan estimated, and every register
+is kept by name ([runs/cell_count.rst](runs/cell_count.rst)).
 
 ## Build and test
 
@@ -86,16 +95,31 @@ It runs the model's unit tests, checks that the generated bench cases are up
 to date, runs the sign-off command on the design, the bench and its mutants,
 and takes the chip through synthesis, floorplan, power grid and global
 placement with the floorplan, placed-design, equivalence and early constraint
-checks. `make cts groute clock-report` continues to the clock trees and
-global routing, and `make scan-shift reset-xcheck` runs the scan and reset
-simulations. `make signoff` builds the stages that CI builds and runs the
-whole sign-off, which cannot pass until the chip is routed.
+checks. It takes about 16 minutes on 8 cores.
+
+The rest of the flow is reached with these targets, each of which builds
+what it needs first:
+
+| target | builds or checks |
+|---|---|
+| `make cts groute droute eco` | clock trees, global routing, detailed routing, and the timing ECO that writes `final.odb` and `final.def` |
+| `make gds` | `final.gds`: the final DEF merged with the cells' layouts, seal ring and fill |
+| `make views` | the hand-off views of the integration notes: LEF, Liberty at the slow and fast corners, netlists, SPEF, SDC of each mode, and the GDS |
+| `make final-clock-report trunk-check` | insertion, skew and slack of every mode and corner, and the clock trunk rule on the routed wires |
+| `make scan-shift reset-xcheck` | scan shift through every chain, and the four-state reset check |
+| `make em-check` | supply current density against 35% of the LEF limit, from sign-off's IR files |
+| `make signoff` | everything above from a clean checkout, the whole sign-off, and then the own checks |
+
+Each own check has a `-bad` target that shows it failing on a planted
+fault. The whole flow takes about 15 minutes to the final database on 8
+threads, the GDS another 12 and the whole sign-off about 95 minutes on 10 cores.
+Build outputs go to `build/flow` (set `FLOW_DIR` for another copy).
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst)
 (synthesis, layout, simulation and equivalence), the IHP SG13G2 kit under
 `$PDK_ROOT`, the OpenROAD flow platform under `$FLOW_HOME`, Verilator, Yosys,
-KLayout, Python 3 with pytest, and the sign-off command `signoff`. Only its
-verdict `SIGNOFF PASS` signs the chip off.
+KLayout, Magic, Python 3 with pytest, and the sign-off command `signoff`.
+Only its verdict `SIGNOFF PASS` signs the chip off.
 
 ## Where things are
 
@@ -111,4 +135,4 @@ verdict `SIGNOFF PASS` signs the chip off.
 | `tools/` | synthesis script and tool invocations |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run records, report excerpts and the layout picture |
-| `views/` | droop monitor black-box view |
+| `views/` | droop monitor black-box view, and the bond pad's Liberty view and model |
