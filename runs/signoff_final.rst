@@ -119,3 +119,13 @@ The EM check read the 1,875,233 segments of the IR files of ``signoff-2``
 for both rails. It found each of them on a supply wire or via of the DEF,
 or inside a cell, and left the 150,645 segments inside cells, or between
 abutting cells, to the cell libraries.
+
+Not run
+-------
+
+- The stricter copy of the kit's antenna deck (``make antenna-strict``),
+  which finds the antennas at macro edges that sign-off's check cannot
+  see, was started on the GDS of run ``eco-4`` and stopped at the third of
+  its layers after 30 minutes, so it has given no count on a routed chip.
+- The kit's extra DRC rules were left out, as at a release of a design over
+  10,000 cells.
