@@ -44,6 +44,7 @@ eco-2      7700b54       ECO           +0.28  0.00      +0.13  175       0    3.
 eco-3      64328c8       ECO           +0.29  0.00      +0.13  212       0    3.02      87,090
 eco-4      04582cb       ECO           +0.29  0.00      +0.14  212       0    3.02      87,090
 final      1919f98       ECO           +0.33  0.00      +0.13  185       0    3.01      87,090
+final-2    68517b3       ECO           +0.12  0.00      +0.08  --        0    3.04      87,090
 =========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -52,7 +53,10 @@ markers that the router's checker leaves, area is that after detailed
 routing, and overflow is that of the global route. The ECO rows give the
 field-mode setup at the slow corner and the worst hold of the field mode
 after the ECO, and the other modes are in ``detailed_routing.rst``. The
-cells fall to 87,090 with the RTL of commit ``46e19ee``.
+cells fall to 87,090 with the RTL of commit ``46e19ee``. ``final-2`` is
+the layout that the flow at commit ``68517b3`` and later rebuilds, with the
+transition limits left to the libraries. Its slacks are those of the
+partial sign-off run that wrote ``signoff.csv``, on sign-off's extraction.
 ``place-2`` used the RTL as it stood before the classifier, register bank,
 frame buffer and egress were pipelined; ``place-3`` is the same flow on the
 pipelined RTL, as CI builds it, and ``place-4`` the flow of the last CI run,

@@ -120,6 +120,19 @@ for both rails. It found each of them on a supply wire or via of the DEF,
 or inside a cell, and left the 150,645 segments inside cells, or between
 abutting cells, to the cell libraries.
 
+The layout that the committed flow rebuilds
+-------------------------------------------
+
+The SDC change that leaves the transition limits to the libraries came
+after run ``final`` was built, and the flow at commit ``68517b3`` and later
+rebuilds a different layout, run ``final-2``. It routed without a marker,
+and its cell area is 2.411 mm2 against 2.355 mm2. A partial sign-off run
+with ``--record`` on it (size, placement, parasitics, corners, slack)
+passed, with setup +0.119 ns and hold +0.085 ns, and wrote
+``runs/signoff.csv``. Its GDS, DRC, LVS, power, IR drop and the rest of the
+whole run have not been run, so the figures of ``signoff-2`` belong to run
+``final`` alone.
+
 Not run
 -------
 

@@ -63,9 +63,14 @@ and the gate-level simulations pass. What fails is listed in
 - DRC: 34 markers of NW.b1 beside the east edge of the context SRAM
   `u_ctx_store/u_ram_a`, where the rows are cut only 2 um from it, and 5 of
   M1.e along the pin edge of `u_ctx_store/u_ram_b`, not yet traced.
-- The sign-off record `runs/signoff.csv` holds the figures of a partial
-  run. The electrical check, which stopped on a configuration entry in
+- The electrical check, which stopped on a configuration entry in
   `signoff-2`, passes on its own run with the configuration as committed.
+  That commit (`68517b3`) leaves the transition limits to the libraries,
+  and the flow from it on rebuilds a slightly different layout, run
+  `final-2`. A partial sign-off of `final-2` (size, placement, parasitics,
+  corners, slack) passes with setup +0.119 ns and hold +0.085 ns and is the
+  record in `runs/signoff.csv`; its GDS and whole sign-off have not been
+  run.
 - The own trunk check fails 5 segments on 3 of 323 trunk nets, which the
   router tapered away from any pin.
 
