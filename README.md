@@ -11,7 +11,7 @@ and fill.
 
 <img src="runs/beguinet_routed.png" width="320" alt="routed chip">
 
-The picture shows the routed chip (run `final`): pad ring, the eight frame
+The picture shows the routed chip (run `final-2`): pad ring, the eight frame
 buffer SRAMs beside the port MACs, the two context SRAMs in the north band,
 the droop monitor in the north-east keep-out, and the routing over the core.
 
