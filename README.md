@@ -81,7 +81,7 @@ with 57.3% utilization after routing (53% at the start).
 
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench and mutants, and the flow to global placement with its checks (the
-last CI run took 17.5 minutes). The flow beyond placement, the GDS, the
+last CI run, at commit `34a0b48`, took 16 minutes from a clean clone). The flow beyond placement, the GDS, the
 views, the whole sign-off and the own checks on the result run with
 `make signoff`, outside CI.
 
