@@ -44,8 +44,8 @@ ir            pass      0.34% (4.1 mV) on VDD, against 1.6%
 lvs           pass      26 of 26
 drc           fail      78 markers, listed below
 electrical    error     an entry of the bond pad pins matched no pin; passes
-                        28 of 28 on its own run with the configuration as
-                        committed
+                        28 of 28 on its own run on ``final-2`` with the
+                        configuration as committed
 record        error     no ``runs/signoff.csv`` yet
 goals         pass      2 of 2
 ============  ========  =========================================================
@@ -93,15 +93,15 @@ no pin. ``signoff-1`` had failed the slew of those pins and of the output
 ports against the design-wide limit of 2.5 ns, and of the scan enable. The
 SDC now leaves the transition limits to the libraries, the entry is gone,
 and the scan enable tree is driven from buffers. The check then passed on
-its own run on the same layout:
+its own run on ``final-2``, the layout that the committed flow rebuilds:
 
 .. code-block:: text
 
    PASS  electrical   28 of 28 items passed, 782 s
          note: 15 listed pad pins face the board: their load is held to their delay tables' range, and their slew is not judged
 
-Own checks on the same layout
------------------------------
+Own checks on run final
+-----------------------
 
 ==========================  ========  ================================================
 check                       result    figures

@@ -64,7 +64,8 @@ and the gate-level simulations pass. What fails is listed in
   `u_ctx_store/u_ram_a`, where the rows are cut only 2 um from it, and 5 of
   M1.e along the pin edge of `u_ctx_store/u_ram_b`, not yet traced.
 - The electrical check, which stopped on a configuration entry in
-  `signoff-2`, passes on its own run with the configuration as committed.
+  `signoff-2`, passes on its own run on `final-2` with the configuration as
+  committed.
   That commit (`68517b3`) leaves the transition limits to the libraries,
   and the flow from it on rebuilds a slightly different layout, run
   `final-2`. A partial sign-off of `final-2` (size, placement, parasitics,
