@@ -118,7 +118,10 @@ four-state reset            pass      6,556 pins and register bits, none unknown
 The EM check read the 1,875,233 segments of the IR files of ``signoff-2``
 for both rails. It found each of them on a supply wire or via of the DEF,
 or inside a cell, and left the 150,645 segments inside cells, or between
-abutting cells, to the cell libraries.
+abutting cells, to the cell libraries. The DEF that it read was that of
+``final-2``, whose grid is the same as that of ``final`` but whose cells
+stand elsewhere; the cells only decide which segments count as inside
+cells, and every segment was accounted for.
 
 The layout that the committed flow rebuilds
 -------------------------------------------
