@@ -132,9 +132,11 @@ rebuilds a different layout, run ``final-2``. It routed without a marker,
 and its cell area is 2.411 mm2 against 2.355 mm2. A partial sign-off run
 with ``--record`` on it (size, placement, parasitics, corners, slack)
 passed, with setup +0.119 ns and hold +0.085 ns, and wrote
-``runs/signoff.csv``. Its GDS, DRC, LVS, power, IR drop and the rest of the
-whole run have not been run, so the figures of ``signoff-2`` belong to run
-``final`` alone.
+``runs/signoff.csv``. Its GDS was built, and the own density report gives
+Metal2 at 27.9% over the chip and windows of Metal2 to Metal4 under 25%,
+as in ``final``. A sign-off DRC run on it was stopped after 40 minutes, and
+its LVS, power, IR drop and the rest of the whole run have not been run, so
+the figures of ``signoff-2`` belong to run ``final`` alone.
 
 Not run
 -------

@@ -70,8 +70,8 @@ and the gate-level simulations pass. What fails is listed in
   and the flow from it on rebuilds a slightly different layout, run
   `final-2`. A partial sign-off of `final-2` (size, placement, parasitics,
   corners, slack) passes with setup +0.119 ns and hold +0.085 ns and is the
-  record in `runs/signoff.csv`; its GDS and whole sign-off have not been
-  run.
+  record in `runs/signoff.csv`; its GDS was built, with the same density
+  misses, and its whole sign-off has not been run.
 - The own trunk check fails 5 segments on 3 of 323 trunk nets, which the
   router tapered away from any pin.
 
