@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells; this ceiling is twice that
+# Twice the 32,000 cells that the specification estimated
 cells = 64000
 
 [limits]
@@ -81,3 +81,8 @@ min = 100.0
 [[goal]]
 figure = "bench_max_cut_through_cycles"
 max = 40.0
+
+# Square die of the frozen netlist at 53% starting utilization, 3,038.4 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 9232000.0
