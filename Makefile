@@ -478,3 +478,6 @@ corners-bad:
 	  { grep ERROR $(CORNERS_BAD_DIR)/corners.log | head; echo "corners-bad: the failure is not the starved frame's FCS"; exit 1; }
 	@grep "ERROR" $(CORNERS_BAD_DIR)/corners.log | head -3
 	@echo "corners-bad: the good FCS after an underrun was found"
+
+# Hand-off reports and checks, one file each
+include $(sort $(wildcard make/*.mk))
