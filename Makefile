@@ -175,7 +175,10 @@ model-test:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r tests/cases build/cases --exclude='*_bad*' && echo "cases-check: generated cases are up to date"
+	@for case in build/cases/*; do cmp $$case tests/cases/$$(basename $$case) || exit 1; done
+	@for case in tests/cases/*.hex; do test -e build/cases/$$(basename $$case) || \
+	  { echo "cases-check: $$case is not written by the model"; exit 1; }; done
+	@echo "cases-check: generated cases are up to date"
 
 # Sign-off of the sources: locked limits, design description, bench and mutants
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants
@@ -360,20 +363,20 @@ em-check: $(EM_DEF)
 # Show that the check fails on a planted over-current, and on a line, a file and a table it cannot read
 em-check-bad:
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@if python3 scripts/em_check.py tests/fixtures/em_bad --def tests/fixtures/em_small.def > $(VIEW_CHECK_DIR)/em_bad.log; then \
+	@if python3 scripts/em_check.py tests/cases/em_bad --def tests/cases/em_small.def > $(VIEW_CHECK_DIR)/em_bad.log; then \
 	  cat $(VIEW_CHECK_DIR)/em_bad.log; echo "em-check-bad: the over-current passed"; exit 1; fi
 	@grep -F "FAIL: VDD: Metal1 wire (10.000 10.000) (50.000 10.000)" $(VIEW_CHECK_DIR)/em_bad.log && \
 	  grep -F "FAIL: VDD: Via1 via (50.000 10.000) (50.000 10.000)" $(VIEW_CHECK_DIR)/em_bad.log || \
 	  { cat $(VIEW_CHECK_DIR)/em_bad.log; echo "em-check-bad: a planted over-current was missed"; exit 1; }
 	@for input in unreadable missing empty; do \
 	  rm -rf $(VIEW_CHECK_DIR)/em_$$input && mkdir -p $(VIEW_CHECK_DIR)/em_$$input && \
-	  cp tests/fixtures/em_good/*.csv $(VIEW_CHECK_DIR)/em_$$input/; done
+	  cp tests/cases/em_good/*.csv $(VIEW_CHECK_DIR)/em_$$input/; done
 	@echo "Metal1,50.0000,10.0000,Metal1,90.0000,10.0000,none" >> $(VIEW_CHECK_DIR)/em_unreadable/VDD.current.csv
 	@rm $(VIEW_CHECK_DIR)/em_missing/VSS.voltage.csv
 	@: > $(VIEW_CHECK_DIR)/em_empty/VSS.current.csv
 	@for expected in "unreadable:is not a number" "missing:is missing" "empty:is empty"; do \
 	  input=$${expected%%:*}; message=$${expected#*:}; \
-	  if python3 scripts/em_check.py $(VIEW_CHECK_DIR)/em_$$input --def tests/fixtures/em_small.def \
+	  if python3 scripts/em_check.py $(VIEW_CHECK_DIR)/em_$$input --def tests/cases/em_small.def \
 	    > $(VIEW_CHECK_DIR)/em_$$input.log; then echo "em-check-bad: the $$input input passed"; exit 1; fi; \
 	  grep "^FAIL: .*$$message" $(VIEW_CHECK_DIR)/em_$$input.log || \
 	    { cat $(VIEW_CHECK_DIR)/em_$$input.log; echo "em-check-bad: the $$input input failed for another reason"; exit 1; }; \
@@ -428,13 +431,13 @@ gds: $(FLOW_DIR)/final.gds
 # relative to nowhere, as a .lyt gives it, and once right
 gds-bad:
 	@mkdir -p $(GDS_DIR)
-	@if $(GDS_MERGE) --def tests/fixtures/gds_vias.def --lef lef/sg13g2_tech.lef $(foreach lef,$(wordlist 2,$(words $(GDS_LEFS)),$(GDS_LEFS)),--lef $(lef)) \
+	@if $(GDS_MERGE) --def tests/cases/gds_vias.def --lef lef/sg13g2_tech.lef $(foreach lef,$(wordlist 2,$(words $(GDS_LEFS)),$(GDS_LEFS)),--lef $(lef)) \
 	  --out $(GDS_DIR)/gds_bad.gds > $(GDS_DIR)/gds_bad.log 2>&1; then \
 	  cat $(GDS_DIR)/gds_bad.log; echo "gds-bad: the merge passed without the technology LEF"; exit 1; fi
 	@grep -q "^gds_merge: FAIL: 3 via kinds lost" $(GDS_DIR)/gds_bad.log || \
 	  { cat $(GDS_DIR)/gds_bad.log; echo "gds-bad: the merge failed, but not on the vias"; exit 1; }
 	@grep "^gds_merge: FAIL" $(GDS_DIR)/gds_bad.log
-	@$(GDS_MERGE) --def tests/fixtures/gds_vias.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $(GDS_DIR)/gds_good.gds \
+	@$(GDS_MERGE) --def tests/cases/gds_vias.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $(GDS_DIR)/gds_good.gds \
 	  > $(GDS_DIR)/gds_good.log 2>&1 || { cat $(GDS_DIR)/gds_good.log; echo "gds-bad: the right LEFs failed"; exit 1; }
 	@grep "^gds_merge: vias placed" $(GDS_DIR)/gds_good.log
 	@echo "gds-bad: the vias lost without the technology LEF were found"
