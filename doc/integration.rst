@@ -78,3 +78,23 @@ The timing models are written from an SDC without the board driver, which
 would otherwise be counted into every arc. Each model is written alone in
 its session, because with both corners loaded the fast model would take the
 slow corner's delays.
+
+Pad plan
+--------
+
+The run record *Pad plan* lists every pad with its side, its place along the
+side, its cell, its port or supply, and the centre of its 70 x 70 um bond
+pad, in um from the lower-left corner of the die. Use it for the bonding
+diagram and the package. West and east pads are counted from the north, and
+south and north pads from the west, as in the table of section Floorplan of
+the *Beguinet-IEC specification*. On layout run ``final-2`` the die is 3038.4 um square and the
+bond pads are at least 130 um apart, centre to centre.
+
+``make pad-plan`` writes the record from the final DEF of the flow
+(``PAD_DEF``, by default ``final.def`` in ``FLOW_DIR``), and prints PASS or
+FAIL. It names each broken rule of the pad ring: the order of each side, a
+core supply pair on every side, the counts of supply pads, the side of each
+port group, and one bond pad for every pad and one pad for every port. Set
+``PAD_RUN`` to the name of the layout run, so that the record names it.
+``make pad-plan-bad`` shows that the check fails on a copy of the DEF with a
+west and a south pad swapped and a north IOVDD pad turned into an input pad.
