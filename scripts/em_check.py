@@ -3,13 +3,19 @@
 
 import argparse
 import csv
+import hashlib
 import math
 import os
+import re
 import subprocess
 import sys
+import textwrap
 from collections import defaultdict
 
-BUDGET = 0.35
+# The LEF figure is halved for 125 C and 20 years, and 70% of that is allowed
+DERATING = 0.5
+ALLOWED = 0.70
+BUDGET = DERATING * ALLOWED
 TILE = 20.0
 
 # Columns of the current and voltage files, as the power grid analysis writes them
@@ -345,7 +351,8 @@ def holds(box, x1, y1, x2, y2, slack=0.003):
 
 
 def check_net(net, folder, wiring, vias, pin_shapes, outlines, layers, order, args):
-    """Judge every segment of one net and return its failures."""
+    """Judge every segment of one net and return its failures, its judged wires and vias,
+    and the count and largest current of the segments left to the cell libraries."""
     current_path = os.path.join(folder, f"{net}.current.csv")
     voltage_path = os.path.join(folder, f"{net}.voltage.csv")
     currents = read_table(current_path, CURRENT_COLUMNS)
@@ -357,7 +364,7 @@ def check_net(net, folder, wiring, vias, pin_shapes, outlines, layers, order, ar
 
     wire_index = index_boxes(wiring, key=lambda item: item[:1])
     pin_index = index_boxes(pin_shapes, key=lambda item: item[:1])
-    joints, joint_most = 0, 0.0
+    joints, joint_most, joint_worst = 0, 0.0, None
 
     def on(index, layer, x, y):
         return any(holds(shape[1:], x, y, x, y) for shape in index.get((layer, int(x // TILE), int(y // TILE)), ()))
@@ -423,7 +430,9 @@ def check_net(net, folder, wiring, vias, pin_shapes, outlines, layers, order, ar
                            if meets(via[3:], box)}
             width = covered_width(shapes, x0, y0, x1, y1)
             if width is None and in_cell(((layer0, x0, y0), (layer1, x1, y1))):
-                joints, joint_most = joints + 1, max(joint_most, current_ma)
+                joints += 1
+                if current_ma > joint_most:
+                    joint_most, joint_worst = current_ma, (layer0, box)
                 continue
             if width is None:
                 failures.append(f"{net}: no {layer0} shape holds the segment {where(box)} ({current_path}:{line})")
@@ -443,7 +452,9 @@ def check_net(net, folder, wiring, vias, pin_shapes, outlines, layers, order, ar
         ends = ((x0, y0), (x1, y1))
         found = {via for tile in tiles_of(box) for via in via_index.get((bottom, top, *tile), ()) if meets(via[3:], box)}
         if not found and in_cell(((layer0, x0, y0), (layer1, x1, y1))):
-            joints, joint_most = joints + 1, max(joint_most, current_ma)
+            joints += 1
+            if current_ma > joint_most:
+                joint_most, joint_worst = current_ma, (cut, box)
             continue
         if not found:
             failures.append(f"{net}: no {cut} via meets the segment {where(box)} ({current_path}:{line})")
@@ -483,11 +494,170 @@ def check_net(net, folder, wiring, vias, pin_shapes, outlines, layers, order, ar
         if share > args.budget:
             failures.append(f"{net}: {cut} via {where(box)}, {cuts:.1f} cuts, carries {current_ma:.4f} mA, "
                             f"{100 * share:.1f}% of its {limit:.3f} mA")
-    return failures
+    return failures, wire_rows, via_rows, (joints, joint_most, joint_worst)
 
 
 def where(box):
     return f"({box[0]:.3f} {box[1]:.3f}) ({box[2]:.3f} {box[3]:.3f})"
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def judged_layout(signoff_dir, def_file):
+    """Return the DEF that the sign-off run read, and the digest of its export, which must be def_file.
+
+    The digests that the run's report.json gives of its inputs are taken when
+    the record is written at the end of the run, so a DEF rewritten while the
+    run went on matches there. The export in layout/ is written when the run
+    starts, from the layout that every later step reads, so the DEF is
+    compared with that.
+    """
+    export = os.path.join(signoff_dir, "layout", "final.def")
+    if not os.path.isfile(export):
+        raise InputError(f"{export} is missing, so the layout that {signoff_dir} judged is unknown")
+    if not os.path.isfile(def_file):
+        raise InputError(f"{def_file} is missing")
+    source = None
+    script = os.path.join(signoff_dir, "layout", "export.tcl")
+    if os.path.isfile(script):
+        for line in open(script):
+            if line.startswith("set ::so::def "):
+                source = line.split(None, 2)[2].strip().strip('"') or None
+    ours, theirs = digest(def_file), digest(export)
+    if ours != theirs:
+        rewritten = source and os.path.isfile(source) and os.path.samefile(source, def_file)
+        raise InputError(f"{def_file} (sha256 {ours[:16]}) is not the layout that sign-off run {signoff_dir} judged: "
+                         f"its export {export} has sha256 {theirs[:16]}"
+                         + (f", read from {source}" if source else "")
+                         + (", which has been rewritten since" if rewritten else ""))
+    return source, ours
+
+
+def source_note(signoff_dir, source, layout_digest):
+    """A sentence on the DEF that the run read, where it no longer holds the layout that was judged."""
+    if not source:
+        return f"The run {signoff_dir} does not say which DEF it read."
+    if not os.path.isfile(source):
+        return f"The run read its layout from {source}, which is gone."
+    if digest(source) != layout_digest:
+        return (f"The run read its layout from {source}, which has been rewritten since, so that file"
+                " does not match these figures.")
+    return f"The run read its layout from {source}, which still holds it."
+
+
+def read_solver_script(path):
+    """Supply voltage, feed boxes and instance powers that sign-off gave the solver of one net."""
+    if not os.path.isfile(path):
+        raise InputError(f"{path} is missing")
+    volts, sources, watts = None, None, None
+    for line in open(path):
+        if line.startswith("set ::so::volts "):
+            volts = float(line.split('"')[1])
+        elif line.startswith("set ::so::sources "):
+            sources = [(layer, *(int(value) for value in box.replace('"', "").split()))
+                       for layer, box in re.findall(r'\[list "(\w+)" \[list ([-"\d ]+)\]\]', line)]
+        elif line.startswith("set ::so::watts "):
+            pairs = re.findall(r'"((?:[^"\\]|\\.)*)" "([^"]+)"', line)
+            watts = {name.replace("\\", ""): float(value) for name, value in pairs}
+    for name, value in (("supply voltage", volts), ("feed points", sources), ("instance powers", watts)):
+        if not value:
+            raise InputError(f"{path} gives no {name}")
+    return volts, sources, watts
+
+
+def same_run(signoff_dir, folder, nets):
+    """Fail where the IR files of a net were solved with other instance powers than those of the run."""
+    path = os.path.join(signoff_dir, "power", "instances.tsv")
+    if not os.path.isfile(path):
+        raise InputError(f"{path} is missing")
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if "instance" not in header or "total_w" not in header:
+            raise InputError(f"{path}: the header lacks instance or total_w")
+        name, total = header.index("instance"), header.index("total_w")
+        powers = {}
+        for line, text in enumerate(handle, 2):
+            fields = text.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise InputError(f"{path}:{line}: {len(fields)} fields, {len(header)} expected")
+            powers[fields[name]] = number(path, line, fields[total])
+    for net in nets:
+        script = os.path.join(folder, f"{net}.tcl")
+        watts = read_solver_script(script)[2]
+        differ = [name for name, value in watts.items()
+                  if name not in powers or not math.isclose(value, powers[name], rel_tol=1e-9)]
+        if differ:
+            raise InputError(f"{script} gives {len(differ)} of its {len(watts)} instance powers otherwise than "
+                             f"{path} (first {differ[0]}), so the IR files are not of that run")
+    return path
+
+
+def write_report(path, args, source, layout_digest, worst, left, layers, order, failures):
+    """Write the worst wire and via of each supply layer as an excerpt for the documents."""
+    routing = [name for name in order[order.index("Metal1"):] if layers[name]["type"] == "ROUTING"]
+    cuts = [name for name in order[order.index("Metal1"):] if layers[name]["type"] == "CUT"]
+    lines = [".. " + line for line in textwrap.wrap(
+        f"Generated by scripts/em_check.py from sign-off run {args.signoff_dir} and DEF {args.def_file}"
+        f" (sha256 {layout_digest[:16]}), the layout that run judged. "
+        + source_note(args.signoff_dir, source, layout_digest), width=75, break_on_hyphens=False)]
+    lines += [
+        "",
+        "Supply EM at the peak workload",
+        "==============================",
+        "",
+    ]
+    lines += textwrap.wrap(
+        f"The currents are those of the static IR analysis of sign-off run ``{args.signoff_dir}``"
+        f" (files in ``{args.folder}``), and the supply wiring is that of ``{args.def_file}``,"
+        " the layout that the run judged.",
+        width=78, break_on_hyphens=False)
+    lines += [""] + textwrap.wrap(
+        "Each wire and via is judged against its LEF DC current limit halved for 125 C and 20 years,"
+        f" and may carry at most {100 * ALLOWED:.0f}% of the halved limit. A wire takes the least width of the"
+        " supply metal along it, and a via its share of the cuts of its array. The table gives the worst"
+        " segment of each layer over both nets, at the middle of the segment.",
+        width=78, break_on_hyphens=False) + [""]
+    header = ("layer", "kind", "net", "x um", "y um", "size", "mA", "limit mA", "share", "judged")
+    table = []
+    for layer in [name for name in routing + cuts if name in worst]:
+        kind = "wire" if layer in routing else "via"
+        row = worst[layer]
+        box = row["box"]
+        size = f"{row['size']:.3f} um" if kind == "wire" else f"{row['size']:.1f} cuts"
+        table.append((layer, kind, row["net"], f"{(box[0] + box[2]) / 2:.3f}", f"{(box[1] + box[3]) / 2:.3f}", size,
+                      f"{row['current']:.4f}", f"{row['limit']:.3f}", f"{100 * row['share']:.1f}%",
+                      f"{row['count']:,}"))
+    lines += rst_table(header, table)
+    lines += [""]
+    for net, (count, most, worst) in left.items():
+        text = (f"Of ``{net}``, {count:,} segments inside cells or joining their supply pins to the grid are left"
+                " to the cell libraries")
+        if worst:
+            layer, box = worst
+            text += (f". The largest carries {most:.4f} mA on {layer} at ({(box[0] + box[2]) / 2:.3f}"
+                     f" {(box[1] + box[3]) / 2:.3f})")
+        lines += textwrap.wrap(text + ".", width=78) + [""]
+    lines += [f"Result: **{'FAIL' if failures else 'PASS'}**, {len(failures)} segments over"
+              f" {100 * ALLOWED:.0f}% of the halved limit or not found in the wiring.", ""]
+    for failure in failures[:20]:
+        lines.append(f"- {failure}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines).rstrip() + "\n")
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
 def main():
@@ -498,13 +668,22 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--budget", type=float, default=BUDGET, help="share of the LEF figure allowed")
     parser.add_argument("--worst", type=int, default=10, help="segments listed of each kind")
+    parser.add_argument("--signoff-dir", help="sign-off run whose exported layout the DEF must be")
+    parser.add_argument("--report", help="excerpt to write with the worst segment of each layer")
     args = parser.parse_args()
+    if args.report and not args.signoff_dir:
+        parser.error("--report needs --signoff-dir")
 
     script = f"source {args.settings}\nputs [join [list $tech_lef $cell_lef $io_lef {{*}}$sram_lefs $monitor_lef $bondpad_lef] \\n]\n"
     tech_lef, *cell_lefs = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
                                           check=True).stdout.split()
-    failures = []
+    failures, worst, left = [], {}, {}
     try:
+        if args.signoff_dir:
+            source, layout_digest = judged_layout(args.signoff_dir, args.def_file)
+            print(f"em check: {args.def_file} is the layout that {args.signoff_dir} judged (sha256 {layout_digest[:16]})")
+            powers = same_run(args.signoff_dir, args.folder, args.nets)
+            print(f"em check: the IR files in {args.folder} were solved with the instance powers of {powers}")
         layers, lef_vias = read_tech(tech_lef)
         order = [name for name, layer in layers.items() if layer["type"] in ("ROUTING", "CUT")]
         missing = [name for name in order[order.index("Metal1"):] if layers[name]["density"] is None]
@@ -518,8 +697,24 @@ def main():
                   f"cell pin shapes in {args.def_file}")
             if not wires[net]:
                 raise InputError(f"{args.def_file} has no wires of {net}")
-            failures += check_net(net, args.folder, wires[net], vias[net], pin_shapes[net], outlines[net], layers,
-                                  order, args)
+            found, wire_rows, via_rows, left[net] = check_net(net, args.folder, wires[net], vias[net], pin_shapes[net],
+                                                             outlines[net], layers, order, args)
+            failures += found
+
+            # Keep the worst segment of each layer against the halved limit
+            for share, layer, size, current_ma, limit, box in wire_rows + via_rows:
+                count = worst[layer]["count"] + 1 if layer in worst else 1
+                if layer not in worst or share / DERATING > worst[layer]["share"]:
+                    worst[layer] = {"net": net, "size": size, "current": current_ma, "limit": limit * DERATING,
+                                    "share": share / DERATING, "box": box}
+                worst[layer]["count"] = count
+        if args.report:
+            used = {shape[0] for net in args.nets for shape in wires[net]}
+            used |= {order[order.index(via[0]) + 1] for net in args.nets for via in vias[net]}
+            silent = [layer for layer in order if layer in used and layer not in worst]
+            if silent:
+                raise InputError(f"the IR files give no judged segment on {', '.join(silent)}, "
+                                 f"which carry supply wiring in {args.def_file}")
     except (InputError, OSError, ValueError, KeyError, IndexError, StopIteration) as error:
         print(f"FAIL: {error}")
         print("em check: FAIL, the check could not run")
@@ -527,6 +722,9 @@ def main():
 
     for failure in failures:
         print(f"FAIL: {failure}")
+    if args.report:
+        write_report(args.report, args, source, layout_digest, worst, left, layers, order, failures)
+        print(f"em check: wrote {args.report}")
     print(f"em check: {len(failures)} segments over {100 * args.budget:.0f}% of the LEF figure or unmapped")
     print(f"em check: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
