@@ -98,3 +98,58 @@ port group, and one bond pad for every pad and one pad for every port. Set
 ``PAD_RUN`` to the name of the layout run, so that the record names it.
 ``make pad-plan-bad`` shows that the check fails on a copy of the DEF with a
 west and a south pad swapped and a north IOVDD pad turned into an input pad.
+
+Supply drop and current
+-----------------------
+
+The core grid is judged at the peak workload, the ``workload`` run of the
+testbench in the field mode, against the limits of section Power and
+reliability targets of the *Beguinet-IEC specification*. The static drop of
+each rail must stay within 2% of the supply at 1.25 times the peak power, and
+every core supply wire and via must carry at most 70% of its LEF DC current
+limit halved for 125 C and 20 years. The figures below come from sign-off
+run ``signoff-2`` on layout run ``final``, with the DEF that the run exported
+when it started.
+
+================================  ================================  =====
+figure                            ``signoff-2``, run ``final``      limit
+================================  ================================  =====
+power drawn from the core grid    70.44 mW, 58.70 mA at 1.2 V
+worst drop of VDD                 3.84 mV, 0.40% at 1.25 times      2%
+worst drop of VSS                 4.08 mV, 0.43% at 1.25 times      2%
+current of a VDD pad              7.91 to 12.45 mA
+current of a VSS pad              7.81 to 11.97 mA
+worst wire                        49.0% (Metal1 rail of VSS)        70%
+worst via                         10.8% (TopVia2 of VSS)            70%
+================================  ================================  =====
+
+The east and west pads carry the most current. The wire and via shares are
+of the halved limit. The pads' own current of 6.06 mW is not drawn from the
+core grid and is left out.
+
+``make ir-report`` writes the run record *IR drop at the peak workload*,
+with a drop map of the core, and ``make em-report`` writes *Supply EM at the
+peak workload*. Both read the whole sign-off run in ``SIGNOFF_DIR`` (by
+default ``build/signoff/beguinet``) and its IR files in ``IR_DIR``, and the
+DEF in ``IR_DEF`` and ``EM_DEF`` (by default ``final.def`` in
+``FLOW_DIR``). Set ``SIGNOFF_RUN`` to the name of the run, so that the
+records name it. The targets never build the DEF, and a missing input fails
+them.
+
+Both reports fail unless the DEF is the very file that the run exported into
+its ``layout`` folder, compared by SHA-256. Note that the input digests in
+the run's ``report.json`` are taken at the end of the run, so a DEF that was
+rewritten while the run went on still matches there. The reports also
+require the IR files to be solved with the instance powers of the same run,
+and the pad currents to add up to within 1% of the current that the cells
+draw. A pad's current is summed over every segment that crosses the edge of
+its bond pad, on any layer, because the solver joins the layers under a bond
+pad through the pad's own pin. ``make ir-report-bad`` shows the report
+failing on a VDD current file scaled up by a quarter and on a DEF with one
+cell moved by a site, and ``make em-report-bad`` on the moved cell.
+
+The final DEF of the flow was rewritten to layout run ``final-2`` while
+``signoff-2`` ran, so both reports fail on that pair, and ``final-2`` has
+figures of its own only after a whole sign-off run on it. Segments inside
+the pad cells and bond pads are left to the cell libraries. The largest of
+them carries 9.5 mA on TopMetal2 at the east VDD pad.
