@@ -2,11 +2,34 @@ Droop monitor
 =============
 
 The supply droop monitor is a hard macro taken over from the previous part.
-A ring oscillator on the local core supply runs for a fixed window of 64 core
-cycles, and its edges are counted into a 12-bit result, so a lower count
-means a lower supply. Its VDD pin is the sense tap. The controller
+A ring oscillator runs on the local core supply for a fixed window of 64
+core cycles, and its edges are counted into a 12-bit result. Because the
+oscillator's frequency follows its supply, a lower count means a lower
+supply over the window. Its VDD pin is the sense tap. The controller
 ``droop_ctl`` starts the samples and keeps the results for the register bank
 (``DROOP_*`` registers in the interface description).
+
+This is the ring oscillator detector of *Power Supply Noise Management:
+Techniques for Estimation, Detection, and Reduction*, section 2.2 (On-chip
+detectors) and section 4.1 (Ring oscillator based detector scheme), in which
+a chip clock counter sets the window and a second counter counts the
+oscillator's edges. *Voltage Transient Detection and Induction for Debug and
+Test*, section 3 (Droop Detector System), describes the same principle with
+a voltage controlled oscillator that takes the local supply grid as its
+control input. Such a detector sees low-frequency droop averaged over the
+window, and not a transient much shorter than 64 cycles (427 ns at 150 MHz).
+Keeping the lowest result in a small digital controller, as ``droop_ctl``
+does with ``DROOP_MIN``, follows the controller of *Technology Scaling Issues
+of an IDDQ Built-In Current Sensor*, section III (Test Chip Measurement
+Results and Discussion), part BICS Sensor Usage Methodology and Controller
+Design.
+
+The count at a given supply differs from part to part and with
+temperature, so a threshold in ``DROOP_THRESH`` is only meaningful against a
+count taken on the same part with the chip quiet. Both references calibrate
+each detector that way (*Power Supply Noise Management*, section 4.1, and
+*Voltage Transient Detection and Induction*, section 4, Droop Detector
+Calibration).
 
 The chip sees the monitor as a black box. Its views are in ``views/``:
 
@@ -27,19 +50,29 @@ box, and simulation uses the model in its place.
 Pins
 ----
 
-All signal pins are synchronous to the rising edge of ``clk`` (CORE_CLK).
+Every signal pin is synchronous to the rising edge of ``clk`` (CORE_CLK).
+Places are in um from the macro's origin, in its R0 orientation.
 
-=========  =====  ======  ============================================================
-pin        dir    layer   function
-=========  =====  ======  ============================================================
-clk        in     Metal3  CORE_CLK
-enable     in     Metal3  oscillator on; ``count`` reads 0 while it is low
-start      in     Metal3  one-cycle pulse that starts a sample
-count      out    Metal3  12-bit edge count of the last sample
-done       out    Metal3  one-cycle pulse when ``count`` is new
-VDD        inout  TopM1   core supply and sense tap
-VSS        inout  TopM1   core ground
-=========  =====  ======  ============================================================
+===========  =====  =========  ==================================  ========  ===================================
+pin          dir    layer      place                               load      function
+===========  =====  =========  ==================================  ========  ===================================
+clk          in     Metal3     west edge, y 4.07 to 4.33           4.2 fF    CORE_CLK
+enable       in     Metal3     west edge, y 6.59 to 6.85           2.1 fF    oscillator on, ``count`` reads 0
+                                                                             while it is low
+start        in     Metal3     west edge, y 9.11 to 9.37           2.1 fF    one-cycle pulse that starts a
+                                                                             sample
+done         out    Metal3     south edge, x 4.67 to 4.93          below     one-cycle pulse when ``count`` is
+                                                                   0.19 pF   new
+count[11:0]  out    Metal3     south edge, ``count[k]`` at x       below     12-bit edge count of the last
+                               6.59 + 1.92 k to 6.85 + 1.92 k      0.19 pF   sample
+VDD          inout  TopMetal1  stripes x 30 to 40 and 130 to 140             core supply and sense tap
+VSS          inout  TopMetal1  stripes x 70 to 80 and 170 to 180             core ground
+===========  =====  =========  ==================================  ========  ===================================
+
+The signal pins are 0.8 um deep. The input pins lie on the 0.42 um pitch of
+the horizontal Metal3 tracks and the outputs on the 0.48 um pitch of the
+vertical Metal4 tracks, counted from the macro's origin. The supply stripes
+run over the full 200 um height.
 
 Normal operation
 ----------------
@@ -58,47 +91,107 @@ new count is below it, and raises the droop interrupt when the count is
 below ``DROOP_THRESH``. Because the first ``start`` comes one full period
 after ``enable``, the oscillator has settled before it is sampled.
 
+Note that ``count`` goes to 0 as soon as ``enable`` falls, while ``done``
+still follows the clock. If ``enable`` falls at the very edge that raises
+``done``, ``droop_ctl`` loads 0 into ``DROOP_LAST`` and ``DROOP_MIN`` and
+raises the droop interrupt whenever ``DROOP_THRESH`` is above 0.
+``DROOP_LAST`` then reads 0 until the next sample. To avoid a false alarm,
+write 0 to ``DROOP_THRESH`` before you clear ``DROOP_CTRL.ENABLE``, and
+write ``DROOP_MIN`` once the monitor is enabled again.
+
 Timing
 ------
 
-The Liberty views give setup and hold on ``enable`` and ``start`` and a
-clock-to-output delay on ``count`` and ``done``, all against the rising edge
-of ``clk``. The values below are for a 0.2 ns input transition and a 10 fF
-load.
+The Liberty views hold these arcs, all against the rising edge of ``clk``:
 
-======================  =======  =======  =======
-arc                     slow     typ      fast
-======================  =======  =======  =======
-setup, start            0.37 ns  0.23 ns  0.16 ns
-hold, start             0.12 ns  0.08 ns  0.05 ns
-clk to count            0.62 ns  0.38 ns  0.27 ns
-clk to done             0.58 ns  0.36 ns  0.25 ns
-======================  =======  =======  =======
+=============  ===============================================
+pin            arcs
+=============  ===============================================
+enable         ``setup_rising`` and ``hold_rising``
+start          ``setup_rising`` and ``hold_rising``
+count[11:0]    ``rising_edge`` (clock to output)
+done           ``rising_edge`` (clock to output)
+=============  ===============================================
 
-The cell area is 40000 um\ :sup:`2`. The outputs are rated for up to 0.3 pF.
+The values below are the larger of the rise and fall tables, for a 0.2 ns
+transition at the data pin and at ``clk`` and a 10 fF load.
+
+========================  =========  =========  =========
+arc                       slow       typ        fast
+========================  =========  =========  =========
+setup, enable             0.352 ns   0.218 ns   0.151 ns
+hold, enable              0.114 ns   0.071 ns   0.049 ns
+setup, start              0.372 ns   0.231 ns   0.160 ns
+hold, start               0.124 ns   0.077 ns   0.053 ns
+clk to count              0.617 ns   0.383 ns   0.265 ns
+clk to done               0.577 ns   0.358 ns   0.248 ns
+output transition         0.121 ns   0.075 ns   0.052 ns
+leakage                   2.4 uW     0.31 uW    0.06 uW
+========================  =========  =========  =========
+
+The cell area is 40,000 um\ :sup:`2`. The outputs carry a
+``max_capacitance`` of 0.3 pF, but at the slow corner the rising output
+reaches the library's 1.5 ns transition limit at about 0.19 pF, so keep the
+load of each output below that.
+
+The views have no arc from ``enable`` to ``count``, although ``count``
+follows ``enable`` at once. That path is therefore not timed, and the note
+in Normal operation gives the only case in which it matters.
+
+Supply connection
+-----------------
+
+VDD and VSS are vertical TopMetal1 stripes, 10 um wide. TopMetal1 is not
+blocked between them, and neither are Metal5 and TopMetal2. The power grid
+stage joins every stripe to each TopMetal2 strap of the same net that
+crosses it, through a TopVia2 array (``monitor_grid`` in ``flow/pdn.tcl``).
+With the straps on a 75.6 um pitch, each stripe gets two or three joins over
+its 200 um.
+
+Note that VDD must be joined only to the core grid, because it is the sense
+tap. A separate or filtered supply would hide the droop that the monitor is
+there to see. A TopMetal1 strap of the core grid must not cross the
+stripes either, because it would short the two nets.
+
+Keep-out
+--------
+
+The monitor sits at the north-east corner of the core, placed R0, with its
+west and south edges and so its signal pins facing the core. It lies in a
+250 um square keep-out (``keepout_size``) at that corner, which leaves a
+50 um band west and south of the monitor for its own nets. The floorplan
+stage draws the keep-out as a placement blockage, so no standard cell,
+filler or tap is placed there, and the fill stays 5 um clear of it.
+Routing of other nets is not blocked there.
+
+``make keepout-check`` checks the final layout against these rules. It
+traces each VDD and VSS stripe through special wires and vias inside the
+keep-out to a core strap, ring or rail of the same net, and fails on any
+cell over the keep-out, any fill shape in it (filler datatypes, fill cells,
+and drawn metal of the top cell that no wire of the DEF explains, which is
+how track fill is drawn), and any wire of a net that is not the monitor's
+own. It reads ``KEEPOUT_DEF`` and ``KEEPOUT_GDS``, by default ``final.def``
+and ``final.gds`` in ``FLOW_DIR``, and never builds them. The results of
+layout run ``final-2`` are in the run record *Droop monitor keep-out*.
+``make keepout-check-bad`` shows the check failing on copies of those files
+with a cell, a wire of another net and a Metal3 filler shape planted in the
+keep-out, and the TopVia2 joins of the VDD stripes taken out.
+
+Layout
+------
+
+The monitor has no layout in the project. The GDS merge writes a cell
+``droop_monitor`` from the LEF alone, with the outline on the kit's cell
+boundary layer and the pins on their metals, so the macro's own layout must
+replace that cell before the GDS goes to the foundry.
 
 Abstract
 --------
 
-The macro is 200 x 200 um. The inputs sit on the west edge and the outputs
-on the south edge, all on Metal3 close to the south-west corner. Place the
-macro with those two edges facing the core. Metal1 to Metal4
-are blocked over the body, apart from a 1.2 um band along the south and west
-edges that leaves room for pin access. Metal5 is free.
-
-VDD and VSS are vertical TopMetal1 stripes over the full height, 10 um wide:
-
-=======  ============================
-net      stripes (x from the origin)
-=======  ============================
-VDD      30 to 40 um, 130 to 140 um
-VSS      70 to 80 um, 170 to 180 um
-=======  ============================
-
-TopMetal1 is not blocked between the stripes, so the core grid can cross
-the macro. Join both nets through TopMetal2 straps that run over the
-stripes. Note that VDD must be joined only to the core grid, because it is
-the sense tap.
+The macro is 200 x 200 um. Metal1 and Metal2 are blocked over the whole
+body. Metal3 and Metal4 are blocked apart from a 1.2 um band along the
+south and west edges, which leaves room for pin access. Metal5, TopMetal2
+and TopMetal1 between the stripes are free.
 
 Simulation model
 ----------------
@@ -111,8 +204,9 @@ ports, so you compile it instead of ``rtl/droop_monitor.sv``, together with
 
    count = min(droop_supply_pkg::supply_mv * 3 / 2, 4095)
 
-so the nominal 1200 mV gives 1800 (0x708). To make a droop, your testbench
-writes a lower value into ``droop_supply_pkg::supply_mv``. The new value is
-seen at the next ``done``. In test mode ``droop_ctl`` ignores ``done``, and the
-register behind ``count`` is never loaded, so no unknown value from the black
-box reaches a scan chain.
+so the nominal 1200 mV gives 1800 (0x708). The scale stands in for the
+macro's and is not a characterization of it. To make a droop, your
+testbench writes a lower value into ``droop_supply_pkg::supply_mv``. The new
+value is seen at the next ``done``. In test mode ``droop_ctl`` ignores
+``done``, and the register behind ``count`` is never loaded, so no unknown
+value from the black box reaches a scan chain.
