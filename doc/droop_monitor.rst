@@ -1,5 +1,5 @@
-Droop monitor
-=============
+Beguinet-IEC droop monitor
+==========================
 
 The supply droop monitor is a hard macro taken over from the previous part.
 A ring oscillator runs on the local core supply for a fixed window of 64
