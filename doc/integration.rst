@@ -79,6 +79,35 @@ would otherwise be counted into every arc. Each model is written alone in
 its session, because with both corners loaded the fast model would take the
 slow corner's delays.
 
+Droop monitor view
+------------------
+
+The droop monitor is handed off as a black box with its own views in
+``views/``: the abstract ``droop_monitor.lef``, the timing models
+``droop_monitor_slow.lib``, ``droop_monitor_typ.lib`` and
+``droop_monitor_fast.lib``, and the simulation model
+``droop_monitor_model.sv`` with ``droop_supply_pkg.sv``. Its pins, arcs at
+the three corners, supply joins and keep-out are described in *Beguinet-IEC
+droop monitor*. The final GDS holds only the monitor's outline and pins, so
+its own layout must replace the cell ``droop_monitor`` before the GDS goes
+to the foundry.
+
+``make keepout-check`` shows on the final DEF and GDS that each VDD and VSS
+stripe of the monitor is joined to the core grid inside the keep-out, and
+that the keep-out holds no cell, no fill and no wire of another net. It
+reads ``KEEPOUT_DEF`` and ``KEEPOUT_GDS`` (by default ``final.def`` and
+``final.gds`` in ``FLOW_DIR``) and never builds them. On layout run
+``final-2`` the supplies, cells and fill pass, and 38 nets of other cells
+route through the 50 um band west and south of the monitor, because the
+floorplan draws the keep-out as a placement blockage alone. The run record
+*Droop monitor keep-out* lists them.
+
+Note that the views have no arc from ``enable`` to ``count``, although the
+model drives ``count`` to 0 as soon as ``enable`` falls. If the host clears
+``DROOP_CTRL.ENABLE`` so that ``enable`` falls at the edge that raises
+``done``, ``DROOP_LAST`` and ``DROOP_MIN`` take 0 and the droop interrupt is
+raised. Write 0 to ``DROOP_THRESH`` before you clear the enable.
+
 Pad plan
 --------
 
