@@ -10,7 +10,7 @@ import time
 import traceback
 from collections import defaultdict, deque
 
-# GDS numbers of the routing layers (IHP SG13G2); datatype 0 is drawing and 22 filler
+# GDS layers of the routing metals (IHP SG13G2), drawn on datatype 0 and filled on 22
 GDS_METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
               "TopMetal1": 126, "TopMetal2": 134}
 FILLER_DATATYPE = 22
@@ -773,7 +773,7 @@ def check_supply(design, keepout, monitor, lef, pin):
     def layer_boxes(shape):
         return shape["layers"] if shape["kind"] == "via" else [(shape["layer"], shape["box"])]
 
-    # Shorts: another net's special or signal shape on a port
+    # Find shorts to other nets on each port
     for layer, port in ports:
         for shape in design.shapes:
             if shape["net"] == net:
@@ -942,8 +942,8 @@ def check_gds(path, design, keepout):
         for polygon in found.each():
             failures.append(f"filler shape on {names.get(info.layer, info.layer)} {info.layer}/{info.datatype} "
                             f"at {where(polygon.bbox())} in the keep-out")
-    # Fill cells, by their placement boundary where they have one, because
-    # the NWell of a filler reaches past it
+    # Take a fill cell's footprint from its placement boundary where it has
+    # one, because the NWell of a filler reaches past it
     patterns = [re.compile(pattern.format(top=re.escape(top.name))) for pattern in FILL_CELL_PATTERNS]
     boundary_index = layout.find_layer(*BOUNDARY)
     footprints = {}
@@ -960,8 +960,8 @@ def check_gds(path, design, keepout):
             if box.overlaps(area):
                 failures.append(f"fill cell {instance.cell.name} at {where(box)} in the keep-out")
 
-    # Drawn metal of the top cell that no DEF wire, patch or special shape
-    # explains: track fill lines are drawn there, on the drawing datatype
+    # Compare the top cell's drawn metal with the DEF's wires. Track fill is
+    # drawn there, on the drawing datatype, and no filler layer shows it.
     explained = defaultdict(db.Region)
     for shape in design.shapes:
         for layer, box in ([(shape["layer"], shape["box"])] if shape["kind"] != "via" else []):
