@@ -356,6 +356,22 @@ def route_shapes(statement, design, special=False, net_rule=None):
     return shapes
 
 
+def covered_by(box, boxes):
+    """Whether boxes that each span the box across its length cover it end to end."""
+    x1, y1, x2, y2 = box
+    if x2 - x1 >= y2 - y1:
+        spans = sorted((bx1, bx2) for bx1, by1, bx2, by2 in boxes if by1 <= y1 and by2 >= y2 and bx2 > x1 and bx1 < x2)
+        reach, end = x1, x2
+    else:
+        spans = sorted((by1, by2) for bx1, by1, bx2, by2 in boxes if bx1 <= x1 and bx2 >= x2 and by2 > y1 and by1 < y2)
+        reach, end = y1, y2
+    for low, high in spans:
+        if low > reach:
+            return False
+        reach = max(reach, high)
+    return reach >= end
+
+
 def wire_shape(design, layer, start, end, width, tapered, taper_rule, net_rule):
     """Rectangle of one wire segment, with the width that its rule gives."""
     special = width is not None
@@ -536,11 +552,12 @@ def check(args, settings):
     trunk_shapes = []
     for net, shapes in net_wires(args.def_file, set(trunks), design):
         boxes = [box for box in (instance_box(design, sizes, inst) for inst, _ in design.nets[net][0]) if box]
-        # A short taper that lies wholly inside a full-width wire of the net,
-        # as the router writes at some vias, narrows nothing
+        # A short taper that lies wholly inside the net's full-width wires and
+        # via pads narrows nothing. The router writes one between a via and
+        # the full-width wire that starts just beyond it.
         full_wires = defaultdict(list)
         for kind, layer, x1, y1, x2, y2, width, off_rule in shapes:
-            if kind == "wire" and width >= round(scale * routing[layer]["width"] * dbu):
+            if kind == "via" or width >= round(scale * routing[layer]["width"] * dbu):
                 full_wires[layer].append((x1, y1, x2, y2))
         for kind, layer, x1, y1, x2, y2, width, off_rule in shapes:
             vias += kind == "via"
@@ -549,8 +566,7 @@ def check(args, settings):
                 segments += 1
                 least = round(scale * routing[layer]["width"] * dbu)
                 full = width >= least
-                covered = any(x1 >= fx1 and y1 >= fy1 and x2 <= fx2 and y2 <= fy2
-                              for fx1, fy1, fx2, fy2 in full_wires[layer])
+                covered = covered_by((x1, y1, x2, y2), full_wires[layer])
                 near_pin = any(x1 >= bx1 - reach and y1 >= by1 - reach and x2 <= bx2 + reach and y2 <= by2 + reach
                                for bx1, by1, bx2, by2 in boxes)
                 if not full and covered:
@@ -564,7 +580,7 @@ def check(args, settings):
             trunk_shapes.append((net, layer, x1, y1, x2, y2, full))
     print(f"trunk check: {segments} segments and {vias} vias on the trunk nets")
     print(f"trunk check: {tapers} segments tapered at pins, {taper_length:.1f} um in all")
-    print(f"trunk check: {covered_tapers} narrow segments lie inside full-width wires of their net")
+    print(f"trunk check: {covered_tapers} narrow segments lie inside full-width wires and via pads of their net")
 
     # Index the full-width trunk wires by tile
     spacing_of = {layer: values[1] for layer, values in rule.items() if layer in routing}
