@@ -217,8 +217,8 @@ proc place_fixed {inst x y orient} {
 # straps. A rail that ends under a TopMetal1 strap gets a via stack beside
 # the SRAM grid's own vias there, and the two break the cut spacing rules.
 proc clear_of_straps {x width {direction both}} {
-  global core_x top_strap_pitch top_strap_width site_width
-  set rail_gap 2.0
+  global core_x top_strap_pitch top_strap_width site_width macro_row_halo
+  set rail_gap $macro_row_halo
   set margin 3.0
   set step [expr {$top_strap_pitch / 2.0}]
   set first [expr {$core_x + $top_strap_pitch / 4.0}]
@@ -342,8 +342,37 @@ foreach first $macros {
   }
 }
 
-# Take the rows out from under the macros
-cut_rows -halo_width_x 2 -halo_width_y 2
+# Take the rows out from under the macros. The SRAMs' NWell reaches their
+# edges and a cell's NWell reaches 0.24 um past its own, so a 2 um cut left
+# 1.76 um of PWell between them, under the 1.8 um of NW.b1.
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# Keep wires off the SRAMs' edges. Their Metal1 is wide up to the boundary,
+# which needs 0.22 um (M1.e), while the router spaced its Metal1 wires at
+# 0.2 um from the obstruction along a pin edge. On Metal4 and Metal5 the
+# router tapered clock trunks to the default width and spacing where it ran
+# them on the first track beside an edge.
+set band [expr {round($sram_edge_band * $dbu)}]
+foreach inst $macros {
+  if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach layer_name $sram_edge_layers {
+    set layer [[$block getTech] findLayer $layer_name]
+    foreach {bx0 by0 bx1 by1} [list \
+        [expr {$x0 - $band}] [expr {$y0 - $band}] [expr {$x1 + $band}] $y0 \
+        [expr {$x0 - $band}] $y1 [expr {$x1 + $band}] [expr {$y1 + $band}] \
+        [expr {$x0 - $band}] $y0 $x0 $y1 \
+        $x1 $y0 [expr {$x1 + $band}] $y1] {
+      odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1
+    }
+  }
+}
 
 # Gather the registers of each array cell by name
 set stop_masters [concat [dict values $scan_flops] [list $clock_gate_cell $lockup_latch]]

@@ -25,7 +25,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -pitch $
   -offset [expr {$top_strap_pitch / 4.0}] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_pitch / 4.0}] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Keep the rail via stacks narrow. Stacks across the whole 6 um strap took
+# the vertical tracks of Metal2 and Metal4 at every rail under each strap,
+# and the gcells there held most of the global routing overflow.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Cross the SRAMs' Metal4 supply pins with Metal5 straps. The pitch puts at

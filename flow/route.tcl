@@ -20,6 +20,34 @@ source flow/pad_loads.tcl
 source $rc_script
 set_dont_use $dont_use_cells
 
+# Close the monitor's keep-out to other nets' wires. The monitor's pins lie
+# within 30 um of its south-west corner, so two corridors stay open there,
+# west and south of the monitor, each a dead end for any other net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $monitor_master} {
+    set monitor_box [$inst getBBox]
+  }
+}
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set keepout_x [expr {$core_x1 - round($keepout_size * $dbu)}]
+set keepout_y [expr {$core_y1 - round($keepout_size * $dbu)}]
+set monitor_x [$monitor_box xMin]
+set monitor_y [$monitor_box yMin]
+set corridor [expr {round($monitor_corridor * $dbu)}]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set layer [[$block getTech] findLayer $layer_name]
+  foreach {x0 y0 x1 y1} [list \
+      $keepout_x $keepout_y $monitor_x $monitor_y \
+      $keepout_x [expr {$monitor_y + $corridor}] $monitor_x $core_y1 \
+      [expr {$monitor_x + $corridor}] $keepout_y $core_x1 $monitor_y] {
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+  }
+}
+
 # Set the layers and their capacity. Metal2 and Metal3 keep most of their
 # tracks free for detailed routing, which crowding there slows down most.
 set_routing_layers -signal $routing_layers -clock $routing_layers

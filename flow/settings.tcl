@@ -100,6 +100,7 @@ set pad_order_north {VDD VSS test_mode IOVDD IOVSS scan_en VDD VSS}
 
 # Floorplan, macros
 set keepout_size 250.0
+set monitor_corridor 30.0
 set monitor_master droop_monitor
 set macro_channel 40.0
 set reload_channel 60.0
@@ -109,9 +110,13 @@ set south_band 200.0
 set ring_clearance 100.0
 set array_cells 8
 set array_density 0.55
+set macro_row_halo 4.0
+set sram_edge_band 0.3
+set sram_edge_layers {Metal1 Metal4 Metal5}
 
 # Power grid
 set rail_width 0.44
+set rail_via_columns 4
 set core_ring_width 10.0
 set core_ring_spacing 5.0
 set core_ring_offset 4.0
@@ -144,7 +149,7 @@ set clock_trunk_scale 2
 set hold_margin 0.1
 
 # Global routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 
 # Detailed routing
 set antenna_diode_cell sg13g2_antennanp
