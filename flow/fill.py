@@ -64,6 +64,24 @@ TOP_METALS = [
 TRANS = (26, 0)
 TRANS_SPACE = {"FEOL": 1.1, "metal": 1.0, "top": 4.9}  # GFil.f, MFil.d, TM1Fil.d
 NOFILL_FEOL = [(1, 23), (5, 23)]
+
+# Track fill: drawn metal lines on the free routing tracks that the bars
+# leave, where routing is too dense for a 1 um filler bar. Lines follow the
+# DEF's tracks and keep 0.215 um from the layer's shapes (Mn.b 0.21), 0.245
+# um from shapes over 0.39 um wide (Mn.e 0.24), 0.65 um from shapes over 10
+# um wide (Mn.f 0.6) and 0.5 um from filler (MFil.c 0.42). They are 1 um
+# long at least (Mn.d 0.144 um2). A second, narrower pass takes the tracks
+# beside via pads, where the wider line does not fit.
+TRACK_FILL = {"Metal2": (0.26, 0.20), "Metal3": (0.20,), "Metal4": (0.26, 0.20), "Metal5": (0.20,)}
+TRACK_SPACE = 0.215
+TRACK_WIDE = [(0.39, 0.245), (10.0, 0.65)]
+TRACK_FILLER_SPACE = 0.5
+
+# The I/O cells' LEFs obstruct every metal over the whole cell, while their
+# layouts hold only 1 to 2 % of Metal2. On these layers fill enters the pad
+# ring and keeps its spacing from the cells' drawn shapes instead.
+PAD_RING_FILL = ("Metal2",)
+TRACK_MIN_LENGTH = 1.0
 NO_METAL_FILLER = (160, 0)
 EDGESEAL = (39, 0)
 EDGESEAL_BOUNDARY = (39, 4)  # the die, as the seal ring step drew it
@@ -100,6 +118,26 @@ def lef_obstructions(paths):
                         obstructions.setdefault(layer, []).append(db.DBox(x0, y0, x1, y1))
             result[macro.group(1)] = obstructions
     return result
+
+
+def def_tracks(def_file):
+    """The routing tracks of the DEF: {(layer, X or Y): (start, step)} in DEF units,
+    in um."""
+    units = 1000
+    tracks = {}
+    with open(def_file) as stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0] in ("COMPONENTS", "NETS", "SPECIALNETS"):
+                break
+            if len(words) >= 9 and words[0] == "TRACKS":
+                tracks.setdefault((words[8], words[1]), (int(words[2]) / units, int(words[6]) / units))
+            elif words and words[0] == "UNITS":
+                units = int(words[3])
+    missing = [name for name in TRACK_FILL if not any(key[0] == name for key in tracks)]
+    if missing:
+        raise SystemExit(f"fill: FAIL: no routing tracks for {', '.join(missing)} in {def_file}")
+    return tracks
 
 
 def def_keepout(def_file, monitor_master, keepout_size):
@@ -231,8 +269,9 @@ def main():
                 macro_keepout[layer].insert(box)
             continue
         trans = inst.dcplx_trans
+        pad_ring = any(fnmatch.fnmatch(name, p) for p in args.macro)
         for layer, boxes in obstructions[name].items():
-            if layer in macro_keepout:
+            if layer in macro_keepout and not (pad_ring and layer in PAD_RING_FILL):
                 for obstruction in boxes:
                     macro_keepout[layer].insert((trans * obstruction).to_itype(dbu))
     outlines.merge()
@@ -430,6 +469,85 @@ def main():
                        f"{' + '.join(str(n) for n in placed)} shapes by pass, "
                        f"{100 * existing.get(name, 0.0) / die_area:.1f}% drawn + "
                        f"{100 * (ratio - existing.get(name, 0.0) / die_area):.1f}% fill")
+
+    # Drawn lines on the free tracks of the dense layers
+    tracks = def_tracks(args.def_file)
+    track_regions = {}
+    processor = db.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = dbu
+    processor.tile_size(TILE, TILE)
+    processor.tile_origin(die.left, die.bottom)
+    processor.tiles(int(-(-die.width() // TILE)), int(-(-die.height() // TILE)))
+    processor.tile_border(8.0, 8.0)
+    keep.clear()
+    add_input("frame", frame)
+    script = ["var f = _tile & frame"]
+    if trans:
+        add_input("trans", db.RecursiveShapeIterator(layout, top, trans))
+    if no_metal:
+        add_input("no_metal", db.RecursiveShapeIterator(layout, top, no_metal))
+    for name, number, _horizontal, _space, margin in METALS:
+        if name not in TRACK_FILL:
+            continue
+        add_input(f"block_{name}", metal_block + macro_keepout[name].sized(um(margin)))
+        expression = f"f - block_{name}"
+        drawn = layers_of([(number, 0), (number, 2)])
+        if drawn:
+            add_input(f"drawn_{name}", db.RecursiveShapeIterator(layout, top, drawn))
+            expression += f" - drawn_{name}.sized({um(TRACK_SPACE)})"
+            for wide, space in TRACK_WIDE:
+                expression += f" - drawn_{name}.sized({-um(wide / 2)}).sized({um(wide / 2) + um(space)})"
+        filler = layers_of([(number, 22)])
+        if filler:
+            add_input(f"filler_{name}", db.RecursiveShapeIterator(layout, top, filler))
+            expression += f" - filler_{name}.sized({um(TRACK_FILLER_SPACE)})"
+        nofill = layers_of([(number, 23)])
+        if nofill:
+            add_input(f"nofill_{name}", db.RecursiveShapeIterator(layout, top, nofill))
+            expression += f" - nofill_{name}"
+        if no_metal:
+            expression += " - no_metal"
+        if trans:
+            expression += f" - trans.sized({um(TRANS_SPACE['metal'])})"
+        add_output(f"track_{name}")
+        script.append(f"_output(o_track_{name}, {expression})")
+    processor.queue(";\n".join(script))
+    processor.execute("track fill regions")
+    for name, number, horizontal, _space, _margin in METALS:
+        if name not in TRACK_FILL:
+            continue
+        first_track, step = (um(value) for value in tracks[(name, "Y" if horizontal else "X")])
+        lines = db.Region()
+        for (layer_name, ix, iy), region in allowed.items():
+            if layer_name != f"track_{name}":
+                continue
+            box = region.bbox()
+            low, high = (box.bottom, box.top) if horizontal else (box.left, box.right)
+            first = first_track + -(-(low - first_track) // step) * step
+            strips = db.Region()
+            for position in range(first, high + 1, step):
+                if horizontal:
+                    strips.insert(db.Box(box.left, position - 1, box.right, position + 1))
+                else:
+                    strips.insert(db.Box(position - 1, box.bottom, position + 1, box.top))
+            for width in TRACK_FILL[name]:
+                # Centre lines where a whole line fits, cut from thin strips on the tracks
+                half = um(width / 2)
+                centres = region.sized(0, -half, 2) if horizontal else region.sized(-half, 0, 2)
+                pieces = (centres & strips).rectangles()
+                pieces = pieces.with_bbox_height(2, False) if horizontal else pieces.with_bbox_width(2, False)
+                pieces = pieces.sized(0, half - 1, 2) if horizontal else pieces.sized(half - 1, 0, 2)
+                lines += pieces
+                region = region - pieces.sized(um(TRACK_SPACE))
+        lines.merge()
+        shortest = um(TRACK_MIN_LENGTH)
+        lines = lines.with_bbox_width(shortest, None, False) if horizontal else \
+            lines.with_bbox_height(shortest, None, False)
+        top.shapes(layout.layer(number, 0)).insert(lines)
+        track_regions[name] = lines.area() * dbu * dbu
+        summary.append(f"{name}: {lines.count()} track lines of {' and '.join(f'{w:g}' for w in TRACK_FILL[name])} um, "
+                       f"+{100 * track_regions[name] / die_area:.1f}% of the die")
 
     # TopMetal1 and TopMetal2
     for name, number, bar, step, _space, _margin in TOP_METALS:
