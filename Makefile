@@ -180,8 +180,8 @@ cases-check:
 	  { echo "cases-check: $$case is not written by the model"; exit 1; }; done
 	@echo "cases-check: generated cases are up to date"
 
-# Sign-off of the sources: locked limits, design description, bench and mutants
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# Sign-off of the sources: locked limits, design description, bench, mutants and coverage
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 8
 signoff-function:
 	signoff run signoff/beguinet.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/function
