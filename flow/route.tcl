@@ -22,7 +22,10 @@ set_dont_use $dont_use_cells
 
 # Close the monitor's keep-out to other nets' wires. The monitor's pins lie
 # within 30 um of its south-west corner, so two corridors stay open there,
-# west and south of the monitor, each a dead end for any other net.
+# west and south of the monitor, each a dead end for any other net. Its LEF
+# leaves Metal3 to Metal5 free, so those are closed over it too, but for a
+# 1 um strip along each corridor where its pins are. The strips do not meet
+# at its corner, which would join the corridors into a way through.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -38,12 +41,21 @@ set keepout_y [expr {$core_y1 - round($keepout_size * $dbu)}]
 set monitor_x [$monitor_box xMin]
 set monitor_y [$monitor_box yMin]
 set corridor [expr {round($monitor_corridor * $dbu)}]
+set strip [expr {round(1.0 * $dbu)}]
 foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set layer [[$block getTech] findLayer $layer_name]
-  foreach {x0 y0 x1 y1} [list \
+  set boxes [list \
       $keepout_x $keepout_y $monitor_x $monitor_y \
       $keepout_x [expr {$monitor_y + $corridor}] $monitor_x $core_y1 \
-      [expr {$monitor_x + $corridor}] $keepout_y $core_x1 $monitor_y] {
+      [expr {$monitor_x + $corridor}] $keepout_y $core_x1 $monitor_y]
+  if {$layer_name in {Metal3 Metal4 Metal5}} {
+    lappend boxes \
+      [expr {$monitor_x + $strip}] [expr {$monitor_y + $strip}] $core_x1 $core_y1 \
+      [expr {$monitor_x + $corridor}] $monitor_y $core_x1 [expr {$monitor_y + $strip}] \
+      $monitor_x [expr {$monitor_y + $corridor}] [expr {$monitor_x + $strip}] $core_y1 \
+      $monitor_x $monitor_y [expr {$monitor_x + $strip}] [expr {$monitor_y + $strip}]
+  }
+  foreach {x0 y0 x1 y1} $boxes {
     odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
   }
 }
