@@ -62,17 +62,22 @@ The views come from the final database of the flow (``final.odb``, after
 the ECO stage) and are built by ``make views`` into ``build/flow/views``,
 each in a layout session of its own. The GDS is built by ``make gds``.
 
-=============================  ============================================================
-file                           contents
-=============================  ============================================================
-``final.gds``                  the chip with seal ring and fill, cells merged from the kit
-``beguinet.lef``               abstract of the chip
-``beguinet_slow.lib``          timing model at 1.08 V, 125 C, with maximum RC
-``beguinet_fast.lib``          timing model at 1.32 V, -40 C, with minimum RC
-``beguinet.v``                 netlist, and ``beguinet_pg.v`` with the supply pins
-``beguinet_max.spef``          parasitics at maximum RC, and ``beguinet_min.spef`` at minimum
-``beguinet_func.sdc``          constraints of the field mode, and of ``shift`` and ``capture``
-=============================  ============================================================
+=============================  ===============================  ==============================================
+file                           stage and corner                 use
+=============================  ===============================  ==============================================
+``final.gds``                  final DEF, seal ring, fill       tape-out data; replace the monitor's black-box
+                                                                cell with its own layout first
+``beguinet.lef``               final database                   package and board tools: outline, pads, pins
+``beguinet_slow.lib``          final, 1.08 V, 125 C, RC max     setup timing of the board interfaces
+``beguinet_fast.lib``          final, 1.32 V, -40 C, RC min     hold timing of the board interfaces
+``beguinet.v``                 final netlist                    gate-level simulation with the kit's models
+``beguinet_pg.v``              final netlist with supplies      power-aware simulation, LVS of a package model
+``beguinet_max.spef``          final, maximum RC                back-annotated simulation and timing at slow
+``beguinet_min.spef``          final, minimum RC                back-annotated simulation and timing at fast
+``beguinet_func.sdc``          field mode                       board timing; the ports' budgets are in it
+``beguinet_shift.sdc``         scan shift mode                  tester timing of the shift (25 MHz at most)
+``beguinet_capture.sdc``       scan capture mode                tester timing of the capture (at speed)
+=============================  ===============================  ==============================================
 
 The timing models are written from an SDC without the board driver, which
 would otherwise be counted into every arc. Each model is written alone in
