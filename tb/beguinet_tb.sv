@@ -1139,6 +1139,36 @@ module beguinet_tb;
                      value));
   endtask
 
+  // Discard a stored frame at ports 1 and 2 while port 3 cuts through from the same buffer. An
+  // egress whose MAC is down takes a word every cycle, and port 3 must still get its words in
+  // turn, because its transmitter runs only about 30 bytes behind the receiver.
+  task automatic check_readers_in_turn();
+    frame stored = make_frame(0, 1500, OTHER_TYPE, 16'h0101);
+    frame through = make_frame(0, 300, BENCH_TYPE, 16'h8003);
+    bit [31:0] underruns;
+    note("resets: MACs 1 and 2 discard a stored frame while port 3 cuts through");
+    reg_read(REG_COUNTERS + 8 * 3 + TX_UNDERRUN, underruns);
+    reg_write(REG_DEFAULT_FWD + 0, 32'h0000_0006);
+    offer_bench(stored);
+    offer_bench(through);
+    @(posedge tx_en[3]);
+    board.open_window(4'b0110);
+    reg_write(REG_CTRL, 32'h60);
+    #(400.0);
+    tx_forbidden[1] = 1;
+    tx_forbidden[2] = 1;
+    reg_wait(REG_STATUS, 32'h0, 32'h60);
+    #(3000.0);
+    tx_forbidden[1] = 0;
+    tx_forbidden[2] = 0;
+    reg_write(REG_CTRL, 32'h0);
+    reg_wait(REG_STATUS, 32'hF1, 32'hFF);
+    board.close_window();
+    wait_traffic();
+    reg_expect(REG_COUNTERS + 8 * 3 + TX_UNDERRUN, underruns);
+    reg_write(REG_DEFAULT_FWD + 0, 32'h0000_0014);
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [31:0] unused;
@@ -1202,6 +1232,8 @@ module beguinet_tb;
       offer_round(8 + n);
       wait_traffic();
     end
+
+    check_readers_in_turn();
 
     // SPI by chip select: a write cut short must not land
     note("resets: SPI by chip select");
@@ -1444,6 +1476,61 @@ module beguinet_tb;
     test_mode = 1'b0;
   endtask
 
+  // Enter and leave capture mode with rst_n high, so that the registers keep what they took.
+  // The SPI shifter then runs on CORE_CLK and sends one write of 0 to ID, which is ignored,
+  // so the next status byte is not judged.
+  task automatic enter_capture_mode();
+    pins_valid = 0;
+    irq_known = 0;
+    test_mode = 1'b1;
+    repeat (100) @(posedge core_clk);
+  endtask
+
+  task automatic leave_capture_mode();
+    repeat (100) @(posedge core_clk);
+    test_mode = 1'b0;
+    #(100.0);
+    pins_valid = 1;
+    irq_known = 1;
+    write_state = 0;
+    read_state = 0;
+  endtask
+
+  // Hold sync_in high across one CORE_CLK edge of the given direction only
+  task automatic pulse_sync_in_around(bit rising);
+    realtime quarter = core_period / 4.0;
+    if (rising) @(negedge core_clk);
+    else @(posedge core_clk);
+    #(quarter);
+    sync_in = 1'b1;
+    if (rising) @(posedge core_clk);
+    else @(negedge core_clk);
+    #(quarter);
+    sync_in = 1'b0;
+  endtask
+
+  // In capture mode the REF_CLK registers take their inputs on the rising CORE_CLK edge, like
+  // every other register. A sync_in pulse across a falling edge alone must be missed, and one
+  // across a rising edge alone must be captured.
+  task automatic check_capture_edge();
+    bit [31:0] captured;
+    note("corners: sync_in in capture mode, across a falling and then a rising CORE_CLK edge");
+    enter_capture_mode();
+    pulse_sync_in_around(0);
+    leave_capture_mode();
+    expect_irq(5'b00000);
+    reg_expect(REG_SYNC_IN_NS_LO, 0);
+
+    enter_capture_mode();
+    pulse_sync_in_around(1);
+    leave_capture_mode();
+    expect_irq(5'b00001);
+    reg_read(REG_SYNC_IN_NS_LO, captured);
+    if (captured == 0) fail("SYNC_IN_NS_LO still 0 after sync_in was captured in test mode");
+    clear_irq(5'b00001);
+    expect_irq(5'b00000);
+  endtask
+
   task automatic test_corners();
     start_run();
     check_register_map();
@@ -1461,6 +1548,7 @@ module beguinet_tb;
     reg_write(REG_DEFAULT_FWD + 2, 32'h0000_0019);
     reg_expect(REG_DEFAULT_FWD + 2, 32'h0000_0019);
     reg_expect(REG_IRQ_STATUS, 0);
+    check_capture_edge();
   endtask
 
   initial begin
