@@ -106,6 +106,53 @@ set members(1) [lrange $west $size(0) end]
 set members(2) [lrange $east 0 [expr {$size(2) - 1}]]
 set members(3) [lrange $east $size(2) end]
 
+# Give a synchronizer's first stage a chain that holds other flops of its
+# tree. Alone in its chain's segment of that tree it would end the segment
+# and feed a lockup latch as well as its second stage. It trades places with
+# the nearest flop of the CORE_CLK tree in the other chain, so that the
+# chains stay balanced.
+proc is_first_stage {flop} {
+  return [string match *stage1_q* [plain_name [lindex $flop 0]]]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach tree [lsort -unique [lmap flop $members($chain) {lindex $flop 1}]] {
+    set segment [lsearch -all -inline -exact -index 1 $members($chain) $tree]
+    if {[llength [lsearch -all -inline -not -glob [lmap flop $segment {plain_name [lindex $flop 0]}] *stage1_q*]]} {
+      continue
+    }
+    set host ""
+    for {set other 0} {$other < $scan_chains} {incr other} {
+      if {$other == $chain} {
+        continue
+      }
+      foreach flop [lsearch -all -inline -exact -index 1 $members($other) $tree] {
+        if {![is_first_stage $flop]} {
+          set host $other
+        }
+      }
+    }
+    if {$host eq ""} {
+      error "scan: tree $tree holds only first stages of synchronizers"
+    }
+    foreach flop $segment {
+      set best ""
+      foreach candidate $members($host) {
+        if {![string match *core_clk* [lindex $candidate 1]] || [is_first_stage $candidate]} {
+          continue
+        }
+        set distance [expr {abs([lindex $candidate 3] - [lindex $flop 3]) + abs([lindex $candidate 4] - [lindex $flop 4])}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      set members($chain) [lreplace $members($chain) [lsearch -exact $members($chain) $flop] [lsearch -exact $members($chain) $flop] $best]
+      set members($host) [lreplace $members($host) [lsearch -exact $members($host) $best] [lsearch -exact $members($host) $best] $flop]
+      puts "scan: [plain_name [lindex $flop 0]] moves to chain $host, [plain_name [lindex $best 0]] to chain $chain"
+    }
+  }
+}
+
 # Order one tree's flops in serpentine bands, falling edges first so that
 # no flop on a falling edge takes the value of its predecessor in one shift
 proc serpentine {flops band} {
