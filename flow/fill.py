@@ -81,6 +81,7 @@ TRACK_FILLER_SPACE = 0.5
 # layouts hold only 1 to 2 % of Metal2. On these layers fill enters the pad
 # ring and keeps its spacing from the cells' drawn shapes instead.
 PAD_RING_FILL = ("Metal2",)
+PAD_METAL_MARGIN = 12.0
 TRACK_MIN_LENGTH = 1.0
 NO_METAL_FILLER = (160, 0)
 EDGESEAL = (39, 0)
@@ -335,7 +336,9 @@ def main():
 
     # Metals: off the macros, spaced from the layer's shapes; the area of
     # those shapes is summed too, to choose each layer's pattern
-    metal_block = keepout_region + bondpads.sized(um(5.0))
+    # Pad.fR reads the metal within 7 um of a bond pad, where the I/O cells'
+    # pad plates leave gaps; fill keeps 12 um away from the bond pads.
+    metal_block = keepout_region + bondpads.sized(um(PAD_METAL_MARGIN))
     no_metal = layers_of([NO_METAL_FILLER])
     if no_metal:
         add_input("no_metal", db.RecursiveShapeIterator(layout, top, no_metal))
