@@ -116,8 +116,9 @@ run              what it checks                                                 
 ``spi``          reset values and read-back of the register map, classifier shadow      SPI port, Classifier, Droop monitor, Time-stamp unit
                  words and all 16 entries, accesses during traffic, counter clear,
                  interrupts, droop monitor, time base, ``sync_in`` and ``sync_out``
-``resets``       core datapath, each MAC, SPI chip select and chip reset in             Resets
-                 mid-traffic, and an access right after each of them
+``resets``       core datapath, each MAC, SPI chip select and chip reset in             Resets, Frame buffer and crossbar
+                 mid-traffic, and an access right after each of them, two MACs
+                 discarding a stored frame while a third port cuts through
 ``retarget``     live retarget of entry 0 from context 8 to 9 while frames run          Context store, Classifier
 ``time_wrap``    PTP frames and ``sync_in`` captures across the wrap of ns[31:0],       Time-stamp unit, Correction field
                  ``sync_out`` pulses at multiples of the 64-bit time
@@ -129,7 +130,8 @@ run              what it checks                                                 
                  classifier blocks, transfers with 60 and 64 SPI_SCK edges, droop       Correction field, Clocks and modes
                  samples asked for every 10 cycles, a transmitter starved by a stopped
                  core clock, PTP event frames that end before their correction
-                 field, and the output pins in test mode
+                 field, the output pins in test mode and ``sync_in`` captured in
+                 test mode
 ===============  =====================================================================  ==============================================
 
 The bench has twelve runs, the most that the sign-off bench check takes, so a
@@ -173,11 +175,23 @@ ends before the first byte of the correction field. They hold nothing to
 correct and must leave unchanged, with an inverted FCS because they are
 short.
 
-The run ends in test mode. With ``rst_n`` low, ``test_mode`` is raised, and
-every output must stay low (``irq_n`` included) while the chip runs on
+The run then enters test mode. With ``rst_n`` low, ``test_mode`` is raised,
+and every output must stay low (``irq_n`` included) while the chip runs on
 CORE_CLK with ``scan_en`` low, and every output but ``txd[0]`` of each port
 with ``scan_en`` high. After a chip reset in the field mode, a write and a
 read must work again.
+
+Last, ``corners`` checks that the REF_CLK registers capture on the rising
+CORE_CLK edge in test mode, as every other register does. The chip enters
+and leaves capture mode with ``rst_n`` high, so its registers keep what they
+took, and the result is read in the field mode. A ``sync_in`` pulse that
+spans only a falling CORE_CLK edge must leave ``IRQ_STATUS`` and
+``SYNC_IN_NS_LO`` at 0. In a second visit to capture mode, a pulse that spans
+only a rising edge must set bit 0 of ``IRQ_STATUS`` and load
+``SYNC_IN_NS_LO``. Note that the SPI shifter
+also runs on CORE_CLK in test mode and sends one write of 0 to ``ID``, which
+the register bank ignores, so the status byte of the next transfer is not
+judged.
 
 In ``spi``, every classifier entry is committed with its own ``BASE``,
 ``ROWS`` and ``CONTEXT``, and all 16 are then read back. Entry 0 is committed
@@ -203,6 +217,15 @@ any reset is in progress. A frame with a good FCS must always match a due
 frame exactly, so a stale word is always caught. ``tx_en`` of a MAC in reset
 must stay low.
 
+After the reset of each MAC, ports 1 and 2 store and forward a 1500-byte frame
+from port 0, and port 3 cuts through the next frame from port 0. Once port 3
+has started, the MACs of ports 1 and 2 are reset. Their egress units then
+discard the rest of the stored frame at one word a cycle, so two readers of
+the frame buffer of port 0 ask for a word in every cycle for about 700
+cycles. Port 3 is not in reset, and its transmitter runs about 30 bytes
+behind its receiver, so it must get its words in turn: its frame must leave
+whole with a good FCS, and its ``TX_UNDERRUN`` must not change.
+
 Results
 -------
 
@@ -210,10 +233,13 @@ All runs pass on the RTL. The wall times below are for one run at a time on
 one core. The times of ``buffer_full`` and ``spi`` were taken while other
 simulations ran on the machine, which slowed ``workload`` from 2.3 s to 3.7 s.
 The time of ``array`` was taken with the sign-off check's build, in which
-``workload`` took 3.6 s. The times of ``errors`` and ``corners`` come from the
-sign-off bench check, which runs four at a time. Together the twelve runs took
-30 to 34 s in that check, depending on the load of the machine, under the
-40 s that it allows.
+``workload`` took 3.6 s. The time of ``errors`` comes from the sign-off bench
+check, which runs four at a time. The times of ``resets`` and ``corners`` were
+taken at commit 55914a0, one run at a time on a machine loaded with other
+jobs. There the same runs of the previous commit took 3.2 s and 2.4 s, and
+all twelve runs took 32.4 s, against 30.5 s before. In the sign-off bench
+check the twelve runs together took 30 to 34 s before that commit, and
+36.7 s after it on the loaded machine, under the 40 s that the check allows.
 
 ===============  ======  ==============  =========  ==============================================
 run              result  simulated time  wall time  figures
@@ -224,18 +250,19 @@ run              result  simulated time  wall time  figures
 ``lookup``       pass    0.67 ms         1.4 s
 ``buffer_full``  pass    1.18 ms         4.2 s      44 frames offered, 27 delivered, 17 dropped
 ``spi``          pass    1.41 ms         4.8 s
-``resets``       pass    0.99 ms         1.8 s      42 frames lost and 8 cut inside reset windows
+``resets``       pass    1.16 ms         3.8 s      44 frames lost and 10 cut inside reset windows
 ``retarget``     pass    0.57 ms         1.1 s      60 frames with each context
 ``time_wrap``    pass    0.35 ms         0.7 s      correction error -6.5 to 1.0 ns
 ``mixed``        pass    0.24 ms         0.6 s      ``cut_through_cycles`` 36
 ``array``        pass    1.44 ms         4.4 s
-``corners``      pass    0.77 ms         2.7 s      one frame starved, 6 of 6 delivered as expected
+``corners``      pass    0.79 ms         2.6 s      one frame starved, 6 of 6 delivered as expected
 ===============  ======  ==============  =========  ==============================================
 
 The bench does not check the following:
 
 - an underrun while CORE_CLK runs, which no traffic at the pins can cause,
-- scan shift and capture, since only the output pins are checked in test mode,
+- scan shift, and capture into any register but the ``sync_in`` sampler,
+  because the scan chains exist only in the netlist,
 - SPI clocks below 25 MHz and receivers that see a shortened preamble,
 - the exact position of a ``sync_out`` pulse, which is only checked to lie
   within 250 ns after a multiple of ``SYNC_OUT_PERIOD``.
@@ -276,40 +303,54 @@ They are not excluded in the sign-off configuration, because both figures
 pass the bar with them counted. If they are, each one takes a
 ``[[coverage.exclude]]`` entry with the module and the text of its line.
 
-Mutants that change nothing at the pins
----------------------------------------
+Mutants
+-------
 
-At commit 7ed472a the sign-off mutation check catches 28 of 30 mutants over
-all modules and 17 of 20 in control logic, both above their bars. Every
-survivor is one of those below. Some mutants cannot be caught by any test at
-the pins, because the value they change is never used or only moves an
-internal event by a few core cycles:
+The sign-off mutation check draws 30 mutants over all modules and 20 in
+control logic. The table gives its figures from sign-off runs of the bench
+and mutants checks before and after the two checks that ``corners`` and
+``resets`` gained at commit 55914a0. Both figures are above their bars.
 
-- A lost reset of ``header_last_q`` in an ingress unit. Every complete header
-  writes it before the lookup request that leads to its only use, and a
-  datapath reset clears that request.
+=============  =======================  ======================
+draw           before (commit bcc3dc1)  after (commit 55914a0)
+=============  =======================  ======================
+all modules    28 of 30                 29 of 30
+control logic  17 of 20                 18 of 20
+=============  =======================  ======================
+
+Two of the earlier survivors are now caught:
+
+- The test clock of the REF_CLK domains inverted at its mux. ``corners``
+  catches it with the ``sync_in`` pulse across a falling CORE_CLK edge in
+  capture mode, which the REF_CLK registers then take.
+- The round robin among the readers of the frame buffer of port 0, with bit 1
+  of its last grant inverted. The search for the next reader then starts two
+  places late, so a reader that asks in every cycle keeps the turn against
+  every reader but the one numbered just below it. ``resets`` catches it
+  with the two discarding readers, which hold the frame buffer long enough
+  for the transmitter of port 3 to run dry. In the steady state a reader asks
+  for one word every 48 core cycles, the time its MAC needs to send one, so
+  no other traffic shows the order of the turns.
+
+Every remaining survivor is one of those below. They cannot be caught by any
+test at the pins, because the value they change is never used or only moves
+an internal event by a cycle:
+
+- A lost reset of ``header_last_q`` in an ingress unit. The register is read
+  only while the unit writes a header into the frame buffer, which starts on
+  a lookup answer, and the cycle that raises the lookup request also writes
+  the register. The datapath reset clears the request and the classifier's
+  pipeline with it, so after a reset no answer comes before a new header has
+  written the register. A reset in mid-header, after a header-only frame has
+  set the register, therefore changes nothing at the pins.
 - A context SRAM output register loaded after a write as well as after a
-  read. Its only users, the host read and the reload beats, take it one
-  cycle after a read of their own, which overwrites it.
-- The test clock of the REF_CLK domains inverted. It acts only while
-  ``test_mode`` is high, and then every output pin is held low, ``txd[0]``
-  aside, which carries the scan output only while ``scan_en`` is high.
-- The round robin among the readers of one frame buffer, at its start or
-  turned into a fixed order. Two readers compete only for a multicast frame
-  or two frames from the same ingress port. Each reader takes words only
-  while at most two wait in its egress unit, so once its queue is full it
-  asks for one word every 48 core cycles, the time its MAC needs to send
-  one. The reader that loses waits one cycle in the steady state and about
-  six at the start of a frame, while the MAC sends the preamble and SFD
-  (96 core cycles) before it needs the first word. Cut-through starts are
-  timed from the receiver in REF_CLK, and store-and-forward starts do not
-  wait for data. Back-to-back multicast frames of 64 to 1000 bytes from
-  port 0, cut through and stored and forwarded, pass the bench with this
-  mutant as without it, both to ports 2 and 3 while ports 2 and 3 send to
-  ports 0 and 1, and to ports 1 and 3 or 1 to 3 with the other ports idle.
-  A later release of the frame's slot, by a few
-  core cycles, could only change which frame a full buffer drops, and the
-  bench accepts any such drop.
+  read. After a write the macro output still holds the data of the last
+  read, which the register already holds, so the extra load changes it only
+  after test mode has cleared it, or at power-up. Its only users, the host
+  read and the reload beats, take it one cycle after a read of their own.
+  Host accesses are whole SPI transfers apart, and a reload that starts in
+  the cycle after a host write reads its first beat before the register is
+  used.
 - ``field_end`` stuck at 0 where it ends the hold of the correction field in
   an egress unit. The unchanged ``field_end`` also clears the field flag in
   the same cycle, so the hold lasts one more cycle, and the transmitter needs
@@ -340,4 +381,5 @@ whose transmitter sends a good FCS after an underrun. It passes only when the
 run fails with the error on the starved frame's FCS, which shows that the
 underrun check can fail. In the sign-off mutation check, ``corners`` also
 catches four mutants of its own (in the array, the droop controller and the
-start queue of a MAC).
+start queue of a MAC). It is also the only run that enters test mode, so
+only ``corners`` catches the inverted test clock of the REF_CLK domains.
