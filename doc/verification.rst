@@ -383,3 +383,11 @@ underrun check can fail. In the sign-off mutation check, ``corners`` also
 catches four mutants of its own (in the array, the droop controller and the
 start queue of a MAC). It is also the only run that enters test mode, so
 only ``corners`` catches the inverted test clock of the REF_CLK domains.
+
+Two more targets show the new checks failing in the same way. ``make
+capture-edge-bad`` runs ``corners`` on a copy of the top whose REF_CLK test
+clock is inverted, and passes only when the first error is the ``sync_in``
+capture across a falling CORE_CLK edge. ``make reader-turns-bad`` runs
+``resets`` on a frame buffer of port 0 whose reader search starts two places
+late, and passes only when the first error is the ``TX_UNDERRUN`` count of
+the cut-through frame at port 3.
