@@ -267,6 +267,15 @@ The bench does not check the following:
 - the exact position of a ``sync_out`` pulse, which is only checked to lie
   within 250 ns after a multiple of ``SYNC_OUT_PERIOD``.
 
+One weakness is known and open. With random starting values in every
+register (Verilator's ``+verilator+rand+reset+2``), the first SPI transfer
+after reset returns wrong data, on the RTL of commits bcc3dc1 and 55914a0
+alike. The bench and the sign-off checks start all registers at zero or at
+one, where it passes. Registers of the SPI_SCK domain that ``rst_n`` does
+not clear before the first SPI_SCK edge are the likely cause, and it has not
+been traced further. Until it is, the host should discard the first read
+after reset.
+
 Coverage
 --------
 
