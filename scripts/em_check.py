@@ -509,6 +509,33 @@ def digest(path):
     return hasher.hexdigest()
 
 
+def layout_digest_of(path):
+    """Digest of a DEF with its BLOCKAGES section in sorted order.
+
+    A read and write of the database keeps every statement but writes the
+    routing blockages in another order, so that section is compared as a set.
+    """
+    hasher = hashlib.sha256()
+    blockages = None
+    with open(path, "rb") as handle:
+        for line in handle:
+            if blockages is not None:
+                if line.startswith(b"END BLOCKAGES"):
+                    for statement in sorted(blockages):
+                        hasher.update(statement)
+                    blockages = None
+                    hasher.update(line)
+                else:
+                    blockages.append(line)
+                continue
+            hasher.update(line)
+            if line.startswith(b"BLOCKAGES "):
+                blockages = []
+    if blockages is not None:
+        raise InputError(f"{path} ends inside its BLOCKAGES section")
+    return hasher.hexdigest()
+
+
 def judged_layout(signoff_dir, def_file):
     """Return the DEF that the sign-off run read, and the digest of its export, which must be def_file.
 
@@ -529,7 +556,7 @@ def judged_layout(signoff_dir, def_file):
         for line in open(script):
             if line.startswith("set ::so::def "):
                 source = line.split(None, 2)[2].strip().strip('"') or None
-    ours, theirs = digest(def_file), digest(export)
+    ours, theirs = layout_digest_of(def_file), layout_digest_of(export)
     if ours != theirs:
         rewritten = source and os.path.isfile(source) and os.path.samefile(source, def_file)
         raise InputError(f"{def_file} (sha256 {ours[:16]}) is not the layout that sign-off run {signoff_dir} judged: "
