@@ -572,7 +572,7 @@ def source_note(signoff_dir, source, layout_digest):
         return f"The run {signoff_dir} does not say which DEF it read."
     if not os.path.isfile(source):
         return f"The run read its layout from {source}, which is gone."
-    if digest(source) != layout_digest:
+    if layout_digest_of(source) != layout_digest:
         return (f"The run read its layout from {source}, which has been rewritten since, so that file"
                 " does not match these figures.")
     return f"The run read its layout from {source}, which still holds it."
