@@ -521,32 +521,47 @@ def main():
         if name not in TRACK_FILL:
             continue
         first_track, step = (um(value) for value in tracks[(name, "Y" if horizontal else "X")])
-        lines = db.Region()
-        for (layer_name, ix, iy), region in allowed.items():
-            if layer_name != f"track_{name}":
-                continue
+        tiles = {(ix, iy): region for (layer_name, ix, iy), region in allowed.items()
+                 if layer_name == f"track_{name}"}
+        strips = {}
+        for key, region in tiles.items():
             box = region.bbox()
             low, high = (box.bottom, box.top) if horizontal else (box.left, box.right)
             first = first_track + -(-(low - first_track) // step) * step
-            strips = db.Region()
+            strips[key] = db.Region()
             for position in range(first, high + 1, step):
                 if horizontal:
-                    strips.insert(db.Box(box.left, position - 1, box.right, position + 1))
+                    strips[key].insert(db.Box(box.left, position - 1, box.right, position + 1))
                 else:
-                    strips.insert(db.Box(position - 1, box.bottom, position + 1, box.top))
-            for width in TRACK_FILL[name]:
+                    strips[key].insert(db.Box(position - 1, box.bottom, position + 1, box.top))
+
+        # Fill the whole layer in one pass before the next, so that a line
+        # of the next pass keeps its spacing from those of the tiles around
+        lines = db.Region()
+        placed = {}
+        for width in TRACK_FILL[name]:
+            half = um(width / 2)
+            pieces_of = {}
+            for (ix, iy), region in tiles.items():
+                # Take out the lines of earlier passes here and in the tiles around
+                for dx in (-1, 0, 1):
+                    for dy in (-1, 0, 1):
+                        if (ix + dx, iy + dy) in placed:
+                            region = region - placed[(ix + dx, iy + dy)].sized(um(TRACK_SPACE))
                 # Centre lines where a whole line fits, cut from thin strips on the tracks
-                half = um(width / 2)
                 centres = region.sized(0, -half, 2) if horizontal else region.sized(-half, 0, 2)
-                pieces = (centres & strips).rectangles()
+                pieces = (centres & strips[(ix, iy)]).rectangles()
                 pieces = pieces.with_bbox_height(2, False) if horizontal else pieces.with_bbox_width(2, False)
-                pieces = pieces.sized(0, half - 1, 2) if horizontal else pieces.sized(half - 1, 0, 2)
-                lines += pieces
-                region = region - pieces.sized(um(TRACK_SPACE))
-        lines.merge()
-        shortest = um(TRACK_MIN_LENGTH)
-        lines = lines.with_bbox_width(shortest, None, False) if horizontal else \
-            lines.with_bbox_height(shortest, None, False)
+                pieces_of[(ix, iy)] = pieces.sized(0, half - 1, 2) if horizontal else pieces.sized(half - 1, 0, 2)
+            for key, pieces in pieces_of.items():
+                placed[key] = placed[key] + pieces if key in placed else pieces
+            width_lines = db.Region()
+            for pieces in pieces_of.values():
+                width_lines += pieces
+            width_lines.merge()
+            shortest = um(TRACK_MIN_LENGTH)
+            lines += width_lines.with_bbox_width(shortest, None, False) if horizontal else \
+                width_lines.with_bbox_height(shortest, None, False)
         top.shapes(layout.layer(number, 0)).insert(lines)
         track_regions[name] = lines.area() * dbu * dbu
         summary.append(f"{name}: {lines.count()} track lines of {' and '.join(f'{w:g}' for w in TRACK_FILL[name])} um, "
