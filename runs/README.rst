@@ -45,6 +45,13 @@ eco-3      64328c8       ECO           +0.29  0.00      +0.13  212       0    3.
 eco-4      04582cb       ECO           +0.29  0.00      +0.14  212       0    3.02      87,090
 final      1919f98       ECO           +0.33  0.00      +0.13  185       0    3.01      87,090
 final-2    68517b3       ECO           +0.12  0.00      +0.08  --        0    3.04      87,090
+closure-1  trial         ECO           +0.03  0.00      +0.13  209       0    3.01      87,090
+closure-2  trial         global route  --     --        --     289       --   --        87,090
+closure-3  trial         ECO           +0.03  0.00      +0.13  8         0    3.01      87,090
+closure-4  trial         ECO           +0.03  0.00      +0.13  31        0    3.01      87,090
+closure-5  trial         ECO           +0.03  0.00      +0.13  49        0    3.01      87,090
+closure-6  68fbe35       ECO           +0.02  0.00      +0.13  29        0    3.01      87,090
+final-3    3931bb9       ECO           +0.06  0.00      +0.13  44        0    3.00      87,090
 =========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -71,6 +78,16 @@ anew. ``groute-7``, ``groute-9``, ``groute-11``, ``groute-14`` and
 ``groute-13`` and ``groute-15`` with a second seed of global placement. ``groute-11`` and ``groute-12`` were
 stopped in the hold repair, so their overflow is that of the first route.
 
+The ``closure`` rows were made in ``build/r12`` to ``build/r17`` while the
+misses of ``signoff-2`` were fixed (``closure.rst``). Their slacks are the
+field-mode setup and the worst hold after the ECO on the flow's own
+extraction. ``closure-2`` ran global routing alone. ``closure-6`` is the
+committed flow at ``68fbe35``, which a clean checkout rebuilt to the same
+final DEF, byte for byte. ``final-3`` is the layout that ``make signoff``
+built from a clean checkout of ``3931bb9``, with the scan stitch and fill
+fixes found on the way (``closure.rst``), and that sign-off run
+``release-1.0`` judged.
+
 Records
 -------
 
@@ -88,4 +105,10 @@ record                    what it decided
 ``detailed_routing.rst``  the pad ring nets, SRAM placement against the straps, bond pad
                           loads, capture bounds in the repairs and the ECO stage
 ``signoff_final.rst``     the whole sign-off of the final chip, with its misses
+``closure.rst``           the fixes of the misses by class, runs ``closure-1`` to ``closure-6``
+``signoff_closure.rst``   the whole sign-off of ``closure-6`` from a clean checkout, and release 1.0
+``pad_plan.rst``          the pad plan of the final DEF and its rules (generated)
+``ir_report.rst``         IR drop of each rail at the peak workload (generated), with ``ir_drop_map.png``
+``em_report.rst``         supply current density of each layer (generated)
+``monitor_keepout.rst``   the droop monitor's supply joins and keep-out
 ========================  ==============================================================

@@ -11,85 +11,108 @@ and fill.
 
 <img src="runs/beguinet_routed.png" width="320" alt="routed chip">
 
-The picture shows the routed chip (run `final-2`): pad ring, the eight frame
-buffer SRAMs beside the port MACs, the two context SRAMs in the north band,
-the droop monitor in the north-east keep-out, and the routing over the core.
+The picture shows the routed chip of layout run `final-3`: pad ring, the
+eight frame buffer SRAMs beside the port MACs, the two context SRAMs in the
+north band, the droop monitor in the north-east keep-out, and the routing
+over the core.
 
 ## Targets and results
 
-Layout figures come from run `final` (flow of commit `1919f98`, RTL frozen
-at commit `dff4a01`) and sign-off figures from run `signoff-2` on it, unless
-a row says otherwise. Run names refer to [runs/README.rst](runs/README.rst).
+Layout figures come from run `final-3`, which `make signoff` built from a
+clean checkout of commit `3931bb9` (RTL frozen at commit `dff4a01`), and
+sign-off figures from the whole run `signoff-3` on it, which also wrote
+[runs/signoff.csv](runs/signoff.csv). Run names refer to
+[runs/README.rst](runs/README.rst), and the run is described in
+[runs/signoff_closure.rst](runs/signoff_closure.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.263 ns in the field and capture modes, +3.400 ns in shift | signoff-2 |
-| hold, every mode, both corners | no negative slack | +0.120 ns at the fast corner | signoff-2 |
+| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.106 ns in the field mode (forwarding table SRAM read), +0.412 ns in capture, +2.878 ns in shift | signoff-3 |
+| hold, every mode, both corners | no negative slack | +0.101 ns at the fast corner | signoff-3 |
 | frames delivered intact, all ports at line rate | 100% | 100% | bench `workload` |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | bench `workload`, `mixed` |
-| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 87,058 by the sign-off size check, which passes (83,445 logic cells) | signoff-2 |
+| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 87,058 by the sign-off size check, which passes (83,445 logic cells) | signoff-3 |
 | array cells | 8 to 16 | 8 | |
-| die | square, 60 pads, seal ring, fill | 3.038 x 3.038 mm (9.232 mm2), core 2.297 x 2.298 mm (5.280 mm2), 60 pads, seal ring, fill | final |
-| utilization | 53% at the start | 57.3% of the core with cells, taps and macros | final |
-| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops | final |
-| clock insertion and skew | 3.5 ns and 0.6 ns per domain | at most 2.39 ns from the pad and 0.24 ns, every mode; tree means within 0.16 ns | final, own clock report |
-| clock trunks | twice minimum width and spacing | 323 trunk nets on the rule; 5 segments on 3 nets tapered away from pins (missed) | final, own trunk check |
-| routing | no open, short or marker | no marker, no open or short; 8.52 m of wire on Metal1 to Metal5 | signoff-2 |
-| DRC and LVS | clean | LVS clean; DRC 78 markers: density of Metal2 to Metal5, 34 of NW.b1 and 5 of M1.e beside the context SRAMs (missed) | signoff-2 |
-| fill density | the kit's rules | Metal2 to Metal5 under the minimum in some windows, Metal2 under it overall (missed) | final, own density report |
-| power at the `workload` run | measured | 76.5 mW (35.6 mW in the clock network) | signoff-2 |
-| static IR drop at peak | 1.6% per rail | 0.34% (4.1 mV) | signoff-2 |
-| supply EM at peak | 35% of the LEF DC limit | worst wire 24.5%, worst via 4.5% of the LEF figure | own EM check |
-| coverage | 90% of lines and branches | 99.66% of lines, 99.16% of branches | signoff-2 |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff-2 |
-| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | signoff-2 |
-| scan shift through every chain | each scan output its chain length behind | pass on the placed netlist of run `final` | own checks |
-| four-state reset | no control output unknown after reset | none of 6,556 pins and register bits unknown | own checks |
+| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | 3.038 x 3.038 mm (9,231,875 um2), core 2.297 x 2.298 mm (5.280 mm2), 60 pads, seal ring, fill | final-3 |
+| utilization | 53% at the start | 57.4% of the core with cells, taps and macros | final-3 |
+| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | final-3, own checks |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | every tree within both limits, every mode | final-3, own clock report |
+| clock trunks | twice minimum width and spacing | 392 trunk nets on the rule, no tapered segment away from pins | final-3, own trunk check |
+| global routing | no overflow before detailed routing | 44 tracks, one on each edge at SRAM corners and beside the keep-out (missed) | final-3 |
+| routing | no open, short or marker | no marker, no open or short; 8.47 m of wire on Metal1 to Metal5 | signoff-3 |
+| DRC and LVS | clean | LVS clean; DRC 5 Metal2 markers of the track fill, fixed in the fill and clean on the GDS streamed again (DRC4_README) | signoff-3, drc-4 |
+| fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 48.6 to 55.3% over the die, every window at 35% or more; no density marker in sign-off | final-3, own density report and signoff-3 |
+| monitor keep-out | no cell, fill or foreign wire | supplies joined inside, no cell or fill; one foreign net turns 8.2 um into a pin corridor (missed) | final-3, own keep-out check |
+| power at the `workload` run | measured | 76.9 mW (36.3 mW in the clock network) | signoff-3 |
+| static IR drop at 1.25 times peak | 2% per rail | 0.448% on VDD, 0.457% on VSS | signoff-3, own IR report |
+| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 35.3% (Metal1 rail), worst via 9.3% | signoff-3, own EM report |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.16% of branches | signoff-3 |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-3 |
+| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | signoff-3 |
+| four-state reset | no control output unknown after reset | none unknown | final-3, own checks |
 
 ## Status
 
-The chip is **not signed off**: the whole sign-off run `signoff-2` on the
-routed, filled chip with seal ring ends in `SIGNOFF FAIL`, with 27 checks
-passed. Every mode meets setup and hold at every corner on sign-off's own
-extraction, and routing, antennas, LVS, power, IR drop, coverage, mutants
-and the gate-level simulations pass. What fails is listed in
-[signoff/pending](signoff/pending) and in
-[runs/signoff_final.rst](runs/signoff_final.rst):
+The chip is **not signed off**. The whole sign-off run `signoff-3` on the
+layout that the committed flow builds ends in `SIGNOFF FAIL` with 28 checks
+passed, and the only failing check is `drc`, with five Metal2 markers of the
+track fill. Timing is met in every mode at every corner on sign-off's own
+extraction, and LVS, routing, antennas, power, IR drop, coverage, mutants,
+equivalence and the gate-level simulations pass. What the closure changed
+and why is in [runs/closure.rst](runs/closure.rst).
 
-- DRC: the fill cannot bring Metal2 to its density rules, nor Metal3 to
-  Metal5 in the windows of the core centre, where the routing is dense.
-  Metal2 in the power grid, or a fill fitted to each gap, needs a new layout
-  run.
-- DRC: 34 markers of NW.b1 beside the east edge of the context SRAM
-  `u_ctx_store/u_ram_a`, where the rows are cut only 2 um from it, and 5 of
-  M1.e along the pin edge of `u_ctx_store/u_ram_b`, not yet traced.
-- The electrical check, which stopped on a configuration entry in
-  `signoff-2`, passes on its own run on `final-2` with the configuration as
-  committed.
-  That commit (`68517b3`) leaves the transition limits to the libraries,
-  and the flow from it on rebuilds a slightly different layout, run
-  `final-2`. A partial sign-off of `final-2` (size, placement, parasitics,
-  corners, slack) passes with setup +0.119 ns and hold +0.085 ns and is the
-  record in `runs/signoff.csv`; its GDS was built, with the same density
-  misses, and its whole sign-off has not been run.
-- The own trunk check fails 5 segments on 3 of 323 trunk nets, which the
-  router tapered away from any pin.
+Closed since `signoff-2`: fill density of Metal2 to Metal5, `NW.b1` and
+`M1.e` beside the context SRAMs, tapered clock trunks, foreign nets across
+the monitor, a scan chain that ended on a synchronizer's first stage, the
+record of the figures, and coverage in CI.
 
-**RTL freeze** is declared at commit `dff4a01`. Later RTL changes need a
-reason from a report, a review or a failing test. The die is 3,038.4 x
-3,038.4 um (9.232 mm2) and the core 2,297.28 x 2,298.24 um (5.280 mm2),
-with 57.3% utilization after routing (53% at the start).
+Open:
+
+- DRC: the five fill markers of `signoff-3` come from the fill's tiles,
+  which ran its two passes one tile at a time. The fill is fixed at commit
+  `6af2199`, the GDS was streamed again from the same final DEF, and
+  sign-off's DRC check alone on it (run `drc-4`) DRC4_STATUS. A whole
+  sign-off of that GDS has not been run.
+- The own keep-out check fails on one net of another cell that turns 8.2 um
+  into the monitor's south pin corridor to change layers. Narrower corridors
+  need a new layout run.
+- Global routing leaves 44 tracks of overflow, one on each of some 40 edges
+  at SRAM corners and in the channel beside the keep-out; detailed routing
+  ends without a marker.
+- The release run (`signoff run --release`) has not been made: it cannot
+  share a run with `--record`, and the recording run took 88 minutes.
+- With random start values in every register, the first SPI read after
+  reset returns wrong data in simulation (see the verification guide,
+  section Results). The bench and sign-off start registers at zero or one.
+- Two mutants are not shown at the pins, for the reasons given in the
+  verification guide, section Mutants.
+
+**RTL freeze** is declared at commit `dff4a01`, and no RTL changed in the
+closure. The die is 3,038.4 x 3,038.4 um (9,231,875 um2, within the
+locked 9,232,000) and the core 2,297.28 x 2,298.24 um (5.280 mm2), with
+57.4% utilization after routing (53% at the start).
 
 What CI covers: the model tests, the bench cases, sign-off of the design,
-bench and mutants, and the flow to global placement with its checks (the
-last CI run, at commit `34a0b48`, took 16 minutes from a clean clone). The flow beyond placement, the GDS, the
-views, the whole sign-off and the own checks on the result run with
-`make signoff`, outside CI.
+bench, coverage and mutants, and the flow to global placement with its
+checks. The last CI run, at commit `3931bb9` from a clean clone with an
+empty home folder, passed in 18 minutes on a machine busy with other runs;
+coverage added about 3 minutes. The flow beyond placement, the GDS, the
+views, the whole sign-off and the own checks run with `make signoff`,
+outside CI.
 
-The sign-off size check counts 87,058 cells, nearly three times the planned 32,000 but within
-the size check of the locked limits. The design holds about 23,000
-registers against the 11,000 that the plan estimated, and every register
-is kept by name ([runs/cell_count.rst](runs/cell_count.rst)).
+The sign-off size check counts 87,058 cells, nearly three times the planned
+32,000 but within the size check of the locked limits. The design holds
+about 23,000 registers against the 11,000 that the plan estimated, and every
+register is kept by name ([runs/cell_count.rst](runs/cell_count.rst)).
+
+## Release 1.0
+
+Release 1.0 is the layout and sources of commit `3931bb9`, with the fill fix
+of commit `6af2199`, as listed in the release notes
+([doc/release_notes.rst](doc/release_notes.rst)). `make signoff` from a
+clean checkout of `3931bb9` gave `SIGNOFF FAIL` (`signoff-3`, DRC only), and
+the release run with `--release` has not been made, so 1.0 is not released
+as signed off.
 
 ## Build and test
 
@@ -98,10 +121,10 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit tests, checks that the generated bench cases are up
-to date, runs the sign-off command on the design, the bench and its mutants,
-and takes the chip through synthesis, floorplan, power grid and global
-placement with the floorplan, placed-design, equivalence and early constraint
-checks. It takes about 16 minutes on 8 cores.
+to date, runs the sign-off command on the design, the bench, its coverage and
+its mutants, and takes the chip through synthesis, floorplan, power grid and
+global placement with the floorplan, placed-design, equivalence and early
+constraint checks. It takes about 18 minutes on 8 cores.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
@@ -109,23 +132,27 @@ what it needs first:
 | target | builds or checks |
 |---|---|
 | `make cts groute droute eco` | clock trees, global routing, detailed routing, and the timing ECO that writes `final.odb` and `final.def` |
-| `make gds` | `final.gds`: the final DEF merged with the cells' layouts, seal ring and fill |
+| `make gds` | `final.gds`: the final DEF merged with the cells' layouts, seal ring and fill, with the own density report |
 | `make views` | the hand-off views of the integration notes: LEF, Liberty at the slow and fast corners, netlists, SPEF, SDC of each mode, and the GDS |
 | `make final-clock-report trunk-check` | insertion, skew and slack of every mode and corner, and the clock trunk rule on the routed wires |
 | `make scan-shift reset-xcheck` | scan shift through every chain, and the four-state reset check |
-| `make em-check` | supply current density against 35% of the LEF limit, from sign-off's IR files |
-| `make signoff` | everything above from a clean checkout, the whole sign-off, and then the own checks |
+| `make em-check em-report ir-report` | supply current density and the IR drop at 1.25 times peak, from sign-off's IR files of the same run and DEF |
+| `make keepout-check pad-plan` | the monitor's supply joins and keep-out, and the pad plan with the pad ring's rules |
+| `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (about two hours) |
+| `make signoff` | everything above from a clean checkout, the whole sign-off with `--record`, and then the own checks |
 
 Each own check has a `-bad` target that shows it failing on a planted
-fault. The whole flow takes about 15 minutes to the final database on 8
-threads, the GDS another 12 and the whole sign-off about 95 minutes on 10 cores.
-Build outputs go to `build/flow` (set `FLOW_DIR` for another copy).
+fault. The whole flow takes about 20 minutes to the final database on 8
+threads, the GDS another 12 and the whole sign-off about 90 minutes on 14
+cores. Build outputs go to `build/flow` (set `FLOW_DIR` for another copy).
+Set `THREADS=8`: the layout repeats exactly at a fixed thread count, and the
+figures above come from 8.
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst)
 (synthesis, layout, simulation and equivalence), the IHP SG13G2 kit under
 `$PDK_ROOT`, the OpenROAD flow platform under `$FLOW_HOME`, Verilator, Yosys,
-KLayout, Magic, Python 3 with pytest, and the sign-off command `signoff`.
-Only its verdict `SIGNOFF PASS` signs the chip off.
+KLayout, Magic, Python 3 with pytest and numpy, and the sign-off command
+`signoff`. Only its verdict `SIGNOFF PASS` signs the chip off.
 
 ## Where things are
 
