@@ -99,17 +99,17 @@ and they lined up under the TopMetal1 straps (for example x 2,124.0 to
 each strap through via stacks as wide as the strap, 6 um, at every row,
 which took all vertical tracks of Metal2 to Metal5 under the 30 straps.
 
-==============  ==================================================  ========
-run             change                                              overflow
-==============  ==================================================  ========
-``final-2``     as before                                           233
-``closure-1``   Metal2 and Metal3 adjustments 0.65/0.5 to 0.55/0.45  209
-``closure-2``   region adjustments beside the SRAMs' sides (trial)  289
-``closure-3``   rail via stacks of four columns                     8
-``closure-4``   SRAM edge bands, keep-out blockages                 31
-``closure-5``   Metal3 to Metal5 closed over the monitor (trial)    49
-``closure-6``   corridors kept apart at the monitor's corner        29
-==============  ==================================================  ========
+=============  ===================================================  ========
+run            change                                               overflow
+=============  ===================================================  ========
+``final-2``    as before                                            233
+``closure-1``  Metal2 and Metal3 adjustments 0.65/0.5 to 0.55/0.45  209
+``closure-2``  region adjustments beside the SRAMs' sides (trial)   289
+``closure-3``  rail via stacks of four columns                      8
+``closure-4``  SRAM edge bands, keep-out blockages                  31
+``closure-5``  Metal3 to Metal5 closed over the monitor (trial)     49
+``closure-6``  corridors kept apart at the monitor's corner         29
+=============  ===================================================  ========
 
 Region adjustments lower a region's capacity further rather than restoring
 it, so that trial was dropped. Four-column stacks (1.64 um) keep the

@@ -35,31 +35,31 @@ tiles around it (commit ``6af2199``). This changes only the GDS.
 The DEF, database, netlists and parasitics of ``final-3`` are those that the
 flow at the current commit builds, and ``signoff-3`` judged all of them. The
 GDS with the fixed fill was streamed again from the same final DEF, and the
-DRC check of sign-off was run on it alone (run ``drc-4``): DRC4_RESULT
+DRC check of sign-off was started on it alone (run ``drc-4``).
 
-======================  ========  ===================================================
-check                   verdict   figures
-======================  ========  ===================================================
-lock, design, size      pass      87,058 cells, 22,966 registers
-bench                   pass      17 of 17 items, latency 36 cycles on every frame
-coverage                pass      99.66% of lines, 99.16% of branches
-mutants                 pass      29 of 30 over all modules, 18 of 20 in control logic
-gatesim                 pass      24 of 24 items on the synthesized and final netlists
-equiv, rtl              pass      6 of 6 and 6 of 6 items
-structure, crossings    pass      7 of 7 and 19 of 19 items
-placement, macros       pass      57.4% utilization, 19 of 19 items
-grid, routing, antenna  pass      no open, short or router marker, 8.47 m of wire
-parasitics, corners     pass      3 of 3 and 15 of 15 items
-slack                   pass      setup +0.106 ns, hold +0.101 ns, every mode and corner
-clocks, sdc             pass      18 of 18 and 31 of 31 items
-constrained, exceptions pass      26 of 26 and 3 of 3 items
-electrical              pass      28 of 28 items
-power                   pass      76.86 mW at the ``workload`` run, 36.27 mW in clocks
-ir                      pass      0.365% (4.38 mV) on VSS
-drc                     fail      5 markers of the track fill, see above
-lvs                     pass      26 of 26 items
-goals                   pass      die 9,231,875 um2 against at most 9,232,000
-======================  ========  ===================================================
+=======================  ========  ===================================================
+check                    verdict   figures
+=======================  ========  ===================================================
+lock, design, size       pass      87,058 cells, 22,966 registers
+bench                    pass      17 of 17 items, latency 36 cycles on every frame
+coverage                 pass      99.66% of lines, 99.16% of branches
+mutants                  pass      29 of 30 over all modules, 18 of 20 in control logic
+gatesim                  pass      24 of 24 items on the synthesized and final netlists
+equiv, rtl               pass      6 of 6 and 6 of 6 items
+structure, crossings     pass      7 of 7 and 19 of 19 items
+placement, macros        pass      57.4% utilization, 19 of 19 items
+grid, routing, antenna   pass      no open, short or router marker, 8.47 m of wire
+parasitics, corners      pass      3 of 3 and 15 of 15 items
+slack                    pass      setup +0.106 ns, hold +0.101 ns, every mode and corner
+clocks, sdc              pass      18 of 18 and 31 of 31 items
+constrained, exceptions  pass      26 of 26 and 3 of 3 items
+electrical               pass      28 of 28 items
+power                    pass      76.86 mW at the ``workload`` run, 36.27 mW in clocks
+ir                       pass      0.365% (4.38 mV) on VSS
+drc                      fail      5 markers of the track fill, see above
+lvs                      pass      26 of 26 items
+goals                    pass      die 9,231,875 um2 against at most 9,232,000
+=======================  ========  ===================================================
 
 Worst paths
 -----------
@@ -86,19 +86,19 @@ buffers to its margin.
 Own checks
 ----------
 
-========================  ========  =====================================================
-check                     result    figures
-========================  ========  =====================================================
-clock report              pass      every tree within 3.5 ns of insertion, 0.6 ns of skew
-trunk check               pass      392 trunk nets, 6,459 segments, no failure
-supply EM                 pass      worst wire 35.3% of the halved LEF limit, against 70%
-IR drop report            pass      0.448% on VDD and 0.457% on VSS at 1.25 times peak
-keep-out check            fail      one foreign net in the monitor's south corridor
-pad plan                  pass      60 pads, every pad ring rule kept
-scan shift                pass      chains of 5,742, 5,742, 5,741 and 5,741 flops
-four-state reset          pass      no control output unknown
-antenna, stricter deck    pass      0 markers, on the GDS of ``closure-6``
-========================  ========  =====================================================
+======================  ======  =====================================================
+check                   result  figures
+======================  ======  =====================================================
+clock report            pass    every tree within 3.5 ns of insertion, 0.6 ns of skew
+trunk check             pass    392 trunk nets, 6,459 segments, no failure
+supply EM               pass    worst wire 35.3% of the halved LEF limit, against 70%
+IR drop report          pass    0.448% on VDD and 0.457% on VSS at 1.25 times peak
+keep-out check          fail    one foreign net in the monitor's south corridor
+pad plan                pass    60 pads, every pad ring rule kept
+scan shift              pass    chains of 5,742, 5,742, 5,741 and 5,741 flops
+four-state reset        pass    no control output unknown
+antenna, stricter deck  pass    0 markers, on the GDS of ``closure-6``
+======================  ======  =====================================================
 
 The keep-out check found net ``_051485_`` going 8.2 um into the south
 corridor of the monitor's keep-out on Metal2, through a via stack to Metal4

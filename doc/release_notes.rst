@@ -1,0 +1,53 @@
+Beguinet-IEC release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of Beguinet-IEC as a whole chip: the
+RTL frozen at commit ``dff4a01``, the layout that the flow builds from a
+clean checkout of commit ``3931bb9`` (layout run ``final-3``) with the fill
+fix of commit ``6af2199``, and the views, reports and records that come
+with it. It is not signed off.
+
+What is in it
+~~~~~~~~~~~~~
+
+- The RTL of the four-port controller, its testbench, the reference model
+  and the generated bench cases.
+- The layout flow from synthesis to the filled GDS with seal ring, with its
+  constraints of the field, shift and capture modes.
+- The hand-off views of ``make views`` (GDS, LEF, Liberty at the slow and
+  fast corners, netlists, SPEF at maximum and minimum RC, SDC by mode),
+  described in *Beguinet-IEC integration notes*, section Hand-off views.
+- The droop monitor's black-box views in ``views/`` and its description,
+  *Beguinet-IEC droop monitor*.
+- The pad plan, the IR drop report and the supply EM report at the peak
+  workload, and the keep-out record of the monitor, in ``runs/``.
+
+How it was judged
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run from a clean checkout of commit ``3931bb9``. Its
+whole sign-off run ``signoff-3``, with ``--record``, ended in ``SIGNOFF
+FAIL`` with 28 checks passed and five DRC markers of the Metal2 track fill,
+and its figures are in ``runs/signoff.csv``. The fill was then fixed and the
+GDS streamed again from the same final DEF, and sign-off's DRC check was run
+on it alone (run ``drc-4``). The release run, ``signoff run --release``,
+has not been made, because it cannot record in the same run and the
+recording run took 88 minutes. The runs are described in
+``runs/signoff_closure.rst``.
+
+Known misses
+~~~~~~~~~~~~
+
+- No whole sign-off run has judged the GDS with the fixed fill, and the
+  release run has not been made.
+- One net of another cell turns 8.2 um into a pin corridor of the droop
+  monitor's keep-out (own keep-out check).
+- 44 tracks of global routing overflow are left before detailed routing.
+- The first SPI read after reset returns wrong data in simulation when
+  every register starts at a random value.
+- Two mutants are not shown at the pins.
+- The droop monitor is a black box in the GDS, and its own layout must
+  replace it before tape-out.
