@@ -158,14 +158,16 @@ KLayout, Magic, Python 3 with pytest and numpy, and the sign-off command
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, verification plan |
+| `doc/` | specification, interface, integration notes, droop monitor, design review, verification plan, release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
-| `tests/` | bench cases, bad inputs of the own checks, scan and reset benches |
+| `tests/` | bench cases and the own checks' test inputs (`tests/cases`), scan and reset benches |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | timing constraints of the three modes |
 | `flow/` | layout scripts by stage |
+| `make/` | make targets of the hand-off reports and their checks |
+| `scripts/` | own checks and reports: clock, trunk, EM, IR, keep-out, pad plan, scan shift, reset |
 | `tools/` | synthesis script and tool invocations |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | run records, report excerpts and the layout picture |
 | `views/` | droop monitor black-box view, and the bond pad's Liberty view and model |
