@@ -124,6 +124,6 @@ on it again.
 Release
 -------
 
-``signoff run --release`` refuses ``--record`` in the same run, and the
-recording whole run took 88 minutes, so the release run could not follow
-within this session. It has not been made.
+``signoff run --release`` refuses ``--record`` in the same run, so the
+release needs a whole run of its own after the recording one. It has not
+been made.
