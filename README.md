@@ -94,9 +94,10 @@ locked 9,232,000) and the core 2,297.28 x 2,298.24 um (5.280 mm2), with
 
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench, coverage and mutants, and the flow to global placement with its
-checks. The last CI run, at commit `3931bb9` from a clean clone with an
-empty home folder, passed in 18 minutes on a machine busy with other runs;
-coverage added about 3 minutes. The flow beyond placement, the GDS, the
+checks. The last CI run, at commit `7b85b57` from a clean clone with an
+empty home folder, passed in 16.5 minutes while a DRC run shared the
+machine; the coverage check took about 2 minutes of it. Later commits change
+only documents. The flow beyond placement, the GDS, the
 views, the whole sign-off and the own checks run with `make signoff`,
 outside CI.
 
@@ -124,7 +125,7 @@ It runs the model's unit tests, checks that the generated bench cases are up
 to date, runs the sign-off command on the design, the bench, its coverage and
 its mutants, and takes the chip through synthesis, floorplan, power grid and
 global placement with the floorplan, placed-design, equivalence and early
-constraint checks. It takes about 18 minutes on 8 cores.
+constraint checks. It takes about 17 minutes on 8 cores.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
