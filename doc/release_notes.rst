@@ -32,10 +32,10 @@ How it was judged
 whole sign-off run ``signoff-3``, with ``--record``, ended in ``SIGNOFF
 FAIL`` with 28 checks passed and five DRC markers of the Metal2 track fill,
 and its figures are in ``runs/signoff.csv``. The fill was then fixed and the
-GDS streamed again from the same final DEF, and sign-off's DRC check was run
-on it alone (run ``drc-4``). The release run, ``signoff run --release``,
-has not been made, because it cannot record in the same run and the
-recording run took 88 minutes. The runs are described in
+GDS streamed again from the same final DEF, and sign-off's DRC check alone
+on it (run ``drc-4``) passed with no marker. The release run, ``signoff
+run --release``, has not been made, because it cannot record in the same
+run and the recording run took 88 minutes. The runs are described in
 ``runs/signoff_closure.rst``.
 
 Known misses

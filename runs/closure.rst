@@ -185,8 +185,8 @@ the trunk check passes on 392 trunk nets, and 44 tracks of overflow are
 left after global routing with no router marker after detailed routing.
 Five Metal2 markers of the track fill at the fill's tile edges were new;
 the fill was fixed (commit ``6af2199``) and the GDS streamed again from the
-same DEF for a DRC run of its own. One foreign net still turns inside a
-corridor of the monitor's keep-out.
+same DEF, on which sign-off's DRC check alone (run ``drc-4``) passes. One
+foreign net still turns inside a corridor of the monitor's keep-out.
 
 =========================  =====================  ======================
 figure                     ``signoff-2``          ``signoff-3``

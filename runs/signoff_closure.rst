@@ -35,7 +35,16 @@ tiles around it (commit ``6af2199``). This changes only the GDS.
 The DEF, database, netlists and parasitics of ``final-3`` are those that the
 flow at the current commit builds, and ``signoff-3`` judged all of them. The
 GDS with the fixed fill was streamed again from the same final DEF, and the
-DRC check of sign-off was started on it alone (run ``drc-4``).
+DRC check of sign-off was run on it alone (run ``drc-4``, 56 minutes on 12
+cores), with no marker:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3335 s
+        note: not counted: 775 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The own density report of that GDS gives Metal2 52.3%, Metal3 48.6%, Metal4
+55.3% and Metal5 54.8% over the die, and at least 35.3% in every window.
 
 =======================  ========  ===================================================
 check                    verdict   figures

@@ -40,7 +40,7 @@ sign-off figures from the whole run `signoff-3` on it, which also wrote
 | clock trunks | twice minimum width and spacing | 392 trunk nets on the rule, no tapered segment away from pins | final-3, own trunk check |
 | global routing | no overflow before detailed routing | 44 tracks, one on each edge at SRAM corners and beside the keep-out (missed) | final-3 |
 | routing | no open, short or marker | no marker, no open or short; 8.47 m of wire on Metal1 to Metal5 | signoff-3 |
-| DRC and LVS | clean | LVS clean; DRC 5 Metal2 markers of the track fill (missed; the fill is fixed at `6af2199`) | signoff-3 |
+| DRC and LVS | clean | LVS clean; DRC 5 Metal2 markers of the track fill in signoff-3; with the fill fixed at `6af2199`, sign-off's DRC on the GDS streamed again from the same DEF passes | signoff-3, drc-4 |
 | fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 48.6 to 55.3% over the die, every window at 35% or more; no density marker in sign-off | final-3, own density report and signoff-3 |
 | monitor keep-out | no cell, fill or foreign wire | supplies joined inside, no cell or fill; one foreign net turns 8.2 um into a pin corridor (missed) | final-3, own keep-out check |
 | power at the `workload` run | measured | 76.9 mW (36.3 mW in the clock network) | signoff-3 |
@@ -71,8 +71,9 @@ Open:
 - DRC: the five fill markers of `signoff-3` come from the fill's tiles,
   which ran its two passes one tile at a time. The fill is fixed at commit
   `6af2199`, the GDS was streamed again from the same final DEF, and
-  sign-off's DRC check is being run on it alone (run `drc-4`). A whole
-  sign-off of that GDS has not been run.
+  sign-off's DRC check alone on it (run `drc-4`) passes with no marker. A
+  whole sign-off of that GDS has not been run, so the chip stays not signed
+  off until one ends in `SIGNOFF PASS`.
 - The own keep-out check fails on one net of another cell that turns 8.2 um
   into the monitor's south pin corridor to change layers. Narrower corridors
   need a new layout run.
