@@ -53,10 +53,11 @@ sign-off figures from the whole run `signoff-3` on it, which also wrote
 
 ## Status
 
-The chip is **not signed off**. The whole sign-off run `signoff-3` on the
-layout that the committed flow builds ends in `SIGNOFF FAIL` with 28 checks
-passed, and the only failing check is `drc`, with five Metal2 markers of the
-track fill. Timing is met in every mode at every corner on sign-off's own
+The chip is **not signed off**. The whole sign-off run `signoff-3` on
+layout run `final-3` ends in `SIGNOFF FAIL` with 28 checks passed, and the
+only failing check is `drc`, with five Metal2 markers of the track fill. The
+committed flow still builds the same final DEF and database as `final-3`,
+and its GDS now carries the fixed fill. Timing is met in every mode at every corner on sign-off's own
 extraction, and LVS, routing, antennas, power, IR drop, coverage, mutants,
 equivalence and the gate-level simulations pass. What the closure changed
 and why is in [runs/closure.rst](runs/closure.rst).
@@ -98,9 +99,8 @@ bench, coverage and mutants, and the flow to global placement with its
 checks. The last CI run, at commit `7b85b57` from a clean clone with an
 empty home folder, passed in 16.5 minutes while a DRC run shared the
 machine; the coverage check took about 2 minutes of it. Later commits change
-only documents. The flow beyond placement, the GDS, the
-views, the whole sign-off and the own checks run with `make signoff`,
-outside CI.
+only documents. The flow beyond placement, the GDS, the views, the whole
+sign-off and the own checks run with `make signoff`, outside CI.
 
 The sign-off size check counts 87,058 cells, nearly three times the planned
 32,000 but within the size check of the locked limits. The design holds
