@@ -88,6 +88,10 @@ Open:
   section Results). The bench and sign-off start registers at zero or one.
 - Two mutants are not shown at the pins, for the reasons given in the
   verification guide, section Mutants.
+- The droop monitor's Liberty has no arc from `enable` to `count`, while its
+  model clears `count` when `enable` falls, so that path is untimed; the
+  software workaround is in *Beguinet-IEC droop monitor*. The monitor is a
+  black box in the GDS, and its own layout must replace it before tape-out.
 
 **RTL freeze** is declared at commit `dff4a01`, and no RTL changed in the
 closure. The die is 3,038.4 x 3,038.4 um (9,231,875 um2, within the
