@@ -8,7 +8,7 @@ Release 1.0 is the first hand-off of Beguinet-IEC as a whole chip: the
 RTL frozen at commit ``dff4a01``, the layout that the flow builds from a
 clean checkout of commit ``3931bb9`` (layout run ``final-3``) with the fill
 fix of commit ``6af2199``, and the views, reports and records that come
-with it. It is not signed off.
+with it. The release run ``release-1`` signed it off.
 
 What is in it
 ~~~~~~~~~~~~~
@@ -33,16 +33,18 @@ whole sign-off run ``signoff-3``, with ``--record``, ended in ``SIGNOFF
 FAIL`` with 28 checks passed and five DRC markers of the Metal2 track fill,
 and its figures are in ``runs/signoff.csv``. The fill was then fixed and the
 GDS streamed again from the same final DEF, and sign-off's DRC check alone
-on it (run ``drc-4``) passed with no marker. The release run, ``signoff
-run --release``, has not been made, because it cannot record in the same
-run and the recording run took 88 minutes. The runs are described in
+on it (run ``drc-4``) passed with no marker. The release run ``signoff run
+--release`` (``release-1``) then judged the files of that build with the
+new GDS and ended in ``SIGNOFF PASS`` with 30 checks passed, matching the
+record on 17 of 17 figures. The runs are described in
 ``runs/signoff_closure.rst``.
 
 Known misses
 ~~~~~~~~~~~~
 
-- No whole sign-off run has judged the GDS with the fixed fill, and the
-  release run has not been made.
+- ``make signoff`` has not been run from a clean checkout since the fill
+  fix; the release run judged the earlier build with the GDS streamed
+  again.
 - One net of another cell turns 8.2 um into a pin corridor of the droop
   monitor's keep-out (own keep-out check).
 - 44 tracks of global routing overflow are left before detailed routing.

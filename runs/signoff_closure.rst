@@ -134,5 +134,18 @@ Release
 -------
 
 ``signoff run --release`` refuses ``--record`` in the same run, so the
-release needs a whole run of its own after the recording one. It has not
-been made.
+release took a whole run of its own after the recording one. Run
+``release-1`` judged the files of the ``make signoff`` build of ``final-3``
+with the GDS streamed again by the fixed fill (commit ``6af2199``), at
+commit ``05ba055``, in 71 minutes on 14 cores:
+
+::
+
+    PASS  lvs          26 of 26 items passed, 4181 s
+    PASS  drc          3 of 3 items passed, 4260 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS beguinet: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of ``signoff-3``: setup +0.106 ns, hold +0.101 ns,
+76.86 mW and 0.365% of IR drop, with no DRC marker.

@@ -40,7 +40,7 @@ sign-off figures from the whole run `signoff-3` on it, which also wrote
 | clock trunks | twice minimum width and spacing | 392 trunk nets on the rule, no tapered segment away from pins | final-3, own trunk check |
 | global routing | no overflow before detailed routing | 44 tracks, one on each edge at SRAM corners and beside the keep-out (missed) | final-3 |
 | routing | no open, short or marker | no marker, no open or short; 8.47 m of wire on Metal1 to Metal5 | signoff-3 |
-| DRC and LVS | clean | LVS clean; DRC 5 Metal2 markers of the track fill in signoff-3; with the fill fixed at `6af2199`, sign-off's DRC on the GDS streamed again from the same DEF passes | signoff-3, drc-4 |
+| DRC and LVS | clean | clean with the fill fixed at `6af2199`; `signoff-3` had found 5 Metal2 markers of the track fill | release-1, drc-4, signoff-3 |
 | fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 48.6 to 55.3% over the die, every window at 35% or more; no density marker in sign-off | final-3, own density report and signoff-3 |
 | monitor keep-out | no cell, fill or foreign wire | supplies joined inside, no cell or fill; one foreign net turns 8.2 um into a pin corridor (missed) | final-3, own keep-out check |
 | power at the `workload` run | measured | 76.9 mW (36.3 mW in the clock network) | signoff-3 |
@@ -53,13 +53,14 @@ sign-off figures from the whole run `signoff-3` on it, which also wrote
 
 ## Status
 
-The chip is **not signed off**. The whole sign-off run `signoff-3` on
-layout run `final-3` ends in `SIGNOFF FAIL` with 28 checks passed, and the
-only failing check is `drc`, with five Metal2 markers of the track fill. The
-committed flow still builds the same final DEF and database as `final-3`,
-and its GDS now carries the fixed fill. Timing is met in every mode at every corner on sign-off's own
-extraction, and LVS, routing, antennas, power, IR drop, coverage, mutants,
-equivalence and the gate-level simulations pass. What the closure changed
+The chip is **signed off**: release run `release-1` ends in `SIGNOFF PASS`
+under the release bars, with 30 checks passed, on the layout that the committed flow builds: the
+final DEF and database of `final-3` with the GDS of the fixed fill. The
+whole recording run `signoff-3` before it, on `final-3` as `make signoff`
+built it from a clean checkout of `3931bb9`, ended in `SIGNOFF FAIL` on five
+Metal2 markers of the track fill and passed everything else; the fill was
+fixed at `6af2199` and only the GDS changed. Timing is met in every mode at
+every corner on sign-off's own extraction. What the closure changed
 and why is in [runs/closure.rst](runs/closure.rst).
 
 Closed since `signoff-2`: fill density of Metal2 to Metal5, `NW.b1` and
@@ -69,20 +70,15 @@ record of the figures, and coverage in CI.
 
 Open:
 
-- DRC: the five fill markers of `signoff-3` come from the fill's tiles,
-  which ran its two passes one tile at a time. The fill is fixed at commit
-  `6af2199`, the GDS was streamed again from the same final DEF, and
-  sign-off's DRC check alone on it (run `drc-4`) passes with no marker. A
-  whole sign-off of that GDS has not been run, so the chip stays not signed
-  off until one ends in `SIGNOFF PASS`.
+- `make signoff` has not been run again from a clean checkout since the
+  fill fix. The release run judged the files of that clean-checkout build
+  with the GDS streamed again by the fixed fill from the same final DEF.
 - The own keep-out check fails on one net of another cell that turns 8.2 um
   into the monitor's south pin corridor to change layers. Narrower corridors
   need a new layout run.
 - Global routing leaves 44 tracks of overflow, one on each of some 40 edges
   at SRAM corners and in the channel beside the keep-out; detailed routing
   ends without a marker.
-- The release run (`signoff run --release`) has not been made: it cannot
-  share a run with `--record`, and the recording run took 88 minutes.
 - With random start values in every register, the first SPI read after
   reset returns wrong data in simulation (see the verification guide,
   section Results). The bench and sign-off start registers at zero or one.
@@ -113,12 +109,14 @@ register is kept by name ([runs/cell_count.rst](runs/cell_count.rst)).
 
 ## Release 1.0
 
-Release 1.0 is the layout and sources of commit `3931bb9`, with the fill fix
+Release 1.0 is the layout and sources of commit `3931bb9` with the fill fix
 of commit `6af2199`, as listed in the release notes
-([doc/release_notes.rst](doc/release_notes.rst)). `make signoff` from a
-clean checkout of `3931bb9` gave `SIGNOFF FAIL` (`signoff-3`, DRC only), and
-the release run with `--release` has not been made, so 1.0 is not released
-as signed off.
+([doc/release_notes.rst](doc/release_notes.rst)). `signoff run
+signoff/beguinet.toml --release` on it (run `release-1`, 71 minutes on 14
+cores, at commit `05ba055`) ends in `SIGNOFF PASS` with 30 checks passed,
+the record of `signoff-3` matched on 17 of 17 figures. The own keep-out
+check and the global routing overflow are the misses that remain, listed
+above and in [signoff/pending](signoff/pending).
 
 ## Build and test
 
