@@ -20,45 +20,129 @@ source flow/pad_loads.tcl
 source $rc_script
 set_dont_use $dont_use_cells
 
-# Close the monitor's keep-out to other nets' wires. The monitor's pins lie
-# within 30 um of its south-west corner, so two corridors stay open there,
-# west and south of the monitor, each a dead end for any other net. Its LEF
-# leaves Metal3 to Metal5 free, so those are closed over it too, but for a
-# 1 um strip along each corridor where its pins are. The strips do not meet
-# at its corner, which would join the corridors into a way through.
+# Close the monitor's keep-out to other nets' wires, but for one channel to
+# each of its signal pins on the layer that reaches the pin straight on:
+# Metal3 from the west, Metal4 from the south with a via onto the pin in the
+# 1.2 um strip that the monitor's LEF leaves free. A channel holds one layer
+# and ends at the monitor, so another net can neither pass through nor
+# change layer inside it.
+proc keepout_channel_boxes {area opens} {
+  # Cut the area into slabs at the open boxes' x edges and merge equal free
+  # y spans of neighbouring slabs
+  lassign $area ax0 ay0 ax1 ay1
+  set xs [list $ax0 $ax1]
+  foreach box $opens {
+    lassign $box x0 y0 x1 y1
+    lappend xs [expr {max($ax0, min($ax1, $x0))}] [expr {max($ax0, min($ax1, $x1))}]
+  }
+  set xs [lsort -integer -unique $xs]
+  set boxes {}
+  set running {}
+  foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+    set spans {}
+    foreach box $opens {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $xa && $x1 >= $xb && $y1 > $ay0 && $y0 < $ay1} {
+        lappend spans [list [expr {max($ay0, $y0)}] [expr {min($ay1, $y1)}]]
+      }
+    }
+    set free {}
+    set y $ay0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y0 > $y} {
+        lappend free [list $y $y0]
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < $ay1} {
+      lappend free [list $y $ay1]
+    }
+    set next {}
+    foreach span $free {
+      if {[dict exists $running $span]} {
+        dict set next $span [dict get $running $span]
+        dict unset running $span
+      } else {
+        dict set next $span $xa
+      }
+    }
+    dict for {span x0} $running {
+      lassign $span y0 y1
+      lappend boxes [list $x0 $y0 $xa $y1]
+    }
+    set running $next
+  }
+  dict for {span x0} $running {
+    lassign $span y0 y1
+    lappend boxes [list $x0 $y0 $ax1 $y1]
+  }
+  return $boxes
+}
+
 set block [ord::get_db_block]
+set tech [$block getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set monitor ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $monitor_master} {
-    set monitor_box [$inst getBBox]
+    set monitor $inst
   }
 }
+if {$monitor eq "" || [$monitor getOrient] ne "R0"} {
+  error "groute: the monitor $monitor_master is missing or not placed north up"
+}
+set monitor_box [$monitor getBBox]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
-set keepout_x [expr {$core_x1 - round($keepout_size * $dbu)}]
-set keepout_y [expr {$core_y1 - round($keepout_size * $dbu)}]
+set keepout [list [expr {$core_x1 - round($keepout_size * $dbu)}] \
+    [expr {$core_y1 - round($keepout_size * $dbu)}] $core_x1 $core_y1]
+lassign $keepout keepout_x keepout_y
 set monitor_x [$monitor_box xMin]
 set monitor_y [$monitor_box yMin]
-set corridor [expr {round($monitor_corridor * $dbu)}]
-set strip [expr {round(1.0 * $dbu)}]
-foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  set layer [[$block getTech] findLayer $layer_name]
-  set boxes [list \
-      $keepout_x $keepout_y $monitor_x $monitor_y \
-      $keepout_x [expr {$monitor_y + $corridor}] $monitor_x $core_y1 \
-      [expr {$monitor_x + $corridor}] $keepout_y $core_x1 $monitor_y]
-  if {$layer_name in {Metal3 Metal4 Metal5}} {
-    lappend boxes \
-      [expr {$monitor_x + $strip}] [expr {$monitor_y + $strip}] $core_x1 $core_y1 \
-      [expr {$monitor_x + $corridor}] $monitor_y $core_x1 [expr {$monitor_y + $strip}] \
-      $monitor_x [expr {$monitor_y + $corridor}] [expr {$monitor_x + $strip}] $core_y1 \
-      $monitor_x $monitor_y [expr {$monitor_x + $strip}] [expr {$monitor_y + $strip}]
+set margin [expr {round($monitor_channel_margin * $dbu)}]
+set strip [expr {round($monitor_pin_strip * $dbu)}]
+set opens [dict create Metal1 {} Metal2 {} Metal3 {} Metal4 {} Metal5 {}]
+set channels 0
+foreach iterm [$monitor getITerms] {
+  if {[$iterm getSigType] in {POWER GROUND}} {
+    continue
   }
-  foreach {x0 y0 x1 y1} $boxes {
-    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer_name [[$geometry getTechLayer] getName]
+      set x0 [expr {$monitor_x + [$geometry xMin]}]
+      set y0 [expr {$monitor_y + [$geometry yMin]}]
+      set x1 [expr {$monitor_x + [$geometry xMax]}]
+      set y1 [expr {$monitor_y + [$geometry yMax]}]
+      if {$layer_name ne "Metal3"} {
+        error "groute: monitor pin [[$iterm getMTerm] getName] is on $layer_name, not Metal3"
+      }
+      if {$x0 == $monitor_x} {
+        dict lappend opens Metal3 [list $keepout_x [expr {$y0 - $margin}] \
+            [expr {$monitor_x + $strip}] [expr {$y1 + $margin}]]
+      } elseif {$y0 == $monitor_y} {
+        dict lappend opens Metal4 [list [expr {$x0 - $margin}] $keepout_y \
+            [expr {$x1 + $margin}] [expr {$monitor_y + $strip}]]
+        dict lappend opens Metal3 [list [expr {$x0 - $margin}] $monitor_y \
+            [expr {$x1 + $margin}] [expr {$monitor_y + $strip}]]
+      } else {
+        error "groute: monitor pin [[$iterm getMTerm] getName] is on neither its west nor its south edge"
+      }
+      incr channels
+    }
   }
 }
+set obstructions 0
+dict for {layer_name layer_opens} $opens {
+  set layer [$tech findLayer $layer_name]
+  foreach box [keepout_channel_boxes $keepout $layer_opens] {
+    odb::dbObstruction_create $block $layer {*}$box
+    incr obstructions
+  }
+}
+puts "groute: monitor keep-out closed by $obstructions routing blockages, $channels pin channels"
 
 # Set the layers and their capacity. Metal2 and Metal3 keep most of their
 # tracks free for detailed routing, which crowding there slows down most.

@@ -100,7 +100,8 @@ set pad_order_north {VDD VSS test_mode IOVDD IOVSS scan_en VDD VSS}
 
 # Floorplan, macros
 set keepout_size 250.0
-set monitor_corridor 30.0
+set monitor_channel_margin 0.6
+set monitor_pin_strip 1.0
 set monitor_master droop_monitor
 set macro_channel 40.0
 set reload_channel 60.0
@@ -149,7 +150,7 @@ set clock_trunk_scale 2
 set hold_margin 0.1
 
 # Global routing
-set layer_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.05}
 
 # Detailed routing
 set antenna_diode_cell sg13g2_antennanp
