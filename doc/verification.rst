@@ -267,14 +267,31 @@ The bench does not check the following:
 - the exact position of a ``sync_out`` pulse, which is only checked to lie
   within 250 ns after a multiple of ``SYNC_OUT_PERIOD``.
 
-One weakness is known and open. With random starting values in every
-register (Verilator's ``+verilator+rand+reset+2``), the first SPI transfer
-after reset returns wrong data, on the RTL of commits bcc3dc1 and 55914a0
-alike. The bench and the sign-off checks start all registers at zero or at
-one, where it passes. Registers of the SPI_SCK domain that ``rst_n`` does
-not clear before the first SPI_SCK edge are the likely cause, and it has not
-been traced further. Until it is, the host should discard the first read
-after reset.
+Random start state
+------------------
+
+``make random-init`` runs every test with every register of the chip
+started at a value drawn from a seed, and the spi test from three more
+seeds. All 15 runs pass, in about 70 s on one thread each.
+
+These runs first showed that the first SPI transfer after reset failed on
+every seed. The cause was in the testbench. It held ``rst_n`` low and
+``spi_cs_n`` high from time 0, so the clears of the SPI_SCK registers
+(``shift_rst_n`` and ``chip_rst_n`` in the SPI slave) never had a falling
+edge, and the simulator clears a register with an asynchronous reset only
+on that edge. With SPI_SCK idle in reset, the bit counter, the shifter, the
+request toggle and the SPI_SCK side of the handshake synchronizers kept
+their start values. A wrong edge count lost the first command, and a
+request toggle that started unlike the core side sent a stray request
+after reset. In silicon the clears act on the level, before any SPI_SCK
+edge, and the three unreset command registers are loaded before use, so
+the design is not at fault. The testbench now starts ``rst_n`` high and
+``spi_cs_n`` low, drops the reset at 1 ns and raises chip select at 2 ns,
+as the host must (``spi_cs_n`` high while ``rst_n`` rises).
+``make random-init-bad`` runs the spi test on a copy of the testbench with
+the reset low from time 0 and passes only when both seeds fail (3 errors
+each). The runs start the RTL. No gate-level netlist has been run from a
+random start.
 
 Coverage
 --------

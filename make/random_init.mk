@@ -1,33 +1,52 @@
 # Bench with random register start values
 
 RANDOM_INIT_DIR := build/random_init
-RANDOM_INIT_SEEDS := 1 2 3 4
-RANDOM_INIT_TEST := spi
+RANDOM_INIT_TESTS := workload ptp errors lookup buffer_full spi resets retarget time_wrap mixed array corners
+RANDOM_INIT_SPI_SEEDS := 2 3 4
 RANDOM_INIT = tools/random_init.sh --threads 1 --module beguinet
+RANDOM_INIT_FILES = $(SIM_RTL) $(SIM_MODELS) tb/bench_pkg.sv tb/rmii_phy.sv tb/spi_host.sv tb/beguinet_tb.sv
 
-.PHONY: spi-random-init
-
-# Run the spi test once for each seed, all seeds at once, and fail if any seed fails.
-# The target fails on the current bench, so it is kept out of ci. The resets of
-# the SPI_SCK registers are low from time 0 and never fall, and SPI_SCK is idle
-# in reset, so in simulation those registers keep their start values until the
-# first transfer.
-spi-random-init:
-	@mkdir -p $(RANDOM_INIT_DIR)
-	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tb/bench_pkg.sv tb/rmii_phy.sv tb/spi_host.sv tb/beguinet_tb.sv \
-	  > $(RANDOM_INIT_DIR)/files.f
-	@for seed in $(RANDOM_INIT_SEEDS); do \
-	  echo "spi-random-init: running $(RANDOM_INIT_TEST) with start values of seed $$seed"; \
-	  $(RANDOM_INIT) --seed $$seed beguinet_tb $(RANDOM_INIT_DIR)/files.f tb \
-	    +test=$(RANDOM_INIT_TEST) +period_ns=6.667 > $(RANDOM_INIT_DIR)/$(RANDOM_INIT_TEST)_$$seed.log 2>&1 & \
+# Run a list of test:seed pairs at once into a folder, and fail if any fails
+define RANDOM_INIT_RUN
+	@mkdir -p $(1)
+	@printf '%s\n' $(3) > $(1)/files.f
+	@for run in $(2); do \
+	  test=$${run%:*}; seed=$${run#*:}; \
+	  echo "$@: running $$test with start values of seed $$seed"; \
+	  $(RANDOM_INIT) --seed $$seed beguinet_tb $(1)/files.f tb \
+	    +test=$$test +period_ns=6.667 > $(1)/$${test}_$$seed.log 2>&1 & \
 	done; wait
 	@failed=0; \
-	for seed in $(RANDOM_INIT_SEEDS); do \
-	  log=$(RANDOM_INIT_DIR)/$(RANDOM_INIT_TEST)_$$seed.log; \
-	  if grep -q "^BENCH PASS" $$log; then echo "spi-random-init: seed $$seed PASS"; continue; fi; \
+	for run in $(2); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(1)/$${test}_$$seed.log; \
+	  if grep -q "^BENCH PASS" $$log; then echo "$@: $$test seed $$seed PASS"; continue; fi; \
 	  failed=$$((failed + 1)); \
-	  echo "spi-random-init: seed $$seed FAIL, $$(grep -c ERROR $$log) errors, first ones:"; \
+	  echo "$@: $$test seed $$seed FAIL, $$(grep -c ERROR $$log) errors, first ones:"; \
 	  grep -m3 ERROR $$log || tail -5 $$log; \
 	done; \
-	echo "spi-random-init: $$failed of $(words $(RANDOM_INIT_SEEDS)) seeds failed"; \
+	echo "$@: $$failed of $(words $(2)) runs failed"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: random-init random-init-bad
+
+# Run every test from a random start, and the spi test from three more
+random-init:
+	$(call RANDOM_INIT_RUN,$(RANDOM_INIT_DIR),$(foreach test,$(RANDOM_INIT_TESTS),$(test):1) \
+	  $(foreach seed,$(RANDOM_INIT_SPI_SEEDS),spi:$(seed)),$(RANDOM_INIT_FILES))
+
+# Show that the runs fail on a bench whose reset is low from time 0, which
+# leaves the SPI_SCK registers at their start values in simulation
+RANDOM_INIT_BAD_DIR := $(RANDOM_INIT_DIR)/bad
+
+random-init-bad:
+	@mkdir -p $(RANDOM_INIT_BAD_DIR)
+	@patch -s -o - tb/beguinet_tb.sv tb/random_init_bad.patch > $(RANDOM_INIT_BAD_DIR)/beguinet_tb.sv
+	@if $(MAKE) --no-print-directory random-init-bad-run > $(RANDOM_INIT_BAD_DIR)/run.log 2>&1; then \
+	  cat $(RANDOM_INIT_BAD_DIR)/run.log; echo "random-init-bad: the runs passed on the bad bench"; exit 1; fi
+	@grep -E "FAIL|runs failed" $(RANDOM_INIT_BAD_DIR)/run.log | head -5
+	@echo "random-init-bad: the runs failed on a bench with its reset low from time 0"
+
+random-init-bad-run:
+	$(call RANDOM_INIT_RUN,$(RANDOM_INIT_BAD_DIR),spi:1 spi:2,$(SIM_RTL) $(SIM_MODELS) \
+	  tb/bench_pkg.sv tb/rmii_phy.sv tb/spi_host.sv $(RANDOM_INIT_BAD_DIR)/beguinet_tb.sv)

@@ -16,7 +16,11 @@ module beguinet_tb;
   // Pins
   logic core_clk = 1'b0;
   logic ref_clk = 1'b0;
-  logic rst_n = 1'b0;
+  // Start rst_n high so that chip_reset gives it a falling edge. The
+  // simulator clears a register on the edge of its asynchronous reset, and
+  // SPI_SCK is idle in reset, so a reset low from time 0 leaves the SPI_SCK
+  // registers at their start values.
+  logic rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic sync_in = 1'b0;

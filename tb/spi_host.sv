@@ -18,10 +18,14 @@ module spi_host (
   bit [7:0] last_status = '0;
   int transfers = 0;
 
+  // Raise chip select after the reset has fallen, for the same reason as
+  // rst_n in the bench: the SPI_SCK domain's reset follows chip select.
   initial begin
     spi_sck = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
+    #(2.0);
+    spi_cs_n = 1'b1;
   end
 
   // Run one mode 0 transfer, cut short or run on after stop_after edges
