@@ -459,10 +459,15 @@ $(FLOW_DIR)/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
 
+# The deck takes a relative report path from the GDS's folder, and ends
+# with status 0 when it cannot write the report, so the path is absolute,
+# an old report is removed first and an error in the log fails the target.
 antenna-strict: $(FLOW_DIR)/final.gds $(FLOW_DIR)/antenna_strict.drc
-	klayout -b -r $(FLOW_DIR)/antenna_strict.drc -rd input=$(FLOW_DIR)/final.gds -rd topcell=beguinet \
-	  -rd report=$(FLOW_DIR)/antenna_strict.lyrdb -rd threads=$(THREADS) \
+	rm -f $(FLOW_DIR)/antenna_strict.lyrdb
+	klayout -b -r $(FLOW_DIR)/antenna_strict.drc -rd input=$(abspath $(FLOW_DIR)/final.gds) -rd topcell=beguinet \
+	  -rd report=$(abspath $(FLOW_DIR)/antenna_strict.lyrdb) -rd threads=$(THREADS) \
 	  > $(FLOW_DIR)/antenna_strict.log 2>&1 || { tail -20 $(FLOW_DIR)/antenna_strict.log; exit 1; }
+	@if grep -q "^ERROR" $(FLOW_DIR)/antenna_strict.log; then grep -A2 "^ERROR" $(FLOW_DIR)/antenna_strict.log; exit 1; fi
 	@python3 -c 'import sys, collections, xml.etree.ElementTree as tree; \
 	  items = tree.parse(sys.argv[1]).getroot().find("items"); \
 	  counts = collections.Counter(item.findtext("category").strip("\x27") for item in items); \
