@@ -52,6 +52,9 @@ closure-4  trial         ECO           +0.03  0.00      +0.13  31        0    3.
 closure-5  trial         ECO           +0.03  0.00      +0.13  49        0    3.01      87,090
 closure-6  68fbe35       ECO           +0.02  0.00      +0.13  29        0    3.01      87,090
 final-3    3931bb9       ECO           +0.06  0.00      +0.13  44        0    3.00      87,090
+closure-7  trial         ECO           +0.06  0.00      +0.13  38        0    3.00      87,090
+closure-8  trial         ECO           +0.06  0.00      +0.13  2         0    3.00      87,090
+final-5    e3b702b       ECO           +0.06  0.00      +0.13  2         0    3.00      87,090
 =========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -86,7 +89,14 @@ committed flow at ``68fbe35``, which a clean checkout rebuilt to the same
 final DEF, byte for byte. ``final-3`` is the layout that ``make signoff``
 built from a clean checkout of ``3931bb9``, with the scan stitch and fill
 fixes found on the way (``closure.rst``), and that sign-off run
-``release-1.0`` judged.
+``release-1`` judged. ``closure-7`` and ``closure-8`` started from the
+clock trees of ``final-3`` and tried the monitor's pin channels and then
+lower capacity cuts of global routing. ``final-5`` is the layout that
+``make signoff`` built from a clean checkout of ``e3b702b``; its final DEF
+equals that of ``closure-8`` byte for byte. The run of ``make signoff`` at
+``62604d3`` before it (``final-4``) built the layout but lost its sign-off
+run to the machine's out-of-memory killer while other runs shared the
+machine, so it decided nothing.
 
 Records
 -------
@@ -105,7 +115,7 @@ record                    what it decided
 ``detailed_routing.rst``  the pad ring nets, SRAM placement against the straps, bond pad
                           loads, capture bounds in the repairs and the ECO stage
 ``signoff_final.rst``     the whole sign-off of the final chip, with its misses
-``closure.rst``           the fixes of the misses by class, runs ``closure-1`` to ``closure-6``
+``closure.rst``           the fixes of the misses by class, runs ``closure-1`` to ``closure-8``
 ``signoff_closure.rst``   the whole sign-off of ``closure-6`` from a clean checkout, and release 1.0
 ``pad_plan.rst``          the pad plan of the final DEF and its rules (generated)
 ``ir_report.rst``         IR drop of each rail at the peak workload (generated), with ``ir_drop_map.png``

@@ -109,6 +109,9 @@ run            change                                               overflow
 ``closure-4``  SRAM edge bands, keep-out blockages                  31
 ``closure-5``  Metal3 to Metal5 closed over the monitor (trial)     49
 ``closure-6``  corridors kept apart at the monitor's corner         29
+``final-3``    as ``closure-6``, clean checkout                     44
+``closure-7``  one channel on one layer for each monitor pin        38
+``closure-8``  cuts of 0.45/0.35 on Metal2/3, 0.05 on Metal4/5      2
 =============  ===================================================  ========
 
 Region adjustments lower a region's capacity further rather than restoring
@@ -117,6 +120,28 @@ rail-to-strap joins and free 4.4 um of tracks under each strap. What is
 left is one track on each of some 15 to 30 edges at SRAM corners and in the
 40 um channel between the context SRAMs and the keep-out, which the
 blockages narrowed. Detailed routing ends with no marker in every run.
+
+The overflow of ``final-3`` was counted against the cut capacity:
+``GRT-9010`` reported that all 44 edges had free tracks. The cuts keep
+tracks free so that detailed routing runs fast, and detailed routing of the
+whole chip took 62 s, so the cuts were lowered where the edges overflowed.
+Eight of the edges of ``closure-7`` lay in one column of Metal4 at x 2,390
+to 2,398 um in the channel beside the keep-out, 14 wires on a capacity of
+13. With the lower cuts (``closure-8``) 2 edges are left after the first
+route, 3 after the hold repair and 6 before detailed routing, after the
+antenna diodes. They lie at the ends of the SRAMs' Metal5 grid stripes
+(x 902.9 um and 2,373.6 um) and beside the rail via stacks under the
+TopMetal1 straps at x 907 and 2,131 um, one track each. Detailed routing
+took 68 s and ended with no marker, and the ECO kept setup at +0.06 ns and
+hold at +0.13 ns in the field mode on the flow's extraction.
+
+======================  ===========  =============  =============
+overflow, tracks        ``final-3``  ``closure-7``  ``closure-8``
+======================  ===========  =============  =============
+first global route      44           38             2
+after hold repair       43           32             3
+before detailed route   43           70             6
+======================  ===========  =============  =============
 
 Clock trunk rule
 ----------------
@@ -148,6 +173,28 @@ to Metal5 through the corridors. Blocking those layers over the monitor
 left one net in ``closure-5``, which passed from one corridor to the other
 along the monitor's corner. With that corner closed, ``closure-6`` has no
 wire of another net in the keep-out.
+
+``final-3`` brought a net back: ``_051485_`` ran 8.2 um north into the south
+corridor on Metal2 at x 2,484.0 um, stepped through a via stack to Metal4 and
+left on Metal4, because the corridor, 30 um wide and open on every layer,
+was the nearest free place for the change of layer. Narrowing the corridor
+to the span of the pins would not have kept it out, since x 2,484.0 um lies
+among the pins. ``route.tcl`` now closes the whole keep-out on Metal1 to
+Metal5 and opens one channel for each of the monitor's 16 signal pins, 0.6
+um wider than the pin on each side: Metal3 from the west to the three pins
+of the west edge, and Metal4 from the south to the 13 pins of the south
+edge, with Metal3 open around each south pin for the via onto it, inside
+the 1.2 um strip that the monitor's LEF leaves free. A channel holds one
+routing layer and ends at the monitor, so no other net can change layer or
+pass through it. The blockages are 74 rectangles. In ``closure-7`` and
+``closure-8`` every monitor net reaches its pin in its channel (a Metal4
+wire, a via and a short Metal3 piece for each south pin) and the keep-out
+check passes:
+
+::
+
+   PASS: (d) no wire of another net in the keep-out
+   keepout check: PASS
 
 Sign-off checks on the way
 --------------------------
