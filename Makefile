@@ -212,17 +212,19 @@ clock-report-bad: $(CLOCK_FIGURES)
 # The own checks run after sign-off whatever its verdict, and the target
 # fails if sign-off or any of them fails.
 # The run records its figures in runs/signoff.csv unless SIGNOFF_FLAGS says
-# otherwise; the reports of runs/ are written again from its results.
+# otherwise; the reports of runs/ are written again from its results, and
+# name the sign-off run SIGNOFF_RUN and the layout run LAYOUT_RUN.
 SIGNOFF_OUT := build/signoff/beguinet
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUN ?= make-signoff
+LAYOUT_RUN ?= $(SIGNOFF_RUN)
 OWN_CHECKS := final-clock-report trunk-check em-check em-report ir-report keepout-check pad-plan \
 	scan-shift reset-xcheck
 signoff: $(FLOW_DIR)/final.gds views
 	status=0; signoff run signoff/beguinet.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check IR_DIR=$(SIGNOFF_OUT)/ir SIGNOFF_DIR=$(SIGNOFF_OUT) SIGNOFF_RUN=$(SIGNOFF_RUN) \
-	    EM_DEF=$(FLOW_DIR)/final.def TRUNK_DEF=$(FLOW_DIR)/final.def PAD_RUN=$(SIGNOFF_RUN) || status=1; \
+	    EM_DEF=$(FLOW_DIR)/final.def TRUNK_DEF=$(FLOW_DIR)/final.def PAD_RUN=$(LAYOUT_RUN) || status=1; \
 	done; exit $$status
 
 # Picture of the placed layout
