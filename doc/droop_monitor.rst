@@ -161,8 +161,16 @@ west and south edges and so its signal pins facing the core. It lies in a
 250 um square keep-out (``keepout_size``) at that corner, which leaves a
 50 um band west and south of the monitor for its own nets. The floorplan
 stage draws the keep-out as a placement blockage, so no standard cell,
-filler or tap is placed there, and the fill stays 5 um clear of it.
-Routing of other nets is not blocked there.
+filler or tap is placed there, and the fill stays 5 um clear of it. The
+routing stage closes the keep-out on Metal1 to Metal5 with routing
+blockages, except for one channel for each of the monitor's 16 signal pins,
+0.6 um wider than the pin on each side: on Metal3 from the west edge of the
+keep-out to the three pins of the monitor's west edge, and on Metal4 from
+the south edge to the 13 pins of its south edge, with Metal3 open around
+each south pin for the via onto it. A channel holds one routing layer and
+ends at its pin, so no other net can pass through it or change layers in
+it. The widths are ``monitor_channel_margin`` and ``monitor_pin_strip`` of
+the flow settings.
 
 ``make keepout-check`` checks the final layout against these rules. It
 traces each VDD and VSS stripe through special wires and vias inside the
@@ -172,7 +180,8 @@ and drawn metal of the top cell that no wire of the DEF explains, which is
 how track fill is drawn), and any wire of a net that is not the monitor's
 own. It reads ``KEEPOUT_DEF`` and ``KEEPOUT_GDS``, by default ``final.def``
 and ``final.gds`` in ``FLOW_DIR``, and never builds them. The results of
-layout run ``final-2`` are in the run record *Droop monitor keep-out*.
+layout run ``final-2``, before the routing blockages, and of the final
+layout are in the run record *Droop monitor keep-out*.
 ``make keepout-check-bad`` shows the check failing on copies of those files
 with a cell, a wire of another net and a Metal3 filler shape planted in the
 keep-out, and the TopVia2 joins of the VDD stripes taken out.

@@ -101,11 +101,12 @@ to the foundry.
 stripe of the monitor is joined to the core grid inside the keep-out, and
 that the keep-out holds no cell, no fill and no wire of another net. It
 reads ``KEEPOUT_DEF`` and ``KEEPOUT_GDS`` (by default ``final.def`` and
-``final.gds`` in ``FLOW_DIR``) and never builds them. On layout run
-``final-2`` the supplies, cells and fill pass, and 38 nets of other cells
-route through the 50 um band west and south of the monitor, because the
-floorplan draws the keep-out as a placement blockage alone. The run record
-*Droop monitor keep-out* lists them.
+``final.gds`` in ``FLOW_DIR``) and never builds them. The routing stage
+closes the keep-out on Metal1 to Metal5 but for one channel of one layer
+for each of the monitor's signal pins, and on layout run ``final-6`` every
+rule passes. On layout run ``final-2``, built before those routing
+blockages, 38 nets of other cells routed through the 50 um band west and
+south of the monitor. The run record *Droop monitor keep-out* gives both.
 
 Note that the views have no arc from ``enable`` to ``count``, although the
 model drives ``count`` to 0 as soon as ``enable`` falls. If the host clears

@@ -226,27 +226,39 @@ The closed layout
 
 ``make signoff`` from a clean checkout of ``3931bb9`` built layout run
 ``final-3``, and sign-off run ``signoff-3`` judged it as a whole run with
-``--record`` (``signoff_closure.rst``). Every class above is closed there:
-no density, ``NW.b1``, ``M1.e`` or ``Pad.fR`` marker, 19 of 19 crossings,
-the trunk check passes on 392 trunk nets, and 44 tracks of overflow are
-left after global routing with no router marker after detailed routing.
-Five Metal2 markers of the track fill at the fill's tile edges were new;
-the fill was fixed (commit ``6af2199``) and the GDS streamed again from the
-same DEF, on which sign-off's DRC check alone (run ``drc-4``) passes. One
-foreign net still turns inside a corridor of the monitor's keep-out.
+``--record``. Every class above was closed there but two: five Metal2
+markers of the track fill at the fill's tile edges were new, and one
+foreign net turned inside a corridor of the monitor's keep-out. The fill was
+fixed (commit ``6af2199``), and the keep-out closed by the pin channels
+(commit ``e3b702b``), which also lowered the capacity cuts of global
+routing.
 
-=========================  =====================  ======================
-figure                     ``signoff-2``          ``signoff-3``
-=========================  =====================  ======================
-setup, worst mode          +0.263 ns              +0.106 ns
-hold, worst mode           +0.120 ns              +0.101 ns
-DRC markers                78                     5 (track fill)
-power at ``workload``      76.50 mW               76.86 mW
-IR drop, worst rail        0.340%                 0.365%
-wire length                8.52 m                 8.47 m
-utilization                57.3%                  57.4%
-=========================  =====================  ======================
+``make signoff`` from a clean checkout of ``e3b702b`` built ``final-5`` and
+judged it in sign-off run ``final-5``: ``SIGNOFF PASS`` with 28 checks, and
+every own check passing. ``make signoff`` from a clean checkout of
+``95d1c3d``, which changed only the bench and documents, built ``final-6``,
+whose final DEF equals that of ``final-5`` byte for byte, and sign-off run
+``signoff-6`` judged it with ``--record``: ``SIGNOFF PASS`` with 28 checks
+and every own check passing, described in the run record *Sign-off of the
+closed layout*. Global routing still leaves 6 tracks of overflow before
+detailed routing, one on each of 6 edges with free tracks, and detailed
+routing ends without a marker.
+
+=========================  =============  ===============  ===============
+figure                     ``signoff-2``  ``signoff-3``    ``signoff-6``
+=========================  =============  ===============  ===============
+setup, worst mode          +0.263 ns      +0.106 ns        +0.105 ns
+hold, worst mode           +0.120 ns      +0.101 ns        +0.099 ns
+DRC markers                78             5 (track fill)   0
+power at ``workload``      76.50 mW       76.86 mW         76.87 mW
+IR drop, worst rail        0.340%         0.365%           0.366%
+wire length                8.52 m         8.47 m           8.45 m
+utilization                57.3%          57.4%            57.4%
+overflow before droute     185            43               6
+foreign nets in keep-out   38 (final-2)   1                0
+=========================  =============  ===============  ===============
 
 Timing stayed positive in every mode at both corners through the changes,
-with 0.106 ns of setup at the slow corner in the field mode (the forwarding
-table's SRAM read) and 0.101 ns of hold at the fast corner (scan inputs).
+with 0.105 ns of setup at the slow corner in the field mode (the forwarding
+table's SRAM read) and 0.099 ns of hold at the fast corner (scan inputs) on
+``signoff-6``.

@@ -1,6 +1,108 @@
 Sign-off of the closed layout
 =============================
 
+``make signoff THREADS=8 SIGNOFF_CORES=10`` was run from a clean checkout of
+commit ``95d1c3d`` on a machine with nothing else running. The flow built
+layout run ``final-6`` (synthesis to the filled GDS with seal ring, and the
+views) in 12 minutes, and sign-off run ``signoff-6`` judged it as a whole
+run with ``--record`` on 10 cores in 70 minutes; the own checks ran on its
+results afterwards, and the target ended with status 0. The final DEF of
+``final-6`` equals that of ``final-5`` (``make signoff`` from a clean
+checkout of ``e3b702b``) byte for byte (sha256 ``f4f1c4b648afb975``), and
+``runs/signoff.csv`` was written again with the same figures.
+
+Verdict
+-------
+
+::
+
+    PASS  drc          3 of 3 items passed, 3219 s
+    PASS  routing      6 of 6 items passed, 3357 s
+    PASS  lvs          26 of 26 items passed, 3940 s
+    PASS  gatesim      24 of 24 items passed, 4103 s
+    PASS  mutants      2 of 2 items passed, 4202 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS beguinet: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The ``lock`` check is not applicable in a clean checkout outside the
+project's work area, where the locked limits are not found; it passes in
+the release run and in CI, which run in the work area.
+
+=======================  ========  ===================================================
+check                    verdict   figures
+=======================  ========  ===================================================
+design, size             pass      87,058 cells, 22,966 registers
+bench                    pass      17 of 17 items, latency 36 cycles on every frame
+coverage                 pass      99.66% of lines, 99.16% of branches
+mutants                  pass      29 of 30 over all modules, 18 of 20 in control logic
+gatesim                  pass      24 of 24 items on the synthesized and final netlists
+equiv, rtl               pass      6 of 6 and 6 of 6 items
+structure, crossings     pass      7 of 7 and 19 of 19 items
+placement, macros        pass      57.35% utilization, 19 of 19 items
+grid, routing, antenna   pass      no open, short or router marker, 8.45 m of wire
+parasitics, corners      pass      3 of 3 and 15 of 15 items
+slack                    pass      setup +0.105 ns, hold +0.099 ns, every mode and corner
+clocks, sdc              pass      18 of 18 and 31 of 31 items
+constrained, exceptions  pass      26 of 26 and 3 of 3 items
+electrical               pass      28 of 28 items
+power                    pass      76.87 mW at the ``workload`` run, 36.28 mW in clocks
+ir                       pass      0.366% (4.39 mV) on VSS, 0.358% (4.30 mV) on VDD
+drc                      pass      591 rules and density, no marker
+lvs                      pass      26 of 26 items
+goals                    pass      die 9,231,875 um2 against at most 9,232,000
+=======================  ========  ===================================================
+
+Worst paths
+-----------
+
+Each line gives the worst setup path at the slow corner and the worst hold
+path at the fast corner of a mode, from the ``slack`` items of ``signoff-6``.
+Instance names are below ``u_core`` unless they start with ``scan_``.
+
+========  =====  ========  ==================================================================
+mode      check  slack ns  path
+========  =====  ========  ==================================================================
+func      setup  +0.105    ``u_fwd_table/u_ram/u_ram/A_DOUT[7]`` to ``u_fwd_table/u_ram/rdata_q[7]``
+func      hold   +0.099    ``u_array/u_sched/head_index[29]`` to ``u_array/u_plane/first1[29]`` (SCD)
+shift     setup  +2.912    ``rst_n`` to ``u_regs/rsp_rdata_q[25]``
+shift     hold   +0.099    ``u_array/u_sched/head_index[29]`` to ``u_array/u_plane/first1[29]`` (SCD)
+capture   setup  +0.306    ``u_fbuf3/pipe_high_q[2]`` to ``u_xbar/xb_data[111]``
+capture   hold   +0.099    ``u_array/u_sched/head_index[29]`` to ``u_array/u_plane/first1[29]`` (SCD)
+========  =====  ========  ==================================================================
+
+The field-mode setup path is the forwarding table's SRAM read into its
+output register, as in ``signoff-3``. The capture-mode setup path moved
+from the offload array to the frame buffer's pipeline into the crossbar
+(+0.412 ns to +0.306 ns), and every worst hold path is still a scan input
+beside a neighbouring flop, which the hold repair buffers to its margin.
+
+Own checks
+----------
+
+======================  ======  =====================================================
+check                   result  figures
+======================  ======  =====================================================
+clock report            pass    every tree within 3.5 ns of insertion, 0.6 ns of skew
+trunk check             pass    392 trunk nets, 6,566 segments, no failure
+supply EM               pass    worst wire 35.6% of the halved LEF limit, against 70%
+IR drop report          pass    0.448% on VDD and 0.457% on VSS at 1.25 times peak
+keep-out check          pass    supplies joined, no cell, fill or wire of another net
+pad plan                pass    60 pads, every pad ring rule kept
+scan shift              pass    chains of 5,742, 5,742, 5,741 and 5,741 flops
+four-state reset        pass    no control output unknown
+======================  ======  =====================================================
+
+The keep-out check passes since the routing stage closed the keep-out on
+Metal1 to Metal5 but for one channel of one layer for each monitor pin
+(run record *Droop monitor keep-out*, section Final layout). The reports
+``em_report.rst``, ``ir_report.rst``, ``ir_drop_map.png`` and
+``pad_plan.rst`` were written by this run, the pad plan again with the
+layout run's name.
+
+Earlier run: ``signoff-3`` and release 1.0
+------------------------------------------
+
 ``make signoff`` was run from a clean checkout of commit ``3931bb9`` on 8
 threads. The flow built layout run ``final-3`` (synthesis to the filled GDS
 with seal ring, and the views), and sign-off run ``signoff-3`` judged it as a
@@ -8,7 +110,7 @@ whole run with ``--record`` on 14 cores, in 88 minutes. The own checks ran on
 its results afterwards.
 
 Verdict
--------
+~~~~~~~
 
 ``signoff-3`` ended in ``SIGNOFF FAIL`` with 28 checks passed. The only
 failing check was ``drc``, with five markers on Metal2:
@@ -71,7 +173,7 @@ goals                    pass      die 9,231,875 um2 against at most 9,232,000
 =======================  ========  ===================================================
 
 Worst paths
------------
+~~~~~~~~~~~
 
 Each line gives the worst setup path at the slow corner and the worst hold
 path at the fast corner of a mode, from the ``slack`` items of ``signoff-3``.
@@ -93,7 +195,7 @@ path is a scan input beside a neighbouring flop, which the hold repair
 buffers to its margin.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ======================  ======  =====================================================
 check                   result  figures
@@ -131,7 +233,7 @@ scan stitch of one synchronizer and in the fill, and the deck was not run
 on it again.
 
 Release
--------
+~~~~~~~
 
 ``signoff run --release`` refuses ``--record`` in the same run, so the
 release took a whole run of its own after the recording one. Run
