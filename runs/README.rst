@@ -11,51 +11,54 @@ slow corner was loaded. Overflow is in tracks, and DRC stays empty until
 the flow routes in detail. Cells are those of the synthesized
 netlist.
 
-=========  ============  ============  =====  ========  =====  ========  ===  ========  =======
-run        commit        stage         WNS    TNS       hold   overflow  DRC  area mm2  cells
-=========  ============  ============  =====  ========  =====  ========  ===  ========  =======
-synth-1    6660396       synthesis     -5.21  -13017    --     --        --   --        128,452
-place-1    0237131       placement     -3.93  -4190.59  --     --        --   3.35      133,569
-place-2    842f423       placement     +0.17  0.00      --     --        --   2.95      92,564
-place-3    409a00f       placement     +0.17  0.00      --     --        --   2.95      92,636
-place-4    51d14f2       placement     +0.30  0.00      --     --        --   2.95      92,636
-cts-1      2f1d30f       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
-groute-1   2f1d30f       global route  +0.21  0.00      -0.29  892       --   3.03      92,636
-cts-2      2edac2a       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
-groute-2   2edac2a       global route  +0.27  0.00      +0.08  604       --   3.04      92,636
-groute-3   0f47e32       global route  +0.20  0.00      +0.10  365       --   3.04      92,636
-groute-4   trial         global route  -0.32  -0.45     +0.10  1,149     --   3.05      92,636
-groute-5   trial         global route  -0.17  -0.17     +0.10  2,516     --   3.04      92,636
-groute-6   trial         global route  0.00   0.00      +0.10  484       --   3.05      92,636
-groute-7   0f47e32       global route  +0.40  0.00      +0.10  248       --   3.03      92,636
-groute-8   trial         global route  -1.35  -5.51     +0.10  4,703     --   3.04      92,636
-groute-9   trial         global route  +0.39  0.00      +0.10  1,102     --   3.04      92,636
-groute-10  trial         global route  +0.09  0.00      +0.10  639       --   3.03      92,636
-groute-11  trial         global route  --     --        --     2,898     --   --        92,636
-groute-12  trial         global route  --     --        --     1,359     --   --        92,636
-groute-13  trial         global route  +0.06  0.00      +0.10  960       --   3.05      92,636
-groute-14  trial         global route  +0.30  0.00      +0.10  255       --   3.04      92,636
-groute-15  trial         global route  +0.25  0.00      +0.10  514       --   3.03      92,636
-groute-16  trial         global route  +0.32  0.00      +0.10  287       --   3.03      92,636
-droute-1   trial         detail route  -0.67  -5.39     +0.07  214       619  3.02      87,126
-droute-2   trial         detail route  -1.62  -9.64     +0.08  240       7    3.04      87,090
-eco-1      trial         ECO           +0.01  0.00      +0.14  256       0    3.03      87,090
-eco-2      7700b54       ECO           +0.28  0.00      +0.13  175       0    3.01      87,090
-eco-3      64328c8       ECO           +0.29  0.00      +0.13  212       0    3.02      87,090
-eco-4      04582cb       ECO           +0.29  0.00      +0.14  212       0    3.02      87,090
-final      1919f98       ECO           +0.33  0.00      +0.13  185       0    3.01      87,090
-final-2    68517b3       ECO           +0.12  0.00      +0.08  --        0    3.04      87,090
-closure-1  trial         ECO           +0.03  0.00      +0.13  209       0    3.01      87,090
-closure-2  trial         global route  --     --        --     289       --   --        87,090
-closure-3  trial         ECO           +0.03  0.00      +0.13  8         0    3.01      87,090
-closure-4  trial         ECO           +0.03  0.00      +0.13  31        0    3.01      87,090
-closure-5  trial         ECO           +0.03  0.00      +0.13  49        0    3.01      87,090
-closure-6  68fbe35       ECO           +0.02  0.00      +0.13  29        0    3.01      87,090
-final-3    3931bb9       ECO           +0.06  0.00      +0.13  44        0    3.00      87,090
-closure-7  trial         ECO           +0.06  0.00      +0.13  38        0    3.00      87,090
-closure-8  trial         ECO           +0.06  0.00      +0.13  2         0    3.00      87,090
-final-5    e3b702b       ECO           +0.06  0.00      +0.13  2         0    3.00      87,090
-=========  ============  ============  =====  ========  =====  ========  ===  ========  =======
+==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
+run         commit        stage         WNS    TNS       hold   overflow  DRC  area mm2  cells
+==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
+synth-1     6660396       synthesis     -5.21  -13017    --     --        --   --        128,452
+place-1     0237131       placement     -3.93  -4190.59  --     --        --   3.35      133,569
+place-2     842f423       placement     +0.17  0.00      --     --        --   2.95      92,564
+place-3     409a00f       placement     +0.17  0.00      --     --        --   2.95      92,636
+place-4     51d14f2       placement     +0.30  0.00      --     --        --   2.95      92,636
+cts-1       2f1d30f       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
+groute-1    2f1d30f       global route  +0.21  0.00      -0.29  892       --   3.03      92,636
+cts-2       2edac2a       clock trees   +0.22  0.00      +0.10  --        --   3.03      92,636
+groute-2    2edac2a       global route  +0.27  0.00      +0.08  604       --   3.04      92,636
+groute-3    0f47e32       global route  +0.20  0.00      +0.10  365       --   3.04      92,636
+groute-4    trial         global route  -0.32  -0.45     +0.10  1,149     --   3.05      92,636
+groute-5    trial         global route  -0.17  -0.17     +0.10  2,516     --   3.04      92,636
+groute-6    trial         global route  0.00   0.00      +0.10  484       --   3.05      92,636
+groute-7    0f47e32       global route  +0.40  0.00      +0.10  248       --   3.03      92,636
+groute-8    trial         global route  -1.35  -5.51     +0.10  4,703     --   3.04      92,636
+groute-9    trial         global route  +0.39  0.00      +0.10  1,102     --   3.04      92,636
+groute-10   trial         global route  +0.09  0.00      +0.10  639       --   3.03      92,636
+groute-11   trial         global route  --     --        --     2,898     --   --        92,636
+groute-12   trial         global route  --     --        --     1,359     --   --        92,636
+groute-13   trial         global route  +0.06  0.00      +0.10  960       --   3.05      92,636
+groute-14   trial         global route  +0.30  0.00      +0.10  255       --   3.04      92,636
+groute-15   trial         global route  +0.25  0.00      +0.10  514       --   3.03      92,636
+groute-16   trial         global route  +0.32  0.00      +0.10  287       --   3.03      92,636
+droute-1    trial         detail route  -0.67  -5.39     +0.07  214       619  3.02      87,126
+droute-2    trial         detail route  -1.62  -9.64     +0.08  240       7    3.04      87,090
+eco-1       trial         ECO           +0.01  0.00      +0.14  256       0    3.03      87,090
+eco-2       7700b54       ECO           +0.28  0.00      +0.13  175       0    3.01      87,090
+eco-3       64328c8       ECO           +0.29  0.00      +0.13  212       0    3.02      87,090
+eco-4       04582cb       ECO           +0.29  0.00      +0.14  212       0    3.02      87,090
+final       1919f98       ECO           +0.33  0.00      +0.13  185       0    3.01      87,090
+final-2     68517b3       ECO           +0.12  0.00      +0.08  --        0    3.04      87,090
+closure-1   trial         ECO           +0.03  0.00      +0.13  209       0    3.01      87,090
+closure-2   trial         global route  --     --        --     289       --   --        87,090
+closure-3   trial         ECO           +0.03  0.00      +0.13  8         0    3.01      87,090
+closure-4   trial         ECO           +0.03  0.00      +0.13  31        0    3.01      87,090
+closure-5   trial         ECO           +0.03  0.00      +0.13  49        0    3.01      87,090
+closure-6   68fbe35       ECO           +0.02  0.00      +0.13  29        0    3.01      87,090
+final-3     3931bb9       ECO           +0.06  0.00      +0.13  44        0    3.00      87,090
+closure-7   trial         ECO           +0.06  0.00      +0.13  38        0    3.00      87,090
+closure-8   trial         ECO           +0.06  0.00      +0.13  2         0    3.00      87,090
+final-5     e3b702b       ECO           +0.06  0.00      +0.13  2         0    3.00      87,090
+final-6     95d1c3d       ECO           +0.06  0.00      +0.13  2         0    3.00      87,090
+closure-9   trial         ECO           +0.06  0.00      +0.13  0         0    --        87,090
+closure-10  trial         ECO           +0.07  0.00      +0.13  0         0    3.00      87,090
+==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
 ``droute-1`` on, the slacks are on the flow's own extraction, DRC counts the
@@ -96,7 +99,14 @@ lower capacity cuts of global routing. ``final-5`` is the layout that
 equals that of ``closure-8`` byte for byte. The run of ``make signoff`` at
 ``62604d3`` before it (``final-4``) built the layout but lost its sign-off
 run to the machine's out-of-memory killer while other runs shared the
-machine, so it decided nothing.
+machine, so it decided nothing. ``final-6`` is the layout that ``make
+signoff`` built from a clean checkout of ``95d1c3d`` on a machine of its
+own, with the same final DEF as ``final-5``; sign-off run ``signoff-6``
+judged it (``signoff_closure.rst``). ``closure-9`` and ``closure-10`` ran the
+whole flow again with capacity cuts of 0.35 and 0.25 on Metal2 and Metal3,
+and ``closure-10`` also with a whole global route after the macro-edge
+diodes; both were rejected (``closure.rst``), and ``closure-9``'s area was
+not kept.
 
 Records
 -------

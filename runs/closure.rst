@@ -99,20 +99,23 @@ and they lined up under the TopMetal1 straps (for example x 2,124.0 to
 each strap through via stacks as wide as the strap, 6 um, at every row,
 which took all vertical tracks of Metal2 to Metal5 under the 30 straps.
 
-=============  ===================================================  ========
-run            change                                               overflow
-=============  ===================================================  ========
-``final-2``    as before                                            233
-``closure-1``  Metal2 and Metal3 adjustments 0.65/0.5 to 0.55/0.45  209
-``closure-2``  region adjustments beside the SRAMs' sides (trial)   289
-``closure-3``  rail via stacks of four columns                      8
-``closure-4``  SRAM edge bands, keep-out blockages                  31
-``closure-5``  Metal3 to Metal5 closed over the monitor (trial)     49
-``closure-6``  corridors kept apart at the monitor's corner         29
-``final-3``    as ``closure-6``, clean checkout                     44
-``closure-7``  one channel on one layer for each monitor pin        38
-``closure-8``  cuts of 0.45/0.35 on Metal2/3, 0.05 on Metal4/5      2
-=============  ===================================================  ========
+==============  ===================================================  ========
+run             change                                               overflow
+==============  ===================================================  ========
+``final-2``     as before                                            233
+``closure-1``   Metal2 and Metal3 adjustments 0.65/0.5 to 0.55/0.45  209
+``closure-2``   region adjustments beside the SRAMs' sides (trial)   289
+``closure-3``   rail via stacks of four columns                      8
+``closure-4``   SRAM edge bands, keep-out blockages                  31
+``closure-5``   Metal3 to Metal5 closed over the monitor (trial)     49
+``closure-6``   corridors kept apart at the monitor's corner         29
+``final-3``     as ``closure-6``, clean checkout                     44
+``closure-7``   one channel on one layer for each monitor pin        38
+``closure-8``   cuts of 0.45/0.35 on Metal2/3, 0.05 on Metal4/5      2
+``final-6``     as ``closure-8``, clean checkout (``95d1c3d``)       2
+``closure-9``   cuts of 0.35/0.25 on Metal2/3 (trial)                0
+``closure-10``  as ``closure-9``, whole route after diodes (trial)   0
+==============  ===================================================  ========
 
 Region adjustments lower a region's capacity further rather than restoring
 it, so that trial was dropped. Four-column stacks (1.64 um) keep the
@@ -135,13 +138,49 @@ TopMetal1 straps at x 907 and 2,131 um, one track each. Detailed routing
 took 68 s and ended with no marker, and the ECO kept setup at +0.06 ns and
 hold at +0.13 ns in the field mode on the flow's extraction.
 
-======================  ===========  =============  =============
-overflow, tracks        ``final-3``  ``closure-7``  ``closure-8``
-======================  ===========  =============  =============
-first global route      44           38             2
-after hold repair       43           32             3
-before detailed route   43           70             6
-======================  ===========  =============  =============
+======================  ===========  =============  =============  =============  ==============
+overflow, tracks        ``final-3``  ``closure-7``  ``closure-8``  ``closure-9``  ``closure-10``
+======================  ===========  =============  =============  =============  ==============
+first global route      44           38             2              0              0
+after hold repair       43           32             3              0              0
+before detailed route   43           70             6              2              20
+======================  ===========  =============  =============  =============  ==============
+
+``final-6``, built by ``make signoff`` from a clean checkout, has the same
+final DEF as ``closure-8`` and the same 2, 3 and 6 tracks.
+
+Each of the 6 edges of ``final-6`` was then read against its layout, and
+each lies at the corner or edge of an SRAM: at the north-east corners of
+the frame buffer SRAM ``u_fbuf0/u_ram_hi`` (x 900.0 um, y 2,131.2 um) and of
+the context SRAM ``u_ctx_store/u_ram_b`` (x 2,368.8, y 2,484.0), at the
+north-west corner of ``u_fbuf2/u_ram_hi`` (x 2,131.2, y 2,131.2), at the
+south-west corner of the forwarding table SRAM (x 1,303.2, y 568.8), and
+beside the edges of ``u_fbuf0/u_ram_lo`` (x 907.2, y 1,792.8) and of a frame
+buffer SRAM at x 2,138.4 um (y 957.6); three of them also lie beside the
+rail via stacks under a TopMetal1 or TopMetal2 strap. The gcells are 7.2 um
+square, and most SRAM edges lie most of a gcell past a gcell boundary
+(top edges at 2,136.84, 1,798.98 and 2,489.9 um): such a gcell is counted
+whole but keeps only the tracks above the SRAM, 4 horizontal tracks at the
+corner of ``u_fbuf0/u_ram_hi``. Each overflowing edge is one track over its
+cut capacity.
+
+``closure-9`` lowered the cuts once more, to 0.35 on Metal2 and 0.25 on
+Metal3, since every edge still had free tracks (``GRT-9010``). Global
+routing then ended with no overflow after the first route and after the
+hold repair, but the detailed routing stage's incremental route, after the
+1,104 macro-edge and antenna diodes and their legalization, left 2 tracks
+at SRAM corners: the north-east corner of ``u_fbuf0/u_ram_hi`` again and
+the south edge of ``u_ctx_store/u_ram_b`` (y 2,368.8 um, edge at 2,371.12
+um). ``closure-10`` added a whole global route
+of every net after the diodes, in place of the incremental one, and ended
+with 20 tracks on 18 edges, so the whole route does not settle as well once
+the diodes stand beside the macro pins. Both were rejected: ``closure-9``
+trades 6 tracks for 2 and leaves the miss open, and a new clean-checkout
+sign-off for that alone was not made. Detailed routing ended with no
+marker in both, and the ECO held the field mode at +0.06 and +0.07 ns of
+setup and +0.13 ns of hold on the flow's extraction. The next step is the
+floorplan: place each SRAM so that its edges lie just past a gcell
+boundary, so that the gcells along its edges keep their tracks.
 
 Clock trunk rule
 ----------------

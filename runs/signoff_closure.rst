@@ -27,7 +27,7 @@ Verdict
 
 The ``lock`` check is not applicable in a clean checkout outside the
 project's work area, where the locked limits are not found; it passes in
-the release run and in CI, which run in the work area.
+the release run ``release-2``, made in the work area.
 
 =======================  ========  ===================================================
 check                    verdict   figures
