@@ -1,6 +1,58 @@
 Beguinet-IEC release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the RTL frozen at commit ``dff4a01``, with the layout that
+the flow builds from a clean checkout of commit ``95d1c3d`` (layout run
+``final-6``; the flow last changed at commit ``e3b702b``), and the views,
+reports and records that come with it. The release run ``release-2``
+signed it off.
+
+What changed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The routing stage closes the droop monitor's keep-out on Metal1 to Metal5
+  but for one channel of one routing layer for each of its signal pins, so
+  no wire of another net enters the keep-out (the own keep-out check
+  passes).
+- Global routing keeps less capacity in reserve (0.45 on Metal2, 0.35 on
+  Metal3, 0.05 on Metal4 and Metal5), which brought the overflow before
+  detailed routing from 43 tracks to 6.
+- The testbench gives the reset input and the SPI clock domain's reset a
+  falling edge after time 0, and CI runs every bench test with random
+  register start values. The wrong first SPI read of release 1.0's known
+  misses came from the bench, not the design.
+- The GDS carries the fill fixed at commit ``6af2199``, built by the flow
+  itself rather than streamed again.
+
+How it was judged
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run from a clean checkout of commit ``95d1c3d``. Its
+whole sign-off run ``signoff-6``, with ``--record``, ended in ``SIGNOFF
+PASS`` with 28 checks passed, every own check passed, and its figures are
+in ``runs/signoff.csv``. The release run ``signoff run --release``
+(``release-2``) then judged the files of that build, at commit
+``7a74a3f``, in 69 minutes on 10 cores, and ended in ``SIGNOFF PASS`` with
+30 checks passed, the locked limits compared and the record matched on 17
+of 17 figures. The
+stricter antenna deck found no marker on its GDS. The runs are described
+in the run record *Sign-off of the closed layout*.
+
+Known misses
+~~~~~~~~~~~~
+
+- 6 tracks of global routing overflow are left before detailed routing,
+  one on each of 6 edges at SRAM corners; detailed routing ends without a
+  marker.
+- Two mutants are not shown at the pins.
+- The droop monitor's Liberty has no arc from ``enable`` to ``count``.
+- The droop monitor is a black box in the GDS, and its own layout must
+  replace it before tape-out.
+
+
 Release 1.0
 -----------
 
@@ -37,7 +89,7 @@ on it (run ``drc-4``) passed with no marker. The release run ``signoff run
 --release`` (``release-1``) then judged the files of that build with the
 new GDS and ended in ``SIGNOFF PASS`` with 30 checks passed, matching the
 record on 17 of 17 figures. The runs are described in
-``runs/signoff_closure.rst``.
+the run record *Sign-off of the closed layout*.
 
 Known misses
 ~~~~~~~~~~~~

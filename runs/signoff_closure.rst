@@ -91,7 +91,13 @@ keep-out check          pass    supplies joined, no cell, fill or wire of anothe
 pad plan                pass    60 pads, every pad ring rule kept
 scan shift              pass    chains of 5,742, 5,742, 5,741 and 5,741 flops
 four-state reset        pass    no control output unknown
+antenna, stricter deck  pass    0 markers on the GDS of ``final-6``
 ======================  ======  =====================================================
+
+The stricter antenna deck (the commands of ``make antenna-strict``, run by
+hand on the GDS of the clean checkout's build while sign-off ran) took 83
+minutes on 4 threads and found no marker, so no ratio above the 200 of the
+rule, nor above the 220 that may stand, had to be repaired.
 
 The keep-out check passes since the routing stage closed the keep-out on
 Metal1 to Metal5 but for one channel of one layer for each monitor pin
@@ -99,6 +105,25 @@ Metal1 to Metal5 but for one channel of one layer for each monitor pin
 ``em_report.rst``, ``ir_report.rst``, ``ir_drop_map.png`` and
 ``pad_plan.rst`` were written by this run, the pad plan again with the
 layout run's name.
+
+Release 1.1
+-----------
+
+``signoff run --release`` refuses ``--record`` in the same run, so the
+release took a whole run of its own. Run ``release-2`` judged the files of
+the ``make signoff`` build of ``final-6`` from the work area at commit
+``7a74a3f``, in 69 minutes on 10 cores, while trial layout runs shared the
+machine:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2772 s
+    PASS  lvs          26 of 26 items passed, 4092 s
+    PASS  mutants      2 of 2 items passed, 4099 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS beguinet: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Earlier run: ``signoff-3`` and release 1.0
 ------------------------------------------

@@ -11,77 +11,83 @@ and fill.
 
 <img src="runs/beguinet_routed.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of layout run `final-3`: pad ring, the
+The picture shows the routed chip of layout run `final-6`: pad ring, the
 eight frame buffer SRAMs beside the port MACs, the two context SRAMs in the
 north band, the droop monitor in the north-east keep-out, and the routing
 over the core.
 
 ## Targets and results
 
-Layout figures come from run `final-3`, which `make signoff` built from a
-clean checkout of commit `3931bb9` (RTL frozen at commit `dff4a01`), and
-sign-off figures from the whole run `signoff-3` on it, which also wrote
-[runs/signoff.csv](runs/signoff.csv). Run names refer to
+Layout figures come from run `final-6`, which `make signoff` built from a
+clean checkout of commit `95d1c3d` (RTL frozen at commit `dff4a01`), and
+sign-off figures from the whole run `signoff-6` on it, which also wrote
+[runs/signoff.csv](runs/signoff.csv) and the IR, EM and pad plan reports of
+`runs/`. Run names refer to
 [runs/README.rst](runs/README.rst), and the run is described in
 [runs/signoff_closure.rst](runs/signoff_closure.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.106 ns in the field mode (forwarding table SRAM read), +0.412 ns in capture, +2.878 ns in shift | signoff-3 |
-| hold, every mode, both corners | no negative slack | +0.101 ns at the fast corner | signoff-3 |
+| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.105 ns in the field mode (forwarding table SRAM read), +0.306 ns in capture, +2.912 ns in shift | signoff-6 |
+| hold, every mode, both corners | no negative slack | +0.099 ns at the fast corner | signoff-6 |
 | frames delivered intact, all ports at line rate | 100% | 100% | bench `workload` |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | bench `workload`, `mixed` |
-| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 87,058 by the sign-off size check, which passes (83,445 logic cells) | signoff-3 |
+| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 87,058 by the sign-off size check, which passes (83,445 logic cells) | signoff-6 |
 | array cells | 8 to 16 | 8 | |
-| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | 3.038 x 3.038 mm (9,231,875 um2), core 2.297 x 2.298 mm (5.280 mm2), 60 pads, seal ring, fill | final-3 |
-| utilization | 53% at the start | 57.4% of the core with cells, taps and macros | final-3 |
-| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | final-3, own checks |
-| clock insertion and skew | 3.5 ns and 0.6 ns per domain | every tree within both limits, every mode | final-3, own clock report |
-| clock trunks | twice minimum width and spacing | 392 trunk nets on the rule, no tapered segment away from pins | final-3, own trunk check |
-| global routing | no overflow before detailed routing | 44 tracks, one on each edge at SRAM corners and beside the keep-out (missed) | final-3 |
-| routing | no open, short or marker | no marker, no open or short; 8.47 m of wire on Metal1 to Metal5 | signoff-3 |
-| DRC and LVS | clean | clean with the fill fixed at `6af2199`; `signoff-3` had found 5 Metal2 markers of the track fill | release-1, drc-4, signoff-3 |
-| fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 48.6 to 55.3% over the die, every window at 35% or more; no density marker in sign-off | final-3, own density report and signoff-3 |
-| monitor keep-out | no cell, fill or foreign wire | supplies joined inside, no cell or fill; one foreign net turns 8.2 um into a pin corridor (missed) | final-3, own keep-out check |
-| power at the `workload` run | measured | 76.9 mW (36.3 mW in the clock network) | signoff-3 |
-| static IR drop at 1.25 times peak | 2% per rail | 0.448% on VDD, 0.457% on VSS | signoff-3, own IR report |
-| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 35.3% (Metal1 rail), worst via 9.3% | signoff-3, own EM report |
-| coverage | 90% of lines and branches | 99.66% of lines, 99.16% of branches | signoff-3 |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-3 |
-| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | signoff-3 |
-| four-state reset | no control output unknown after reset | none unknown | final-3, own checks |
+| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | 3.038 x 3.038 mm (9,231,875 um2), core 2.297 x 2.298 mm (5.280 mm2), 60 pads, seal ring, fill | final-6 |
+| utilization | 53% at the start | 57.4% of the core with cells, taps and macros | signoff-6 |
+| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | final-6, own checks |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | every tree within both limits, every mode | final-6, own clock report |
+| clock trunks | twice minimum width and spacing | 392 trunk nets on the rule, no tapered segment away from pins | final-6, own trunk check |
+| global routing | no overflow before detailed routing | 6 tracks, one on each of 6 edges with free tracks, at SRAM corners and edges (missed) | final-6 |
+| routing | no open, short or marker | no marker, no open or short; 8.45 m of wire on Metal1 to Metal5 | signoff-6 |
+| DRC and LVS | clean | clean: no marker of 591 rules and density, LVS 26 of 26 | signoff-6 |
+| fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 48.7 to 55.3% over the die, every window at 35% or more; no density marker in sign-off | final-6, own density report and signoff-6 |
+| monitor keep-out | no cell, fill or foreign wire | supplies joined inside; no cell, fill or wire of another net | final-6, own keep-out check |
+| power at the `workload` run | measured | 76.9 mW (36.3 mW in the clock network) | signoff-6 |
+| static IR drop at 1.25 times peak | 2% per rail | 0.448% on VDD, 0.457% on VSS | signoff-6, own IR report |
+| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 35.6% (Metal1 rail), worst via 9.3% | signoff-6, own EM report |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.16% of branches | signoff-6 |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-6 |
+| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | signoff-6 |
+| four-state reset | no control output unknown after reset | none unknown | final-6, own checks |
 
 ## Status
 
-The chip is **signed off**: release run `release-1` ends in `SIGNOFF PASS`
-under the release bars, with 30 checks passed, on the layout that the committed flow builds: the
-final DEF and database of `final-3` with the GDS of the fixed fill. The
-whole recording run `signoff-3` before it, on `final-3` as `make signoff`
-built it from a clean checkout of `3931bb9`, ended in `SIGNOFF FAIL` on five
-Metal2 markers of the track fill and passed everything else; the fill was
-fixed at `6af2199` and only the GDS changed. Timing is met in every mode at
-every corner on sign-off's own extraction. What the closure changed
-and why is in [runs/closure.rst](runs/closure.rst).
+The chip is **signed off**: `make signoff` from a clean checkout of
+`95d1c3d` built layout run `final-6` and ended with status 0, its whole
+sign-off run `signoff-6` (with `--record`) in `SIGNOFF PASS` with 28 checks
+passed, and every own check passing (clock report, trunk check, EM, IR,
+keep-out, pad plan, scan shift, four-state reset). Timing is met in every
+mode at both corners on sign-off's own extraction. The run is described in
+[runs/signoff_closure.rst](runs/signoff_closure.rst), and what the closure
+changed and why in [runs/closure.rst](runs/closure.rst). The `lock` check
+is not applicable in a clean checkout outside the work area, where the
+locked limits are not found; it passes in release run `release-2`, made in
+the work area. `final-6` repeats `final-5` (a clean checkout of `e3b702b`,
+the last commit that changed the flow) byte for byte in its final DEF, and
+that run's sign-off also ended in `SIGNOFF PASS`.
 
-Closed since `signoff-2`: fill density of Metal2 to Metal5, `NW.b1` and
-`M1.e` beside the context SRAMs, tapered clock trunks, foreign nets across
-the monitor, a scan chain that ended on a synchronizer's first stage, the
-record of the figures, and coverage in CI.
+Closed since release 1.0: the own keep-out check (the routing stage now
+closes the monitor's keep-out but for one single-layer channel per pin),
+`make signoff` from a clean checkout after the fill fix, global routing
+overflow from 43 to 6 tracks, the kit's antenna deck made stricter at
+macro edges run on the final GDS (the commands of `make antenna-strict` on
+the GDS of `final-6`: 0 markers, 83 minutes on 4 threads), and the wrong
+first SPI read with random start values, which was traced to the bench: the reset input and the SPI
+clock domain's reset had no falling edge in simulation. The bench now gives
+them one, and CI runs every bench test with random start values in every
+register of the chip (`make random-init`; see the verification guide,
+section Random start state).
 
 Open:
 
-- `make signoff` has not been run again from a clean checkout since the
-  fill fix. The release run judged the files of that clean-checkout build
-  with the GDS streamed again by the fixed fill from the same final DEF.
-- The own keep-out check fails on one net of another cell that turns 8.2 um
-  into the monitor's south pin corridor to change layers. Narrower corridors
-  need a new layout run.
-- Global routing leaves 44 tracks of overflow, one on each of some 40 edges
-  at SRAM corners and in the channel beside the keep-out; detailed routing
-  ends without a marker.
-- With random start values in every register, the first SPI read after
-  reset returns wrong data in simulation (see the verification guide,
-  section Results). The bench and sign-off start registers at zero or one.
+- Global routing leaves 6 tracks of overflow before detailed routing, one
+  on each of 6 edges that still have free tracks, each in a gcell that an
+  SRAM's edge or corner mostly covers, three also beside rail via stacks
+  under a strap; detailed routing ends without a marker. Listed in
+  [signoff/pending](signoff/pending) with six attempts; the next is to
+  place the SRAMs so that their edges lie just past a gcell boundary.
 - Two mutants are not shown at the pins, for the reasons given in the
   verification guide, section Mutants.
 - The droop monitor's Liberty has no arc from `enable` to `count`, while its
@@ -95,28 +101,34 @@ locked 9,232,000) and the core 2,297.28 x 2,298.24 um (5.280 mm2), with
 57.4% utilization after routing (53% at the start).
 
 What CI covers: the model tests, the bench cases, sign-off of the design,
-bench, coverage and mutants, and the flow to global placement with its
-checks. The last CI run, at commit `7b85b57` from a clean clone with an
-empty home folder, passed in 16.5 minutes while a DRC run shared the
-machine; the coverage check took about 2 minutes of it. Later commits change
-only documents. The flow beyond placement, the GDS, the views, the whole
-sign-off and the own checks run with `make signoff`, outside CI.
+bench, coverage and mutants, the bench with random register start values,
+and the flow to global placement with its checks. The last CI run, at
+commit `b6a032e` from a clean clone with an empty home folder and only the
+system's folders on the path, passed in 13.5 minutes (810 s); the coverage
+check took 111 s of it. Later commits change only documents and records.
+The flow beyond placement, the GDS, the views, the whole sign-off and the
+own checks run with `make signoff`, outside CI.
 
 The sign-off size check counts 87,058 cells, nearly three times the planned
 32,000 but within the size check of the locked limits. The design holds
 about 23,000 registers against the 11,000 that the plan estimated, and every
 register is kept by name ([runs/cell_count.rst](runs/cell_count.rst)).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout and sources of commit `3931bb9` with the fill fix
-of commit `6af2199`, as listed in the release notes
+Release 1.1 is the layout that the flow builds from a clean checkout of
+commit `95d1c3d` (layout run `final-6`), with the RTL frozen at `dff4a01`,
+as listed in the release notes
 ([doc/release_notes.rst](doc/release_notes.rst)). `signoff run
-signoff/beguinet.toml --release` on it (run `release-1`, 71 minutes on 14
-cores, at commit `05ba055`) ends in `SIGNOFF PASS` with 30 checks passed,
-the record of `signoff-3` matched on 17 of 17 figures. The own keep-out
-check and the global routing overflow are the misses that remain, listed
-above and in [signoff/pending](signoff/pending).
+signoff/beguinet.toml --release` on the files of that build (run
+`release-2`, 69 minutes on 10 cores, at commit `7a74a3f` in the work area)
+ends in `SIGNOFF PASS` with 30 checks passed, `lock` among them, and the
+record of `signoff-6` matched on 17 of 17 figures. The global routing
+overflow is the miss that remains, listed above and in
+[signoff/pending](signoff/pending).
+
+Release 1.0 (layout run `final-3` with the fill fix of `6af2199`, release
+run `release-1`) is described in the same notes.
 
 ## Build and test
 
@@ -128,7 +140,7 @@ It runs the model's unit tests, checks that the generated bench cases are up
 to date, runs the sign-off command on the design, the bench, its coverage and
 its mutants, and takes the chip through synthesis, floorplan, power grid and
 global placement with the floorplan, placed-design, equivalence and early
-constraint checks. It takes about 17 minutes on 8 cores.
+constraint checks. It took 810 s in the last CI run.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
@@ -146,9 +158,10 @@ what it needs first:
 | `make signoff` | everything above from a clean checkout, the whole sign-off with `--record`, and then the own checks |
 
 Each own check has a `-bad` target that shows it failing on a planted
-fault. The whole flow takes about 20 minutes to the final database on 8
-threads, the GDS another 12 and the whole sign-off about 90 minutes on 14
-cores. Build outputs go to `build/flow` (set `FLOW_DIR` for another copy).
+fault. In `make signoff` of run `final-6`, with nothing else running, the
+flow took 6 minutes to the final database on 8 threads, the GDS and views
+another 8, and the whole sign-off 70 minutes on 10 cores; runs that shared
+the machine took two to three times as long. Build outputs go to `build/flow` (set `FLOW_DIR` for another copy).
 Set `THREADS=8`: the layout repeats exactly at a fixed thread count, and the
 figures above come from 8.
 
