@@ -115,6 +115,7 @@ run             change                                               overflow
 ``final-6``     as ``closure-8``, clean checkout (``95d1c3d``)       2
 ``closure-9``   cuts of 0.35/0.25 on Metal2/3 (trial)                0
 ``closure-10``  as ``closure-9``, whole route after diodes (trial)   0
+``closure-11``  SRAMs moved to fit the gcells (trial)                15
 ==============  ===================================================  ========
 
 Region adjustments lower a region's capacity further rather than restoring
@@ -181,6 +182,23 @@ marker in both, and the ECO held the field mode at +0.06 and +0.07 ns of
 setup and +0.13 ns of hold on the flow's extraction. The next step is the
 floorplan: place each SRAM so that its edges lie just past a gcell
 boundary, so that the gcells along its edges keep their tracks.
+
+``closure-11`` tried that step on the committed flow. The SRAM height of
+118.78 um lies 3.58 um past a multiple of 7.2 um, so the channel between the
+two SRAMs of a pair went from 100 to 104.42 um, 3.58 um short of a multiple,
+and the floorplan then moved each pair, the forwarding table and the lower
+context SRAM by up to six rows (the context SRAM only downward, to keep its
+reload channel) to leave the most of each edge gcell free: 5.24 to 5.40 um
+of the 7.2 um, against as little as 1.08 um before. The placement that followed
+put more logic in the channel between the context SRAMs and the keep-out,
+and global routing ended with 15 tracks after the first route, 10 after the
+hold repair and 39 before detailed routing, most of them at x 2,390 to
+2,419 um and y 2,412 to 2,426 um beside the keep-out's south-west corner.
+The ECO reached +0.33 ns of setup and +0.13 ns of hold in the field mode on
+the flow's extraction, and detailed routing ended without a marker. The
+trial was rejected: the edge fit holds, but the new placement moves the
+crowding elsewhere, so it would need soft blockages in that channel as
+well, judged together at global route.
 
 Clock trunk rule
 ----------------
