@@ -105,9 +105,11 @@ locked 9,232,000) and the core 2,297.28 x 2,298.24 um (5.280 mm2), with
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench, coverage and mutants, the bench with random register start values,
 and the flow to global placement with its checks. The last CI run, at
-commit `b6a032e` from a clean clone with an empty home folder and only the
-system's folders on the path, passed in 13.5 minutes (810 s); the coverage
-check took 111 s of it. Later commits change only documents and records.
+commit `c1f5479` from a clean clone with an empty home folder, passed in
+13.2 minutes (794 s), and the coverage check took 99 s of it; the run
+before it, at `b6a032e` with only the system's folders on the path (so that
+pytest came from the system's packages), passed in 810 s. Later commits
+change only documents and records.
 The flow beyond placement, the GDS, the views, the whole sign-off and the
 own checks run with `make signoff`, outside CI.
 
@@ -142,7 +144,7 @@ It runs the model's unit tests, checks that the generated bench cases are up
 to date, runs the sign-off command on the design, the bench, its coverage and
 its mutants, and takes the chip through synthesis, floorplan, power grid and
 global placement with the floorplan, placed-design, equivalence and early
-constraint checks. It took 810 s in the last CI run.
+constraint checks. It took 794 s in the last CI run.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
@@ -156,7 +158,7 @@ what it needs first:
 | `make scan-shift reset-xcheck` | scan shift through every chain, and the four-state reset check |
 | `make em-check em-report ir-report` | supply current density and the IR drop at 1.25 times peak, from sign-off's IR files of the same run and DEF |
 | `make keepout-check pad-plan` | the monitor's supply joins and keep-out, and the pad plan with the pad ring's rules |
-| `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (about two hours) |
+| `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (83 minutes on 4 threads on the GDS of `final-6`) |
 | `make signoff` | everything above from a clean checkout, the whole sign-off with `--record`, and then the own checks |
 
 Each own check has a `-bad` target that shows it failing on a planted
