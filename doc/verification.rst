@@ -290,8 +290,13 @@ the design is not at fault. The testbench now starts ``rst_n`` high and
 as the host must (``spi_cs_n`` high while ``rst_n`` rises).
 ``make random-init-bad`` runs the spi test on a copy of the testbench with
 the reset low from time 0 and passes only when both seeds fail (3 errors
-each). The runs start the RTL. No gate-level netlist has been run from a
-random start.
+each). These runs start the RTL. Sign-off's ``gatesim`` check runs the
+bench on the synthesized and the final netlists from three random starts
+and from all ones; it passed 24 of 24 in sign-off runs ``signoff-3``, with
+the old testbench, and ``signoff-6``, with the new one. That the netlists
+passed from random starts with the old testbench is consistent with the
+cause above, which lies in the RTL simulation's handling of asynchronous
+clears; how the cell models handle them was not examined.
 
 Coverage
 --------
