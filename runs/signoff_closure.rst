@@ -2,9 +2,10 @@ Sign-off of the closed layout
 =============================
 
 ``make signoff THREADS=8 SIGNOFF_CORES=10`` was run from a clean checkout of
-commit ``95d1c3d`` on a machine with nothing else running. The flow built
+commit ``95d1c3d``, while a CI run and then the stricter antenna deck on 4
+threads shared the machine's 15 cores. The flow built
 layout run ``final-6`` (synthesis to the filled GDS with seal ring, and the
-views) in 12 minutes, and sign-off run ``signoff-6`` judged it as a whole
+views) in 14 minutes, and sign-off run ``signoff-6`` judged it as a whole
 run with ``--record`` on 10 cores in 70 minutes; the own checks ran on its
 results afterwards, and the target ended with status 0. The final DEF of
 ``final-6`` equals that of ``final-5`` (``make signoff`` from a clean

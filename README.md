@@ -162,10 +162,11 @@ what it needs first:
 | `make signoff` | everything above from a clean checkout, the whole sign-off with `--record`, and then the own checks |
 
 Each own check has a `-bad` target that shows it failing on a planted
-fault. In `make signoff` of run `final-6`, with nothing else running, the
-flow took 6 minutes to the final database on 8 threads, the GDS and views
-another 8, and the whole sign-off 70 minutes on 10 cores; runs that shared
-the machine took two to three times as long. Build outputs go to `build/flow` (set `FLOW_DIR` for another copy).
+fault. In `make signoff` of run `final-6` the flow took 6 minutes to the
+final database on 8 threads, the GDS and views another 8, and the whole
+sign-off 70 minutes on 10 cores, while a CI run and then the stricter
+antenna deck on 4 threads shared the 15 cores; earlier runs on a more
+crowded machine took two to three times as long. Build outputs go to `build/flow` (set `FLOW_DIR` for another copy).
 Set `THREADS=8`: the layout repeats exactly at a fixed thread count, and the
 figures above come from 8.
 
