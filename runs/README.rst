@@ -59,6 +59,7 @@ final-6     95d1c3d       ECO           +0.06  0.00      +0.13  2         0    3
 closure-9   trial         ECO           +0.06  0.00      +0.13  0         0    --        87,090
 closure-10  trial         ECO           +0.07  0.00      +0.13  0         0    3.00      87,090
 closure-11  trial         ECO           +0.33  0.00      +0.13  15        0    3.02      87,090
+closure-12  trial         ECO           +0.02  0.00      +0.13  10        0    3.01      87,090
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -108,7 +109,8 @@ whole flow again with capacity cuts of 0.35 and 0.25 on Metal2 and Metal3,
 and ``closure-10`` also with a whole global route after the macro-edge
 diodes; both were rejected (``closure.rst``), and ``closure-9``'s area was
 not kept. ``closure-11`` moved the SRAMs by whole rows so that their edges
-lie just past gcell boundaries, and was rejected too.
+lie just past gcell boundaries, and ``closure-12`` added soft blockages
+beside the keep-out; both were rejected too.
 
 Records
 -------

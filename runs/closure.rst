@@ -116,6 +116,7 @@ run             change                                               overflow
 ``closure-9``   cuts of 0.35/0.25 on Metal2/3 (trial)                0
 ``closure-10``  as ``closure-9``, whole route after diodes (trial)   0
 ``closure-11``  SRAMs moved to fit the gcells (trial)                15
+``closure-12``  ``closure-11`` and soft blockages (trial)            10
 ==============  ===================================================  ========
 
 Region adjustments lower a region's capacity further rather than restoring
@@ -199,6 +200,21 @@ the flow's extraction, and detailed routing ended without a marker. The
 trial was rejected: the edge fit holds, but the new placement moves the
 crowding elsewhere, so it would need soft blockages in that channel as
 well, judged together at global route.
+
+``closure-12`` added two soft placement blockages to ``closure-11``: over
+the 40 um channel between the context SRAMs and the keep-out, and over a
+40 um band south of the keep-out's south-west corner. Global routing ended
+with 10 tracks after the first route, 10 after the hold repair and 4 before
+detailed routing. The edges after the first route now formed a column of
+Metal4 at x 2,404.8 to 2,412.0 um, from y 2,412.0 up to 2,469.6 um, in the
+channel beside the keep-out's west edge: the wires that pass along the
+channel, not the cells in it, fill it. Detailed routing ended without a
+marker, and the ECO reached +0.02 ns of setup and +0.13 ns of hold in the
+field mode. The trial was rejected, since it has more overflow than
+``final-6`` at global route. The channel's width, 40 um from the
+floorplan's macro channel, is the cause that these trials leave, and a
+wider channel beside the keep-out moves the context SRAMs, which is a
+floorplan change for a later layout run.
 
 Clock trunk rule
 ----------------

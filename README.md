@@ -86,10 +86,11 @@ Open:
   on each of 6 edges that still have free tracks, each in a gcell that an
   SRAM's edge or corner mostly covers, three also beside rail via stacks
   under a strap; detailed routing ends without a marker. Listed in
-  [signoff/pending](signoff/pending) with seven attempts; placing the
+  [signoff/pending](signoff/pending) with eight attempts; placing the
   SRAMs so that their edges lie just past a gcell boundary (`closure-11`)
-  moved the crowding beside the keep-out, and the next run adds soft
-  blockages there.
+  moved the crowding into the 40 um channel between the context SRAMs and
+  the keep-out, which soft blockages (`closure-12`) did not relieve. The
+  next step is a wider channel there.
 - Two mutants are not shown at the pins, for the reasons given in the
   verification guide, section Mutants.
 - The droop monitor's Liberty has no arc from `enable` to `count`, while its
