@@ -243,6 +243,37 @@ proc clear_of_straps {x width {direction both}} {
   error "floorplan: no position near $x keeps the rails clear of the straps"
 }
 
+# Move a macro's base y by whole rows so that the gcells that its bottom
+# and top edges cross keep the most of their height free. bottoms and tops
+# are the edges' heights above the base; direction down moves it down only.
+proc gcell_fit {y bottoms tops {direction both}} {
+  global gcell_size gcell_fit_rows row_height
+  set best_y $y
+  set best_free -1.0
+  for {set step 0} {$step <= $gcell_fit_rows} {incr step} {
+    set candidates [list [expr {$y - $step * $row_height}]]
+    if {$direction eq "both"} {
+      lappend candidates [expr {$y + $step * $row_height}]
+    }
+    foreach candidate [lsort -unique $candidates] {
+      set free $gcell_size
+      foreach edge $bottoms {
+        set free [expr {min($free, fmod($candidate + $edge, $gcell_size))}]
+      }
+      foreach edge $tops {
+        set offset [expr {fmod($candidate + $edge, $gcell_size)}]
+        set free [expr {min($free, $offset == 0.0 ? $gcell_size : $gcell_size - $offset)}]
+      }
+      if {$free > $best_free + 1e-6} {
+        set best_free $free
+        set best_y $candidate
+      }
+    }
+  }
+  puts [format "floorplan: base %.2f moved to %.2f, %.2f um of each edge gcell free" $y $best_y $best_free]
+  return $best_y
+}
+
 # Fence the monitor into the north-east keep-out, its pins facing the core
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $monitor_master} {
@@ -257,11 +288,29 @@ create_blockage -region [list $keepout_x $keepout_y $core_x1 $core_y1]
 # Stack the context SRAMs in the north band, facing the reload channel
 set ctx_a [find_macro $block *u_ctx_store/u_ram_a/u_ram]
 set ctx_b [find_macro $block *u_ctx_store/u_ram_b/u_ram]
-set ctx_x [clear_of_straps [expr {$keepout_x - $macro_channel - [width_of $ctx_a]}] [width_of $ctx_a] west]
+set ctx_x [clear_of_straps [expr {$keepout_x - $keepout_channel - [width_of $ctx_a]}] [width_of $ctx_a] west]
 set ctx_a_y [expr {$core_y1 - [height_of $ctx_a]}]
 set ctx_b_y [expr {$ctx_a_y - $reload_channel - [height_of $ctx_b]}]
+set ctx_b_y [gcell_fit $ctx_b_y [list 0.0] [list [height_of $ctx_b]] down]
 place_fixed $ctx_a $ctx_x $ctx_a_y R0
 place_fixed $ctx_b $ctx_x $ctx_b_y MX
+
+# Keep the global placer's logic out of the channel between the context
+# SRAMs and the keep-out, and out of the corner south-west of the keep-out,
+# where the monitor's nets, the context read data and the nets that pass the
+# keep-out meet. The blockages are soft: legalization and repairs may still
+# use them.
+set ctx_right [expr {$ctx_x + [width_of $ctx_a]}]
+set dbu_fp [$block getDbUnitsPerMicron]
+foreach box [list \
+    [list $ctx_right $ctx_b_y $keepout_x $core_y1] \
+    [list $ctx_right [expr {$keepout_y - $monitor_corner_band}] \
+        [expr {$keepout_x + $monitor_corner_band}] $keepout_y]] {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu_fp)}] [expr {round($y0 * $dbu_fp)}] \
+      [expr {round($x1 * $dbu_fp)}] [expr {round($y1 * $dbu_fp)}]]
+  $blockage setSoft
+}
 
 # Return the middle height of the pads of a port
 proc port_pad_middle {block port} {
@@ -303,6 +352,11 @@ foreach port {0 1 2 3} {
   set bottom [expr {min($bottom, $top_limit - $pair_height)}]
   set bottom [expr {max($bottom, $core_y + $south_band)}]
   set bottom [expr {floor($bottom / $row_height) * $row_height}]
+  set bottom [gcell_fit $bottom [list 0.0 [expr {$sram_height + $buffer_channel}]] \
+      [list $sram_height $pair_height]]
+  if {$bottom + $pair_height > $top_limit || $bottom < $core_y + $south_band - $gcell_fit_rows * $row_height} {
+    error "floorplan: the buffer pair of port $port left its band when fitted to the gcells"
+  }
   place_fixed $lower $x $bottom MX
   place_fixed $upper $x [expr {$bottom + $sram_height + $buffer_channel}] R0
   set pair_bottom($port) $bottom
@@ -317,7 +371,8 @@ foreach {upper_port lower_port} {0 1 2 3} {
 set table [find_macro $block *u_fwd_table/u_ram/u_ram]
 set table_x [expr {($core_x + $core_x1 - [width_of $table]) / 2.0}]
 set table_x [clear_of_straps [expr {floor($table_x / $site_width) * $site_width}] [width_of $table]]
-place_fixed $table $table_x [expr {$core_y + $south_band}] MX
+set table_y [gcell_fit [expr {$core_y + $south_band}] [list 0.0] [list [height_of $table]]]
+place_fixed $table $table_x $table_y MX
 
 # Check the channels between macros
 set macros {}

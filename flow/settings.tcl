@@ -104,8 +104,19 @@ set monitor_channel_margin 0.6
 set monitor_pin_strip 1.0
 set monitor_master droop_monitor
 set macro_channel 40.0
+set keepout_channel 60.0
 set reload_channel 60.0
-set buffer_channel 100.0
+set buffer_channel 104.42
+# Global routing cells are 7.2 um squares from the die's origin, as the
+# router's congestion reports show. An SRAM edge that lies most of a gcell
+# past a gcell boundary leaves that gcell counted whole but nearly closed.
+# The SRAM heights are 118.78 um, 3.58 um past a multiple of 7.2, and the
+# pair channel of 104.42 um is 3.58 um short of one, so both SRAMs of a pair
+# sit alike against the gcells; each SRAM is then moved by whole rows,
+# at most gcell_fit_rows, to leave the most of its edge gcells free.
+set gcell_size 7.2
+set gcell_fit_rows 6
+set monitor_corner_band 40.0
 set mac_band 120.0
 set south_band 200.0
 set ring_clearance 100.0
