@@ -60,6 +60,7 @@ closure-9   trial         ECO           +0.06  0.00      +0.13  0         0    -
 closure-10  trial         ECO           +0.07  0.00      +0.13  0         0    3.00      87,090
 closure-11  trial         ECO           +0.33  0.00      +0.13  15        0    3.02      87,090
 closure-12  trial         ECO           +0.02  0.00      +0.13  10        0    3.01      87,090
+closure-13  37c9ff4       ECO           +0.26  0.00      +0.14  0         0    3.01      87,090
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -110,7 +111,9 @@ and ``closure-10`` also with a whole global route after the macro-edge
 diodes; both were rejected (``closure.rst``), and ``closure-9``'s area was
 not kept. ``closure-11`` moved the SRAMs by whole rows so that their edges
 lie just past gcell boundaries, and ``closure-12`` added soft blockages
-beside the keep-out; both were rejected too.
+beside the keep-out; both were rejected too. ``closure-13`` added a
+60 um channel between the context SRAMs and the keep-out to ``closure-12``
+and became the flow of commit ``37c9ff4``.
 
 Records
 -------

@@ -117,6 +117,7 @@ run             change                                               overflow
 ``closure-10``  as ``closure-9``, whole route after diodes (trial)   0
 ``closure-11``  SRAMs moved to fit the gcells (trial)                15
 ``closure-12``  ``closure-11`` and soft blockages (trial)            10
+``closure-13``  ``closure-12`` and a 60 um channel at the keep-out    0
 ==============  ===================================================  ========
 
 Region adjustments lower a region's capacity further rather than restoring
@@ -215,6 +216,26 @@ field mode. The trial was rejected, since it has more overflow than
 floorplan's macro channel, is the cause that these trials leave, and a
 wider channel beside the keep-out moves the context SRAMs, which is a
 floorplan change for a later layout run.
+
+``closure-13`` widened that channel to 60 um (``keepout_channel``), which
+moved the context SRAMs 20 um west, and kept the gcell fit and the soft
+blockages of ``closure-12``. Global routing ended with no overflow after
+the first route and after the hold repair, and with 1 track before
+detailed routing, after the diodes, on one edge beside the rail via stacks
+under the TopMetal1 strap at x 2,125.26 um (x 2,124.0 to 2,131.2 um, y
+1,886.4 to 1,893.6 um, 15 wires on a capacity of 14). Detailed routing took
+30 s and ended without a marker, and the ECO reached +0.26 ns of setup and
++0.14 ns of hold in the field mode and +0.04 ns of setup in capture on the
+flow's extraction, against +0.06, +0.13 and +0.01 ns on ``final-6``. The
+three changes became the flow of commit ``37c9ff4``.
+
+======================  ==============  ==============  ==============
+overflow, tracks        ``closure-11``  ``closure-12``  ``closure-13``
+======================  ==============  ==============  ==============
+first global route      15              10              0
+after hold repair       10              10              0
+before detailed route   39              4               1
+======================  ==============  ==============  ==============
 
 Clock trunk rule
 ----------------
