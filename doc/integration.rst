@@ -103,7 +103,7 @@ that the keep-out holds no cell, no fill and no wire of another net. It
 reads ``KEEPOUT_DEF`` and ``KEEPOUT_GDS`` (by default ``final.def`` and
 ``final.gds`` in ``FLOW_DIR``) and never builds them. The routing stage
 closes the keep-out on Metal1 to Metal5 but for one channel of one layer
-for each of the monitor's signal pins, and on layout run ``final-6`` every
+for each of the monitor's signal pins, and on layout run ``final-7`` every
 rule passes. On layout run ``final-2``, built before those routing
 blockages, 38 nets of other cells routed through the 50 um band west and
 south of the monitor. The run record *Droop monitor keep-out* gives both.

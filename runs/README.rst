@@ -61,6 +61,7 @@ closure-10  trial         ECO           +0.07  0.00      +0.13  0         0    3
 closure-11  trial         ECO           +0.33  0.00      +0.13  15        0    3.02      87,090
 closure-12  trial         ECO           +0.02  0.00      +0.13  10        0    3.01      87,090
 closure-13  37c9ff4       ECO           +0.26  0.00      +0.14  0         0    3.01      87,090
+final-7     37c9ff4       ECO           +0.26  0.00      +0.14  0         0    3.01      87,090
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -113,7 +114,10 @@ not kept. ``closure-11`` moved the SRAMs by whole rows so that their edges
 lie just past gcell boundaries, and ``closure-12`` added soft blockages
 beside the keep-out; both were rejected too. ``closure-13`` added a
 60 um channel between the context SRAMs and the keep-out to ``closure-12``
-and became the flow of commit ``37c9ff4``.
+and became the flow of commit ``37c9ff4``. ``final-7`` is the layout that
+``make signoff`` built from a clean checkout of ``37c9ff4``, with the
+figures of ``closure-13``; sign-off run ``signoff-7`` judged it
+(``signoff_closure.rst``).
 
 Records
 -------

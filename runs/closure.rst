@@ -334,25 +334,32 @@ every own check passing. ``make signoff`` from a clean checkout of
 whose final DEF equals that of ``final-5`` byte for byte, and sign-off run
 ``signoff-6`` judged it with ``--record``: ``SIGNOFF PASS`` with 28 checks
 and every own check passing, described in the run record *Sign-off of the
-closed layout*. Global routing still leaves 6 tracks of overflow before
-detailed routing, one on each of 6 edges with free tracks, and detailed
-routing ends without a marker.
+closed layout*. Global routing still left 6 tracks of overflow before
+detailed routing there, one on each of 6 edges with free tracks.
 
-=========================  =============  ===============  ===============
-figure                     ``signoff-2``  ``signoff-3``    ``signoff-6``
-=========================  =============  ===============  ===============
-setup, worst mode          +0.263 ns      +0.106 ns        +0.105 ns
-hold, worst mode           +0.120 ns      +0.101 ns        +0.099 ns
-DRC markers                78             5 (track fill)   0
-power at ``workload``      76.50 mW       76.86 mW         76.87 mW
-IR drop, worst rail        0.340%         0.365%           0.366%
-wire length                8.52 m         8.47 m           8.45 m
-utilization                57.3%          57.4%            57.4%
-overflow before droute     185            43               6
-foreign nets in keep-out   38 (final-2)   1                0
-=========================  =============  ===============  ===============
+``make signoff`` from a clean checkout of ``37c9ff4``, with the floorplan of
+``closure-13``, built ``final-7``, which repeats ``closure-13``'s overflow
+(0 after the first route and the hold repair, 1 before detailed routing),
+and sign-off run ``signoff-7`` judged it with ``--record``: ``SIGNOFF PASS``
+with 28 checks and every own check passing.
+
+=========================  =============  ===============  ===============  ===============
+figure                     ``signoff-2``  ``signoff-3``    ``signoff-6``    ``signoff-7``
+=========================  =============  ===============  ===============  ===============
+setup, worst mode          +0.263 ns      +0.106 ns        +0.105 ns        +0.052 ns
+hold, worst mode           +0.120 ns      +0.101 ns        +0.099 ns        +0.107 ns
+DRC markers                78             5 (track fill)   0                0
+power at ``workload``      76.50 mW       76.86 mW         76.87 mW         76.23 mW
+IR drop, worst rail        0.340%         0.365%           0.366%           0.375%
+wire length                8.52 m         8.47 m           8.45 m           8.45 m
+utilization                57.3%          57.4%            57.4%            57.2%
+overflow before droute     185            43               6                1
+foreign nets in keep-out   38 (final-2)   1                0                0
+=========================  =============  ===============  ===============  ===============
 
 Timing stayed positive in every mode at both corners through the changes,
-with 0.105 ns of setup at the slow corner in the field mode (the forwarding
-table's SRAM read) and 0.099 ns of hold at the fast corner (scan inputs) on
-``signoff-6``.
+with 0.052 ns of setup at the slow corner in the field and capture modes (a
+read of the counter registers in the register bank) and 0.107 ns of hold at
+the fast corner (scan inputs) on ``signoff-7``. The floorplan of
+``final-7`` halved the setup margin of ``final-6`` (0.105 ns) while it took
+the overflow from 6 tracks to 1.

@@ -76,16 +76,16 @@ The routing stage now closes the keep-out on Metal1 to Metal5 with 74
 routing blockages and leaves one channel of one routing layer for each of
 the monitor's 16 signal pins (*Beguinet-IEC droop monitor*, section
 Keep-out). The check ran within ``make signoff`` from a clean checkout of
-commit ``95d1c3d``, on layout run ``final-6`` (its ``final.def`` and
-``final.gds``), in 24 s, and passed every rule:
+commit ``37c9ff4``, on layout run ``final-7`` (its ``final.def`` and
+``final.gds``), in 34 s, and passed every rule:
 
 =====================================================  ========  =======================================
 rule                                                   result    found
 =====================================================  ========  =======================================
 keep-out and monitor placed as the floorplan states    PASS      one placement blockage, the keep-out
 \(a) VDD and VSS joined to the core grid inside it     PASS      3 TopVia2 joins on each of the 4 stripes
-\(b) no cell over the keep-out                         PASS      0 of 317,265 placed cells
-\(c) no fill in the keep-out                           PASS      0 DEF fill shapes; 113 drawn metal
+\(b) no cell over the keep-out                         PASS      0 of 317,125 placed cells
+\(c) no fill in the keep-out                           PASS      0 DEF fill shapes; 139 drawn metal
                                                                  shapes of the top cell, all on DEF wires
 \(d) no wire of another net in the keep-out            PASS      blockages on Metal1 to Metal5; only the
                                                                  monitor's own nets inside
@@ -95,14 +95,17 @@ keep-out and monitor placed as the floorplan states    PASS      one placement b
 
    keepout check: (d) routing blockages over the keep-out: Metal1, Metal2, Metal3, Metal4, Metal5
    PASS: (d) no wire of another net in the keep-out
-   keepout check: 23.8 s
+   keepout check: 33.6 s
    keepout check: PASS
 
 Each of the 13 nets of the monitor's south pins enters the keep-out in its
-channel as a Metal4 wire, a via and a short Metal3 piece (3 shapes), and
-each of the 3 nets of its west pins has 2 shapes there. The runs on the way
-to this layout are in the run record *Closure of the sign-off misses*,
-section Monitor keep-out.
+channel, with 5 shapes there, and
+each of the 3 nets of its west pins has 2 shapes there. The same check
+passed on ``final-6`` (commit ``95d1c3d``), with 3 shapes for each south
+pin. The soft placement blockages of the floorplan of ``37c9ff4`` lie
+outside the keep-out and do not count as its placement blockage. The runs
+on the way to this layout are in the run record *Closure of the sign-off
+misses*, section Monitor keep-out.
 
 Planted faults
 --------------

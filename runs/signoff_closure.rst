@@ -1,6 +1,113 @@
 Sign-off of the closed layout
 =============================
 
+``make signoff THREADS=8 SIGNOFF_CORES=12`` was run from a clean checkout of
+commit ``37c9ff4``, while a CI run and then the stricter antenna deck on 4
+threads shared the machine's 15 cores. The flow built layout run
+``final-7`` (synthesis to the filled GDS with seal ring, and the views) in
+14 minutes, and sign-off run ``signoff-7`` judged it as a whole run with
+``--record`` on 12 cores in 66 minutes; the own checks ran on its results
+afterwards, and the target ended with status 0. ``final-7`` has the
+floorplan of commit ``37c9ff4``: the SRAMs' edges fitted to the global
+router's gcells, a 60 um channel between the context SRAMs and the
+keep-out, and soft blockages in it (run record *Closure of the sign-off
+misses*, section Global routing overflow).
+
+Verdict
+-------
+
+::
+
+    PASS  routing      6 of 6 items passed, 2078 s
+    PASS  drc          3 of 3 items passed, 2767 s
+    PASS  mutants      2 of 2 items passed, 3483 s
+    PASS  gatesim      24 of 24 items passed, 3764 s
+    PASS  lvs          26 of 26 items passed, 3972 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS beguinet: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The ``lock`` check is not applicable in a clean checkout outside the
+project's work area, where the locked limits are not found; it passes in
+the release runs, made in the work area.
+
+=======================  ========  ===================================================
+check                    verdict   figures
+=======================  ========  ===================================================
+design, size             pass      87,058 cells, 22,966 registers
+bench                    pass      17 of 17 items, latency 36 cycles on every frame
+coverage                 pass      99.66% of lines, 99.16% of branches
+mutants                  pass      29 of 30 over all modules, 18 of 20 in control logic
+gatesim                  pass      24 of 24 items on the synthesized and final netlists
+equiv, rtl               pass      6 of 6 and 6 of 6 items
+structure, crossings     pass      7 of 7 and 19 of 19 items
+placement, macros        pass      57.19% utilization, 19 of 19 items
+grid, routing, antenna   pass      no open, short or router marker, 8.45 m of wire
+parasitics, corners      pass      3 of 3 and 15 of 15 items
+slack                    pass      setup +0.052 ns, hold +0.107 ns, every mode and corner
+clocks, sdc              pass      18 of 18 and 31 of 31 items
+constrained, exceptions  pass      26 of 26 and 3 of 3 items
+electrical               pass      28 of 28 items
+power                    pass      76.23 mW at the ``workload`` run, 35.35 mW in clocks
+ir                       pass      0.375% (4.50 mV) on VSS, 0.364% (4.37 mV) on VDD
+drc                      pass      591 rules and density, no marker
+lvs                      pass      26 of 26 items
+goals                    pass      die 9,231,875 um2 against at most 9,232,000
+=======================  ========  ===================================================
+
+Worst paths
+-----------
+
+Each line gives the worst setup path at the slow corner and the worst hold
+path at the fast corner of a mode, from the ``slack`` items of ``signoff-7``.
+Instance names are below ``u_core``.
+
+========  =====  ========  ==================================================================
+mode      check  slack ns  path
+========  =====  ========  ==================================================================
+func      setup  +0.052    ``u_regs/read_addr_q[2]`` to ``u_regs/counter_rdata_q[22]``
+func      hold   +0.107    ``u_mac1/u_tx_fifo/g_sync[2].u_sync_wr_ptr/stage2_q`` to
+                           ``u_mac1/u_tx_fifo/rd_bin_q[3]`` (SCD)
+shift     setup  +2.907    ``rst_n`` to ``u_regs/rsp_rdata_q[2]``
+shift     hold   +0.107    as in func
+capture   setup  +0.052    as in func
+capture   hold   +0.107    as in func
+========  =====  ========  ==================================================================
+
+The field-mode setup path moved from the forwarding table's SRAM read
+(+0.105 ns on ``signoff-6``) to the register bank's read of a counter
+register under the new placement, and the capture-mode setup path is the
+same path. Every worst hold path is a scan input beside a
+neighbouring flop, which the hold repair buffers to its margin.
+
+Own checks
+----------
+
+======================  ======  =====================================================
+check                   result  figures
+======================  ======  =====================================================
+clock report            pass    every tree within 3.5 ns of insertion, 0.6 ns of skew
+trunk check             pass    309 trunk nets, 6,125 segments, no failure
+supply EM               pass    worst wire 29.0% of the halved LEF limit, against 70%
+IR drop report          pass    0.455% on VDD and 0.469% on VSS at 1.25 times peak
+keep-out check          pass    supplies joined, no cell, fill or wire of another net
+pad plan                pass    60 pads, every pad ring rule kept
+scan shift              pass    chains of 5,742, 5,742, 5,741 and 5,741 flops
+four-state reset        pass    no control output unknown
+antenna, stricter deck  pass    0 markers on the GDS of ``final-7``
+======================  ======  =====================================================
+
+The stricter antenna deck (the commands of ``make antenna-strict``, run by
+hand on the GDS of the clean checkout's build while sign-off ran) took 83
+minutes on 4 threads and found no marker, so no ratio above the 200 of the
+rule, nor above the 220 that may stand, had to be repaired. The reports
+``em_report.rst``, ``ir_report.rst``,
+``ir_drop_map.png`` and ``pad_plan.rst`` were written by this run, the pad
+plan again with the layout run's name.
+
+Run ``signoff-6`` on ``final-6`` and release 1.1
+------------------------------------------------
+
 ``make signoff THREADS=8 SIGNOFF_CORES=10`` was run from a clean checkout of
 commit ``95d1c3d``, while a CI run and then the stricter antenna deck on 4
 threads shared the machine's 15 cores. The flow built
@@ -13,7 +120,7 @@ checkout of ``e3b702b``) byte for byte (sha256 ``f4f1c4b648afb975``), and
 ``runs/signoff.csv`` was written again with the same figures.
 
 Verdict
--------
+~~~~~~~
 
 ::
 
@@ -55,7 +162,7 @@ goals                    pass      die 9,231,875 um2 against at most 9,232,000
 =======================  ========  ===================================================
 
 Worst paths
------------
+~~~~~~~~~~~
 
 Each line gives the worst setup path at the slow corner and the worst hold
 path at the fast corner of a mode, from the ``slack`` items of ``signoff-6``.
@@ -79,7 +186,7 @@ from the offload array to the frame buffer's pipeline into the crossbar
 beside a neighbouring flop, which the hold repair buffers to its margin.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ======================  ======  =====================================================
 check                   result  figures
@@ -108,7 +215,7 @@ Metal1 to Metal5 but for one channel of one layer for each monitor pin
 layout run's name.
 
 Release 1.1
------------
+~~~~~~~~~~~
 
 ``signoff run --release`` refuses ``--record`` in the same run, so the
 release took a whole run of its own. Run ``release-2`` judged the files of
@@ -127,7 +234,7 @@ machine:
     SIGNOFF PASS beguinet: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Earlier run: ``signoff-3`` and release 1.0
-------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` was run from a clean checkout of commit ``3931bb9`` on 8
 threads. The flow built layout run ``final-3`` (synthesis to the filled GDS
@@ -136,7 +243,7 @@ whole run with ``--record`` on 14 cores, in 88 minutes. The own checks ran on
 its results afterwards.
 
 Verdict
-~~~~~~~
+^^^^^^^
 
 ``signoff-3`` ended in ``SIGNOFF FAIL`` with 28 checks passed. The only
 failing check was ``drc``, with five markers on Metal2:
@@ -199,7 +306,7 @@ goals                    pass      die 9,231,875 um2 against at most 9,232,000
 =======================  ========  ===================================================
 
 Worst paths
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Each line gives the worst setup path at the slow corner and the worst hold
 path at the fast corner of a mode, from the ``slack`` items of ``signoff-3``.
@@ -221,7 +328,7 @@ path is a scan input beside a neighbouring flop, which the hold repair
 buffers to its margin.
 
 Own checks
-~~~~~~~~~~
+^^^^^^^^^^
 
 ======================  ======  =====================================================
 check                   result  figures
@@ -259,7 +366,7 @@ scan stitch of one synchronizer and in the fill, and the deck was not run
 on it again.
 
 Release
-~~~~~~~
+^^^^^^^
 
 ``signoff run --release`` refuses ``--record`` in the same run, so the
 release took a whole run of its own after the recording one. Run

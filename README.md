@@ -11,16 +11,16 @@ and fill.
 
 <img src="runs/beguinet_routed.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of layout run `final-6`: pad ring, the
+The picture shows the routed chip of layout run `final-7`: pad ring, the
 eight frame buffer SRAMs beside the port MACs, the two context SRAMs in the
 north band, the droop monitor in the north-east keep-out, and the routing
 over the core.
 
 ## Targets and results
 
-Layout figures come from run `final-6`, which `make signoff` built from a
-clean checkout of commit `95d1c3d` (RTL frozen at commit `dff4a01`), and
-sign-off figures from the whole run `signoff-6` on it, which also wrote
+Layout figures come from run `final-7`, which `make signoff` built from a
+clean checkout of commit `37c9ff4` (RTL frozen at commit `dff4a01`), and
+sign-off figures from the whole run `signoff-7` on it, which also wrote
 [runs/signoff.csv](runs/signoff.csv) and the IR, EM and pad plan reports of
 `runs/`. Run names refer to
 [runs/README.rst](runs/README.rst), and the run is described in
@@ -28,69 +28,75 @@ sign-off figures from the whole run `signoff-6` on it, which also wrote
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.105 ns in the field mode (forwarding table SRAM read), +0.306 ns in capture, +2.912 ns in shift | signoff-6 |
-| hold, every mode, both corners | no negative slack | +0.099 ns at the fast corner | signoff-6 |
+| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.052 ns in the field and capture modes (a read of the counter registers), +2.907 ns in shift | signoff-7 |
+| hold, every mode, both corners | no negative slack | +0.107 ns at the fast corner | signoff-7 |
 | frames delivered intact, all ports at line rate | 100% | 100% | bench `workload` |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | bench `workload`, `mixed` |
-| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 87,058 by the sign-off size check, which passes (83,445 logic cells) | signoff-6 |
+| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 87,058 by the sign-off size check, which passes (83,445 logic cells) | signoff-7 |
 | array cells | 8 to 16 | 8 | |
-| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | 3.038 x 3.038 mm (9,231,875 um2), core 2.297 x 2.298 mm (5.280 mm2), 60 pads, seal ring, fill | final-6 |
-| utilization | 53% at the start | 57.4% of the core with cells, taps and macros | signoff-6 |
-| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | final-6, own checks |
-| clock insertion and skew | 3.5 ns and 0.6 ns per domain | every tree within both limits, every mode | final-6, own clock report |
-| clock trunks | twice minimum width and spacing | 392 trunk nets on the rule, no tapered segment away from pins | final-6, own trunk check |
-| global routing | no overflow before detailed routing | 6 tracks, one on each of 6 edges with free tracks, at SRAM corners and edges (missed) | final-6 |
-| routing | no open, short or marker | no marker, no open or short; 8.45 m of wire on Metal1 to Metal5 | signoff-6 |
-| DRC and LVS | clean | clean: no marker of 591 rules and density, LVS 26 of 26 | signoff-6 |
-| fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 48.7 to 55.3% over the die, every window at 35% or more; no density marker in sign-off | final-6, own density report and signoff-6 |
-| monitor keep-out | no cell, fill or foreign wire | supplies joined inside; no cell, fill or wire of another net | final-6, own keep-out check |
-| power at the `workload` run | measured | 76.9 mW (36.3 mW in the clock network) | signoff-6 |
-| static IR drop at 1.25 times peak | 2% per rail | 0.448% on VDD, 0.457% on VSS | signoff-6, own IR report |
-| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 35.6% (Metal1 rail), worst via 9.3% | signoff-6, own EM report |
-| coverage | 90% of lines and branches | 99.66% of lines, 99.16% of branches | signoff-6 |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-6 |
-| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | signoff-6 |
-| four-state reset | no control output unknown after reset | none unknown | final-6, own checks |
+| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | 3.038 x 3.038 mm (9,231,875 um2), core 2.297 x 2.298 mm (5.280 mm2), 60 pads, seal ring, fill | final-7 |
+| utilization | 53% at the start | 57.2% of the core with cells, taps and macros | signoff-7 |
+| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | final-7, own checks |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | every tree within both limits, every mode | final-7, own clock report |
+| clock trunks | twice minimum width and spacing | 309 trunk nets on the rule, no tapered segment away from pins | final-7, own trunk check |
+| global routing | no overflow before detailed routing | none after global routing and after the hold repair; 1 track on one edge with free tracks after the macro-edge diodes, before detailed routing (missed) | final-7 |
+| routing | no open, short or marker | no marker, no open or short; 8.45 m of wire on Metal1 to Metal5 | signoff-7 |
+| DRC and LVS | clean | clean: no marker of 591 rules and density, LVS 26 of 26 | signoff-7 |
+| fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 48.9 to 55.3% over the die, every window at 35% or more; no density marker in sign-off | final-7, own density report and signoff-7 |
+| monitor keep-out | no cell, fill or foreign wire | supplies joined inside; no cell, fill or wire of another net | final-7, own keep-out check |
+| power at the `workload` run | measured | 76.2 mW (35.3 mW in the clock network) | signoff-7 |
+| static IR drop at 1.25 times peak | 2% per rail | 0.455% on VDD, 0.469% on VSS | signoff-7, own IR report |
+| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 29.0% (Metal1 rail), worst via 9.2% | signoff-7, own EM report |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.16% of branches | signoff-7 |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-7 |
+| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | signoff-7 |
+| four-state reset | no control output unknown after reset | none unknown | final-7, own checks |
 
 ## Status
 
 The chip is **signed off**: `make signoff` from a clean checkout of
-`95d1c3d` built layout run `final-6` and ended with status 0, its whole
-sign-off run `signoff-6` (with `--record`) in `SIGNOFF PASS` with 28 checks
+`37c9ff4` built layout run `final-7` and ended with status 0, its whole
+sign-off run `signoff-7` (with `--record`) in `SIGNOFF PASS` with 28 checks
 passed, and every own check passing (clock report, trunk check, EM, IR,
 keep-out, pad plan, scan shift, four-state reset). Timing is met in every
 mode at both corners on sign-off's own extraction. The run is described in
 [runs/signoff_closure.rst](runs/signoff_closure.rst), and what the closure
 changed and why in [runs/closure.rst](runs/closure.rst). The `lock` check
 is not applicable in a clean checkout outside the work area, where the
-locked limits are not found; it passes in release run `release-2`, made in
-the work area. `final-6` repeats `final-5` (a clean checkout of `e3b702b`,
-the last commit that changed the flow) byte for byte in its final DEF, and
-that run's sign-off also ended in `SIGNOFF PASS`.
+locked limits are not found; it passes in the release runs, made in the
+work area.
+
+`final-7` differs from `final-6`, the layout of release 1.1, in its
+floorplan: the SRAMs' edges are fitted to the global router's gcells, the
+channel between the context SRAMs and the keep-out is 60 um wide, and soft
+blockages keep the placer out of it. That took global routing overflow
+from 2, 3 and 6 tracks (after the first route, after the hold repair and
+before detailed routing) to 0, 0 and 1, and the worst setup slack from
++0.105 ns to +0.052 ns, now on a read of the counter registers in the
+register bank. `final-6` (from `95d1c3d`) also passed `make signoff`
+(`signoff-6`) and its release run.
 
 Closed since release 1.0: the own keep-out check (the routing stage now
 closes the monitor's keep-out but for one single-layer channel per pin),
 `make signoff` from a clean checkout after the fill fix, global routing
-overflow from 43 to 6 tracks, the kit's antenna deck made stricter at
-macro edges run on the final GDS (the commands of `make antenna-strict` on
-the GDS of `final-6`: 0 markers, 83 minutes on 4 threads), and the wrong
-first SPI read with random start values, which was traced to the bench: the reset input and the SPI
-clock domain's reset had no falling edge in simulation. The bench now gives
-them one, and CI runs every bench test with random start values in every
-register of the chip (`make random-init`; see the verification guide,
-section Random start state).
+overflow from 43 to 1 track, the kit's antenna deck made stricter at macro
+edges run on the final GDS (the commands of `make antenna-strict` on the
+GDS of `final-7`: 0 markers, 83 minutes on 4 threads), and the wrong first SPI read with
+random start values, which was traced to the bench: the reset input and
+the SPI clock domain's reset had no falling edge in simulation. The bench
+now gives them one, and CI runs every bench test with random start values
+in every register of the chip (`make random-init`; see the verification
+guide, section Random start state).
 
 Open:
 
-- Global routing leaves 6 tracks of overflow before detailed routing, one
-  on each of 6 edges that still have free tracks, each in a gcell that an
-  SRAM's edge or corner mostly covers, three also beside rail via stacks
-  under a strap; detailed routing ends without a marker. Listed in
-  [signoff/pending](signoff/pending) with eight attempts; placing the
-  SRAMs so that their edges lie just past a gcell boundary (`closure-11`)
-  moved the crowding into the 40 um channel between the context SRAMs and
-  the keep-out, which soft blockages (`closure-12`) did not relieve. The
-  next step is a wider channel there.
+- Global routing leaves 1 track of overflow before detailed routing, on
+  one edge that still has free tracks, beside the rail via stacks under a
+  TopMetal1 strap, after the macro-edge diodes; after global routing and
+  after the hold repair it has none. Detailed routing ends without a
+  marker. Listed in [signoff/pending](signoff/pending) with its attempts.
+- No release run (`signoff run --release`) has judged `final-7` yet;
+  release 1.1 is `final-6`, judged by `release-2`.
 - Two mutants are not shown at the pins, for the reasons given in the
   verification guide, section Mutants.
 - The droop monitor's Liberty has no arc from `enable` to `count`, while its
@@ -106,13 +112,11 @@ locked 9,232,000) and the core 2,297.28 x 2,298.24 um (5.280 mm2), with
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench, coverage and mutants, the bench with random register start values,
 and the flow to global placement with its checks. The last CI run, at
-commit `c1f5479` from a clean clone with an empty home folder, passed in
-13.2 minutes (794 s), and the coverage check took 99 s of it; the run
-before it, at `b6a032e` with only the system's folders on the path (so that
-pytest came from the system's packages), passed in 810 s. Later commits
-change only documents and records.
-The flow beyond placement, the GDS, the views, the whole sign-off and the
-own checks run with `make signoff`, outside CI.
+commit `37c9ff4` from a clean clone with an empty home folder, passed in
+14.9 minutes (891 s) while `make signoff` shared the machine, and the
+coverage check took 118 s of it; a run at `b6a032e` with only the system's
+folders on the path (so that pytest came from the system's packages)
+passed in 810 s. Later commits change only documents and records.
 
 The sign-off size check counts 87,058 cells, nearly three times the planned
 32,000 but within the size check of the locked limits. The design holds
@@ -145,7 +149,7 @@ It runs the model's unit tests, checks that the generated bench cases are up
 to date, runs the sign-off command on the design, the bench, its coverage and
 its mutants, and takes the chip through synthesis, floorplan, power grid and
 global placement with the floorplan, placed-design, equivalence and early
-constraint checks. It took 794 s in the last CI run.
+constraint checks. It took 891 s in the last CI run.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
@@ -159,15 +163,16 @@ what it needs first:
 | `make scan-shift reset-xcheck` | scan shift through every chain, and the four-state reset check |
 | `make em-check em-report ir-report` | supply current density and the IR drop at 1.25 times peak, from sign-off's IR files of the same run and DEF |
 | `make keepout-check pad-plan` | the monitor's supply joins and keep-out, and the pad plan with the pad ring's rules |
-| `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (83 minutes on 4 threads on the GDS of `final-6`) |
+| `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (83 minutes on 4 threads on the GDS of `final-7`) |
 | `make signoff` | everything above from a clean checkout, the whole sign-off with `--record`, and then the own checks |
 
 Each own check has a `-bad` target that shows it failing on a planted
-fault. In `make signoff` of run `final-6` the flow took 6 minutes to the
-final database on 8 threads, the GDS and views another 8, and the whole
-sign-off 70 minutes on 10 cores, while a CI run and then the stricter
+fault. In `make signoff` of run `final-7` the flow took 5 minutes to the
+final database on 8 threads, the GDS and views another 9, and the whole
+sign-off 66 minutes on 12 cores, while a CI run and then the stricter
 antenna deck on 4 threads shared the 15 cores; earlier runs on a more
-crowded machine took two to three times as long. Build outputs go to `build/flow` (set `FLOW_DIR` for another copy).
+crowded machine took two to three times as long. Build outputs go to
+`build/flow` (set `FLOW_DIR` for another copy).
 Set `THREADS=8`: the layout repeats exactly at a fixed thread count, and the
 figures above come from 8.
 
