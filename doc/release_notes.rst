@@ -1,6 +1,50 @@
 Beguinet-IEC release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the RTL frozen at commit ``dff4a01``, with the layout that
+the flow builds from a clean checkout of commit ``37c9ff4`` (layout run
+``final-7``), and the views, reports and records that come with it. The
+release run ``release-3`` signed it off.
+
+What changed since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The floorplan fits the SRAMs' top and bottom edges to the global
+  router's 7.2 um gcells (the buffer pair channel is 104.42 um, and the
+  SRAMs move by whole rows), widens the channel between the context SRAMs
+  and the droop monitor's keep-out from 40 to 60 um, and keeps the placer
+  out of that channel with soft blockages. Global routing overflow fell
+  from 2, 3 and 6 tracks (after the first route, after the hold repair and
+  before detailed routing) to 0, 0 and 1.
+- The worst setup slack fell from +0.105 ns to +0.052 ns, on a read of the
+  counter registers in the register bank; hold is +0.107 ns.
+
+How it was judged
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run from a clean checkout of commit ``37c9ff4``. Its
+whole sign-off run ``signoff-7``, with ``--record``, ended in ``SIGNOFF
+PASS`` with 28 checks passed, every own check passed, and its figures are
+in ``runs/signoff.csv``. The release run ``signoff run --release``
+(``release-3``) then judged the files of that build in the work area, in
+59 minutes on 12 cores, and ended in ``SIGNOFF PASS`` with 30 checks
+passed, the locked limits compared and the record matched on 17 of 17
+figures. The stricter antenna deck found no marker on its GDS.
+
+Known misses
+~~~~~~~~~~~~
+
+- 1 track of global routing overflow is left before detailed routing, on
+  one edge beside the rail via stacks under a TopMetal1 strap; detailed
+  routing ends without a marker.
+- Two mutants are not shown at the pins.
+- The droop monitor's Liberty has no arc from ``enable`` to ``count``.
+- The droop monitor is a black box in the GDS, and its own layout must
+  replace it before tape-out.
+
 Release 1.1
 -----------
 

@@ -105,6 +105,23 @@ rule, nor above the 220 that may stand, had to be repaired. The reports
 ``ir_drop_map.png`` and ``pad_plan.rst`` were written by this run, the pad
 plan again with the layout run's name.
 
+Release 1.2
+-----------
+
+Run ``release-3`` (``signoff run --release``) judged the files of the
+``make signoff`` build of ``final-7`` from the work area at commit
+``ff1eae6``, in 59 minutes on 12 cores:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3121 s
+    PASS  gatesim      24 of 24 items passed, 3450 s
+    PASS  lvs          26 of 26 items passed, 3535 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS beguinet: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Run ``signoff-6`` on ``final-6`` and release 1.1
 ------------------------------------------------
 

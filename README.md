@@ -66,8 +66,8 @@ is not applicable in a clean checkout outside the work area, where the
 locked limits are not found; it passes in the release runs, made in the
 work area.
 
-`final-7` differs from `final-6`, the layout of release 1.1, in its
-floorplan: the SRAMs' edges are fitted to the global router's gcells, the
+`final-7`, the layout of release 1.2, differs from `final-6`, the layout
+of release 1.1, in its floorplan: the SRAMs' edges are fitted to the global router's gcells, the
 channel between the context SRAMs and the keep-out is 60 um wide, and soft
 blockages keep the placer out of it. That took global routing overflow
 from 2, 3 and 6 tracks (after the first route, after the hold repair and
@@ -95,8 +95,6 @@ Open:
   TopMetal1 strap, after the macro-edge diodes; after global routing and
   after the hold repair it has none. Detailed routing ends without a
   marker. Listed in [signoff/pending](signoff/pending) with its attempts.
-- No release run (`signoff run --release`) has judged `final-7` yet;
-  release 1.1 is `final-6`, judged by `release-2`.
 - Two mutants are not shown at the pins, for the reasons given in the
   verification guide, section Mutants.
 - The droop monitor's Liberty has no arc from `enable` to `count`, while its
@@ -123,7 +121,20 @@ The sign-off size check counts 87,058 cells, nearly three times the planned
 about 23,000 registers against the 11,000 that the plan estimated, and every
 register is kept by name ([runs/cell_count.rst](runs/cell_count.rst)).
 
-## Release 1.1
+## Release 1.2
+
+Release 1.2 is the layout that the flow builds from a clean checkout of
+commit `37c9ff4` (layout run `final-7`), with the RTL frozen at `dff4a01`,
+as listed in the release notes
+([doc/release_notes.rst](doc/release_notes.rst)). `signoff run
+signoff/beguinet.toml --release` on the files of that build (run
+`release-3`, 59 minutes on 12 cores, at commit `ff1eae6` in the work area)
+ends in `SIGNOFF PASS` with 30 checks passed, `lock` among them, and the
+record of `signoff-7` matched on 17 of 17 figures. The global routing
+overflow of 1 track is the miss that remains, listed above and in
+[signoff/pending](signoff/pending).
+
+### Release 1.1
 
 Release 1.1 is the layout that the flow builds from a clean checkout of
 commit `95d1c3d` (layout run `final-6`), with the RTL frozen at `dff4a01`,
@@ -132,9 +143,10 @@ as listed in the release notes
 signoff/beguinet.toml --release` on the files of that build (run
 `release-2`, 69 minutes on 10 cores, at commit `7a74a3f` in the work area)
 ends in `SIGNOFF PASS` with 30 checks passed, `lock` among them, and the
-record of `signoff-6` matched on 17 of 17 figures. The global routing
-overflow is the miss that remains, listed above and in
-[signoff/pending](signoff/pending).
+record of `signoff-6` matched on 17 of 17 figures. Its miss was 6 tracks
+of global routing overflow.
+
+### Release 1.0
 
 Release 1.0 (layout run `final-3` with the fill fix of `6af2199`, release
 run `release-1`) is described in the same notes.
