@@ -51,9 +51,23 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      memory[wr_bin_q[ADDR_BITS-1:0]] <= wr_data;
+  // Clock each row only on its own write. Synthesis gates no register
+  // behind the test clock mux, so the REF_CLK rows get their gates here.
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    logic row_write;
+    logic row_clk;
+
+    assign row_write = wr_push && wr_bin_q[ADDR_BITS-1:0] == ADDR_BITS'(row);
+
+    clock_gate u_row_gate (
+      .clk        (wr_clk),
+      .enable     (row_write),
+      .test_enable(1'b0),
+      .gclk       (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      memory[row] <= wr_data;
     end
   end
 

@@ -54,11 +54,16 @@ module crossbar (
     end
   end
 
+  // Load a word only where one passes; egress reads them with xb_valid alone
   always_ff @(posedge clk) begin
-    xb_data  <= data;
-    xb_last  <= last;
-    xb_bytes <= bytes;
-    xb_bad   <= bad;
+    for (int egress = 0; egress < PORTS; egress++) begin
+      if (any[egress]) begin
+        xb_data[egress]  <= data[egress];
+        xb_last[egress]  <= last[egress];
+        xb_bytes[egress] <= bytes[egress];
+        xb_bad[egress]   <= bad[egress];
+      end
+    end
   end
 
 endmodule

@@ -328,7 +328,7 @@ module egress #(
     if (stamp_seen_q && !residence_ready_q) begin
       residence_q <= residence;
     end
-    if (!sum_ready_q) begin
+    if (field_active_q && !sum_ready_q) begin
       field_in_q <= field_in;
       sum_q      <= field_in_q + residence_q;
     end

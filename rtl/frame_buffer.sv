@@ -162,7 +162,7 @@ module frame_buffer #(
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (fb_open && fb_slot == 4'(slot)) begin
           slot_readers_q[slot] <= fb_readers;
-        end else begin
+        end else if (slot_clear[slot] != '0) begin
           slot_readers_q[slot] <= slot_readers_q[slot] & ~slot_clear[slot];
         end
       end
@@ -239,18 +239,23 @@ module frame_buffer #(
     end
   end
 
+  // Load each stage only behind a valid word
   always_ff @(posedge clk) begin
-    pipe_dest_q[0]  <= grant_index;
-    pipe_last_q[0]  <= reader_last[grant_index];
-    pipe_bytes_q[0] <= slot_bytes_q[reader_slot_q[grant_index]];
-    pipe_bad_q[0]   <= slot_bad_q[reader_slot_q[grant_index]];
-    pipe_high_q[0]  <= read_ptr[8];
+    if (read_issue) begin
+      pipe_dest_q[0]  <= grant_index;
+      pipe_last_q[0]  <= reader_last[grant_index];
+      pipe_bytes_q[0] <= slot_bytes_q[reader_slot_q[grant_index]];
+      pipe_bad_q[0]   <= slot_bad_q[reader_slot_q[grant_index]];
+      pipe_high_q[0]  <= read_ptr[8];
+    end
     for (int stage = 1; stage < 3; stage++) begin
-      pipe_dest_q[stage]  <= pipe_dest_q[stage-1];
-      pipe_last_q[stage]  <= pipe_last_q[stage-1];
-      pipe_bytes_q[stage] <= pipe_bytes_q[stage-1];
-      pipe_bad_q[stage]   <= pipe_bad_q[stage-1];
-      pipe_high_q[stage]  <= pipe_high_q[stage-1];
+      if (pipe_valid_q[stage-1]) begin
+        pipe_dest_q[stage]  <= pipe_dest_q[stage-1];
+        pipe_last_q[stage]  <= pipe_last_q[stage-1];
+        pipe_bytes_q[stage] <= pipe_bytes_q[stage-1];
+        pipe_bad_q[stage]   <= pipe_bad_q[stage-1];
+        pipe_high_q[stage]  <= pipe_high_q[stage-1];
+      end
     end
   end
 
@@ -272,9 +277,15 @@ module frame_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    ram_we_q    <= fb_write;
-    ram_addr_q  <= ram_addr;
-    ram_wdata_q <= fb_data;
+    ram_we_q   <= fb_write;
+    ram_addr_q <= ram_addr;
+  end
+
+  // Load the write data only for a write, since the SRAM reads it at no other access
+  always_ff @(posedge clk) begin
+    if (fb_write) begin
+      ram_wdata_q <= fb_data;
+    end
   end
 
   sram_256x32 u_ram_lo (

@@ -45,11 +45,14 @@ module offload_array
       load_valid <= pl_valid;
   end
 
+  // Load the bus only with a beat, because every reader also needs load_valid
   always_ff @(posedge clk) begin
-    load_port  <= pl_port;
-    load_index <= pl_index;
-    load_data  <= pl_data;
-    load_clear <= pl_clear;
+    if (pl_valid) begin
+      load_port  <= pl_port;
+      load_index <= pl_index;
+      load_data  <= pl_data;
+      load_clear <= pl_clear;
+    end
   end
 
   // Schedule the steps

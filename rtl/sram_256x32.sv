@@ -13,6 +13,7 @@ module sram_256x32 (
 
   logic [31:0] dout;
   logic        read_q;
+  logic        read_clk;
   logic [31:0] rdata_q;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_ram (
@@ -42,11 +43,17 @@ module sram_256x32 (
 
   // Load the output register after a read. In test mode it loads zero on
   // every edge instead, so that the macro output cannot put an unknown value
-  // on a scan chain and the register keeps its clock for capture.
-  always_ff @(posedge clk) begin
-    if (read_q || test_mode) begin
-      rdata_q <= test_mode ? 32'd0 : dout;
-    end
+  // on a scan chain and the register keeps its clock for capture. The gate
+  // is written out because synthesis kept this enable as a multiplexer.
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_q || test_mode),
+    .test_enable(1'b0),
+    .gclk       (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata_q <= test_mode ? 32'd0 : dout;
   end
 
   assign rdata = rdata_q;

@@ -153,9 +153,11 @@ module tsu (
   always_ff @(posedge clk) begin
     unique case (edge_state_q)
       EDGE_OFF: begin
-        snapshot_q  <= time_ns;
-        dividend_q  <= time_ns;
-        remainder_q <= '0;
+        if (period_q != '0) begin
+          snapshot_q  <= time_ns;
+          dividend_q  <= time_ns;
+          remainder_q <= '0;
+        end
       end
       EDGE_DIVIDE: begin
         if (divide_count_q == 7'd64) begin
