@@ -104,14 +104,14 @@ Timing
 
 The Liberty views hold these arcs, all against the rising edge of ``clk``:
 
-=============  ===============================================
+=============  ======================================================================
 pin            arcs
-=============  ===============================================
+=============  ======================================================================
 enable         ``setup_rising`` and ``hold_rising``
 start          ``setup_rising`` and ``hold_rising``
-count[11:0]    ``rising_edge`` (clock to output)
+count[11:0]    ``rising_edge`` (clock to output), ``combinational`` from ``enable``
 done           ``rising_edge`` (clock to output)
-=============  ===============================================
+=============  ======================================================================
 
 The values below are the larger of the rise and fall tables, for a 0.2 ns
 transition at the data pin and at ``clk`` and a 10 fF load.
@@ -125,6 +125,7 @@ setup, start              0.372 ns   0.231 ns   0.160 ns
 hold, start               0.124 ns   0.077 ns   0.053 ns
 clk to count              0.617 ns   0.383 ns   0.265 ns
 clk to done               0.577 ns   0.358 ns   0.248 ns
+enable to count           0.432 ns   0.268 ns   0.186 ns
 output transition         0.121 ns   0.075 ns   0.052 ns
 leakage                   2.4 uW     0.31 uW    0.06 uW
 ========================  =========  =========  =========
@@ -134,9 +135,13 @@ The cell area is 40,000 um\ :sup:`2`. The outputs carry a
 reaches the library's 1.5 ns transition limit at about 0.19 pF, so keep the
 load of each output below that.
 
-The views have no arc from ``enable`` to ``count``, although ``count``
-follows ``enable`` at once. That path is therefore not timed, and the note
-in Normal operation gives the only case in which it matters.
+``count`` follows ``enable`` at once, because the output gate reads 0 while
+``enable`` is low. The arc from ``enable`` to ``count`` is an estimate like
+the others: 0.7 times the clock to output delay, for the output gate alone
+without the counter register, positive unate. With it, sign-off times the
+path from the ``enable`` register of ``droop_ctl`` through the monitor into
+the registers that load ``count``. The note in Normal operation still holds,
+since it is a matter of function, not of timing.
 
 Supply connection
 -----------------

@@ -250,6 +250,53 @@ library (droop_monitor_fast_1p32V_m40C) {
           );
         }
       }
+      /* count reads 0 while enable is low: an estimate, 0.7 times the clock
+         to count delay, for the output gate alone */
+      timing () {
+        related_pin : "enable";
+        timing_type : combinational;
+        timing_sense : positive_unate;
+        cell_rise (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.1703, 0.1814, 0.2307, 0.3541, 0.5393", \
+            "0.1746, 0.1857, 0.2351, 0.3585, 0.5436", \
+            "0.1842, 0.1954, 0.2447, 0.3681, 0.5532", \
+            "0.2059, 0.2170, 0.2663, 0.3898, 0.5749" \
+          );
+        }
+        cell_fall (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.1610, 0.1702, 0.2111, 0.3135, 0.4670", \
+            "0.1648, 0.1739, 0.2149, 0.3172, 0.4707", \
+            "0.1732, 0.1824, 0.2234, 0.3257, 0.4792", \
+            "0.1922, 0.2014, 0.2423, 0.3447, 0.4982" \
+          );
+        }
+        rise_transition (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.0226, 0.0520, 0.1827, 0.5095, 0.9997", \
+            "0.0226, 0.0520, 0.1827, 0.5095, 0.9997", \
+            "0.0226, 0.0520, 0.1827, 0.5095, 0.9997", \
+            "0.0226, 0.0520, 0.1827, 0.5095, 0.9997" \
+          );
+        }
+        fall_transition (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.0190, 0.0430, 0.1496, 0.4162, 0.8161", \
+            "0.0190, 0.0430, 0.1496, 0.4162, 0.8161", \
+            "0.0190, 0.0430, 0.1496, 0.4162, 0.8161", \
+            "0.0190, 0.0430, 0.1496, 0.4162, 0.8161" \
+          );
+        }
+      }
     }
     pin (done) {
       direction : output;

@@ -250,6 +250,53 @@ library (droop_monitor_slow_1p08V_125C) {
           );
         }
       }
+      /* count reads 0 while enable is low: an estimate, 0.7 times the clock
+         to count delay, for the output gate alone */
+      timing () {
+        related_pin : "enable";
+        timing_type : combinational;
+        timing_sense : positive_unate;
+        cell_rise (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.3960, 0.4218, 0.5366, 0.8236, 1.2541", \
+            "0.4061, 0.4319, 0.5467, 0.8337, 1.2642", \
+            "0.4285, 0.4543, 0.5691, 0.8561, 1.2866", \
+            "0.4789, 0.5047, 0.6195, 0.9065, 1.3370" \
+          );
+        }
+        cell_fall (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.3744, 0.3958, 0.4910, 0.7290, 1.0860", \
+            "0.3832, 0.4046, 0.4998, 0.7378, 1.0948", \
+            "0.4028, 0.4242, 0.5194, 0.7574, 1.1144", \
+            "0.4469, 0.4683, 0.5635, 0.8015, 1.1585" \
+          );
+        }
+        rise_transition (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.0526, 0.1210, 0.4250, 1.1850, 2.3250", \
+            "0.0526, 0.1210, 0.4250, 1.1850, 2.3250", \
+            "0.0526, 0.1210, 0.4250, 1.1850, 2.3250", \
+            "0.0526, 0.1210, 0.4250, 1.1850, 2.3250" \
+          );
+        }
+        fall_transition (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.0442, 0.1000, 0.3480, 0.9680, 1.8980", \
+            "0.0442, 0.1000, 0.3480, 0.9680, 1.8980", \
+            "0.0442, 0.1000, 0.3480, 0.9680, 1.8980", \
+            "0.0442, 0.1000, 0.3480, 0.9680, 1.8980" \
+          );
+        }
+      }
     }
     pin (done) {
       direction : output;

@@ -250,6 +250,53 @@ library (droop_monitor_typ_1p20V_25C) {
           );
         }
       }
+      /* count reads 0 while enable is low: an estimate, 0.7 times the clock
+         to count delay, for the output gate alone */
+      timing () {
+        related_pin : "enable";
+        timing_type : combinational;
+        timing_sense : positive_unate;
+        cell_rise (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.2455, 0.2615, 0.3327, 0.5107, 0.7776", \
+            "0.2518, 0.2677, 0.3389, 0.5169, 0.7838", \
+            "0.2656, 0.2817, 0.3529, 0.5308, 0.7977", \
+            "0.2969, 0.3129, 0.3841, 0.5620, 0.8289" \
+          );
+        }
+        cell_fall (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.2321, 0.2453, 0.3044, 0.4520, 0.6733", \
+            "0.2376, 0.2509, 0.3099, 0.4574, 0.6788", \
+            "0.2497, 0.2630, 0.3220, 0.4696, 0.6909", \
+            "0.2771, 0.2904, 0.3494, 0.4969, 0.7183" \
+          );
+        }
+        rise_transition (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.0326, 0.0750, 0.2635, 0.7347, 1.4415", \
+            "0.0326, 0.0750, 0.2635, 0.7347, 1.4415", \
+            "0.0326, 0.0750, 0.2635, 0.7347, 1.4415", \
+            "0.0326, 0.0750, 0.2635, 0.7347, 1.4415" \
+          );
+        }
+        fall_transition (droop_delay) {
+          index_1 ("0.02, 0.2, 0.6, 1.5");
+          index_2 ("0.001, 0.01, 0.05, 0.15, 0.3");
+          values ( \
+            "0.0274, 0.0620, 0.2158, 0.6002, 1.1768", \
+            "0.0274, 0.0620, 0.2158, 0.6002, 1.1768", \
+            "0.0274, 0.0620, 0.2158, 0.6002, 1.1768", \
+            "0.0274, 0.0620, 0.2158, 0.6002, 1.1768" \
+          );
+        }
+      }
     }
     pin (done) {
       direction : output;
