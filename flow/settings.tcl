@@ -40,6 +40,7 @@ set threads 4
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_sighold sg13g2_sdf*}
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_min_bits 4
+set clock_gate_max_bits 64
 set synth_setup_uncertainty 1.2
 
 # Scan
