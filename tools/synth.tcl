@@ -26,8 +26,10 @@ set_register_policy keep
 set_design_rules -same_polarity
 
 # Gate the clocks of enabled registers. The inferred gates have their test
-# enable tied low, and the scan swap moves it to scan_en.
-set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits
+# enable tied low, and the scan swap moves it to scan_en. Up to 64 bits share
+# one gate, with a tree behind it: left to the gate's drive, a set was split
+# after about six bits, and every gate's clock pin loads the free-running tree.
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits
 
 # Read the RTL with the monitor as a black box. A scratch run may set the
 # array size through ARRAY_CELLS.
