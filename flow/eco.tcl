@@ -89,6 +89,49 @@ repair_timing -hold -hold_margin $hold_margin
 # repair pads the input paths, which capture mode times at speed
 load_mode capture
 repair_timing -setup -setup_margin $setup_margin
+
+# Take back hold buffers from paths that still miss capture setup. The
+# earlier stages pad the SPI input for hold against the larger clock
+# latencies of estimated wires, and the surplus breaks the at-speed input
+# delay of capture mode (layout run power-1: 14 hold buffers before
+# u_spi/shift_q[0], setup -1.09 ns, hold +0.83 ns). A buffer goes only while
+# the endpoint keeps the hold margin at the fast corner, which for these
+# input paths is the same in both modes.
+proc trim_hold_padding {margin} {
+  set trimmed 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set buffers {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[string match hold* $name] && $name ni $buffers} {
+        lappend buffers $name
+      }
+    }
+    foreach buffer [lreverse $buffers] {
+      if {[get_property $endpoint slack_max] >= 0} {
+        break
+      }
+      begin_trial
+      remove_buffers [get_cells $buffer]
+      if {[get_property $endpoint slack_min] < $margin} {
+        end_trial -undo
+      } else {
+        end_trial -keep
+        incr trimmed
+      }
+    }
+    puts [format "eco: %s setup %.3f ns, hold %.3f ns after the trim" [get_full_name $endpoint] \
+      [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
+  }
+  puts "eco: $trimmed hold buffers taken back"
+}
+trim_hold_padding $hold_margin
+report_mode func
 report_mode capture
 detailed_placement
 check_placement
