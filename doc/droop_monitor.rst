@@ -168,12 +168,15 @@ west and south edges and so its signal pins facing the core. It lies in a
 stage draws the keep-out as a placement blockage, so no standard cell,
 filler or tap is placed there, and the fill stays 5 um clear of it. The
 routing stage closes the keep-out on Metal1 to Metal5 with routing
-blockages, except for one channel for each of the monitor's 16 signal pins,
-0.6 um wider than the pin on each side: on Metal3 from the west edge of the
+blockages, except for the channels of the monitor's 16 signal pins, each
+0.6 um wider than its pin on each side: on Metal3 from the west edge of the
 keep-out to the three pins of the monitor's west edge, and on Metal4 from
 the south edge to the 13 pins of its south edge, with Metal3 open around
-each south pin for the via onto it. A channel holds one routing layer and
-ends at its pin, so no other net can pass through it or change layers in
+each south pin for the via onto it. Channels that lie closer than one
+track are joined, so the 13 south channels form one opening 24.5 um wide,
+because the 0.46 um strips between them held no wire and a jog of the
+router across one was a short. A channel holds one routing layer and ends
+at the monitor, so no other net can pass through it or change layers in
 it. The widths are ``monitor_channel_margin`` and ``monitor_pin_strip`` of
 the flow settings.
 

@@ -134,6 +134,29 @@ foreach iterm [$monitor getITerms] {
     }
   }
 }
+# Join channels that lie closer than one track, as those of the south pins
+# do. The strip between two of them holds no wire of its own, and a jog of
+# the router from one channel into the next crossed it as a short on
+# Metal4 (layout runs power-1 and power-5, count[11] of the monitor).
+proc join_close_boxes {boxes gap} {
+  set joined {}
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box x0 y0 x1 y1
+    if {[llength $joined] > 0} {
+      lassign [lindex $joined end] jx0 jy0 jx1 jy1
+      if {$x0 - $jx1 < $gap && $y0 == $jy0 && $y1 == $jy1} {
+        lset joined end [list $jx0 $jy0 [expr {max($jx1, $x1)}] $jy1]
+        continue
+      }
+    }
+    lappend joined $box
+  }
+  return $joined
+}
+foreach layer_name {Metal3 Metal4} {
+  dict set opens $layer_name [join_close_boxes [dict get $opens $layer_name] [expr {round($site_width * $dbu)}]]
+}
+
 set obstructions 0
 dict for {layer_name layer_opens} $opens {
   set layer [$tech findLayer $layer_name]
