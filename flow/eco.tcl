@@ -96,10 +96,12 @@ repair_timing -setup -setup_margin $setup_margin
 # delay of capture mode (layout run power-1: 14 hold buffers before
 # u_spi/shift_q[0], setup -1.09 ns, hold +0.83 ns). A buffer goes only while
 # the endpoint keeps the hold margin at the fast corner, which for these
-# input paths is the same in both modes.
-proc trim_hold_padding {margin} {
+# input paths is the same in both modes. Buffers go until the path meets
+# setup by the trim margin, to leave room for the difference between this
+# extraction and sign-off's.
+proc trim_hold_padding {margin target} {
   set trimmed 0
-  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 50 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     set buffers {}
     foreach point [get_property $path points] {
@@ -113,7 +115,7 @@ proc trim_hold_padding {margin} {
       }
     }
     foreach buffer [lreverse $buffers] {
-      if {[get_property $endpoint slack_max] >= 0} {
+      if {[get_property $endpoint slack_max] >= $target} {
         break
       }
       begin_trial
@@ -130,7 +132,7 @@ proc trim_hold_padding {margin} {
   }
   puts "eco: $trimmed hold buffers taken back"
 }
-trim_hold_padding $hold_margin
+trim_hold_padding $hold_margin $capture_trim_margin
 report_mode func
 report_mode capture
 detailed_placement

@@ -160,6 +160,7 @@ set clock_delay_step 0.1
 set clock_trunk_rule clock_trunk
 set clock_trunk_scale 2
 set hold_margin 0.1
+set capture_trim_margin 0.15
 
 # Global routing
 set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.05 Metal5 0.05}
