@@ -177,6 +177,21 @@ reason = "A lockup latch (sg13g2_dllrq_1) sits where a scan chain passes from on
 name = ["u_pad_rmii*_txd*/u_cell/pad", "u_pad_rmii*_tx_en/u_cell/pad", "u_pad_sync_out/u_cell/pad", "u_pad_spi_miso/u_cell/pad", "u_pad_irq_n/u_cell/pad"]
 reason = "Every output pin drives 10 pF on the board, above the 2.1 pF limit of sg13g2_IOPadOut16mA but inside its delay tables, which reach 15 pF."
 
+# Power at the workload run, at most 85% of release 1.2's 76.23 mW and 75%
+# of its 35.35 mW in the clock network
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 26.5
+
+# Energy for each of the 440 frames of the workload run, recorded
+[[goal]]
+figure = "energy_per_frame_nj"
+value = "workload_energy_nj / 440.0"
+
 # Power
 [power]
 # Take activity from the testbench run with all four ports cutting through back-to-back frames, the peak workload
