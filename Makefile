@@ -219,7 +219,7 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_RUN ?= make-signoff
 LAYOUT_RUN ?= $(SIGNOFF_RUN)
 OWN_CHECKS := final-clock-report trunk-check em-check em-report ir-report keepout-check pad-plan \
-	scan-shift reset-xcheck
+	scan-shift reset-xcheck power-report
 signoff: $(FLOW_DIR)/final.gds views
 	status=0; signoff run signoff/beguinet.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -113,6 +113,11 @@ def trace_clocks(instances):
     return network, sinks
 
 
+def emit(lines, text=""):
+    print(text)
+    lines.append(text)
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -128,7 +133,10 @@ def main():
     parser.add_argument("signoff_dir", help="a sign-off run's folder, with power/, activity/ and layout/")
     parser.add_argument("--clock-mhz", type=float, default=150.0)
     parser.add_argument("--groups", type=int, default=15, help="free-running register groups to list")
+    parser.add_argument("--run", default="", help="name of the sign-off run, for the title")
+    parser.add_argument("--report", help="write the tables to this file as well")
     arguments = parser.parse_args()
+    lines = []
 
     base = arguments.signoff_dir
     print(f"power report: reading {base}")
@@ -171,10 +179,10 @@ def main():
         counts[kind] += 1
         units[unit_of(name)][kind] += watts
     total = sum(classes.values())
-    print()
-    print(f"Power by class, {total * 1e3:.2f} mW in all")
-    print()
-    print(table(["class", "instances", "mW", "share"],
+    emit(lines)
+    emit(lines, f"Power by class, {total * 1e3:.2f} mW in all")
+    emit(lines)
+    emit(lines, table(["class", "instances", "mW", "share"],
                 [[kind, f"{counts[kind]:,}", f"{watts * 1e3:.2f}", f"{100 * watts / total:.1f}%"]
                  for kind, watts in sorted(classes.items(), key=lambda item: -item[1])]))
 
@@ -187,16 +195,16 @@ def main():
         if name in power:
             trees[tree]["registers behind a gate" if gate else "registers on a free clock"] += power[name][1]
     kinds = ["tree buffer", "gate", "gated buffer", "registers on a free clock", "registers behind a gate"]
-    print()
-    print("Clock trees, mW")
-    print()
-    print(table(["tree"] + kinds,
+    emit(lines)
+    emit(lines, "Clock trees, mW")
+    emit(lines)
+    emit(lines, table(["tree"] + kinds,
                 [[tree] + [f"{trees[tree][kind] * 1e3:.2f}" for kind in kinds] for tree in CLOCK_PADS]))
     free = collections.Counter(tree for tree, gate in sinks.values() if not gate)
     gated = collections.Counter(tree for tree, gate in sinks.values() if gate)
     gate_count = collections.Counter(tree for kind, tree in network.values() if kind == "gate")
-    print()
-    print(table(["tree", "registers on a free clock", "registers behind a gate", "clock gates"],
+    emit(lines)
+    emit(lines, table(["tree", "registers on a free clock", "registers behind a gate", "clock gates"],
                 [[tree, f"{free[tree]:,}", f"{gated[tree]:,}", f"{gate_count[tree]:,}"] for tree in CLOCK_PADS]))
 
     # Units
@@ -206,24 +214,24 @@ def main():
         if unit == "pads and top":
             continue
         rows.append([unit] + [f"{split[kind] * 1e3:.2f}" for kind in order] + [f"{sum(split.values()) * 1e3:.2f}"])
-    print()
-    print("Units (N stands for the four copies), mW; clock buffers and logic outside named units are left out")
-    print()
-    print(table(["unit"] + order + ["all"], rows))
+    emit(lines)
+    emit(lines, "Units (N stands for the four copies), mW; clock buffers and logic outside named units are left out")
+    emit(lines)
+    emit(lines, table(["unit"] + order + ["all"], rows))
 
     # Registers that take every clock edge
-    print()
-    print(f"Largest free-running register groups, with their output toggles per clock toggle")
-    print()
+    emit(lines)
+    emit(lines, f"Largest free-running register groups, with their output toggles per clock toggle")
+    emit(lines)
     rows = []
     for (group, tree), (count, watts, data, clock) in sorted(free_groups.items(), key=lambda item: -item[1][1])[:arguments.groups]:
         rows.append([group, tree, count, f"{watts * 1e3:.3f}", f"{data / clock:.4f}" if clock else "-"])
-    print(table(["registers", "tree", "bits", "mW", "Q toggles per clock toggle"], rows))
+    emit(lines, table(["registers", "tree", "bits", "mW", "Q toggles per clock toggle"], rows))
 
     # SRAM energy from the access counts
-    print()
-    print("SRAMs: power from their access counts against the power that sign-off gives")
-    print()
+    emit(lines)
+    emit(lines, "SRAMs: power from their access counts against the power that sign-off gives")
+    emit(lines)
     rows = []
     counted_total = 0.0
     reported_total = 0.0
@@ -243,8 +251,16 @@ def main():
         rows.append([name.replace("u_core/", ""), f"{write_rate / 1e6:.2f}", f"{read_rate / 1e6:.2f}",
                      f"{counted * 1e6:.1f}", f"{watts * 1e6:.1f}"])
     rows.append(["all", "", "", f"{counted_total * 1e6:.1f}", f"{reported_total * 1e6:.1f}"])
-    print(table(["SRAM", "writes / us", "reads / us", "from counts, uW", "sign-off, uW"], rows))
-    print()
+    emit(lines, table(["SRAM", "writes / us", "reads / us", "from counts, uW", "sign-off, uW"], rows))
+    emit(lines)
+    if arguments.report:
+        title = f"Power breakdown of sign-off run {arguments.run}" if arguments.run else "Power breakdown"
+        with open(arguments.report, "w") as report:
+            report.write(f"{title}\n{'=' * len(title)}\n\n")
+            report.write("Written by ``scripts/power_report.py`` from the run's power table, activity and\n"
+                         "final netlist; ``make power-report`` writes it again.\n")
+            report.write("\n".join(lines) + "\n")
+        print(f"power report: written to {arguments.report}")
     print("power report: PASS")
 
 
