@@ -53,9 +53,12 @@ module cdc_fifo #(
 
   // Clock each row only on its own write. Synthesis gates no register
   // behind the test clock mux, so the REF_CLK rows get their gates here.
+  // Each row is a register of its own, because rows on clocks of their own
+  // do not form one memory.
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic row_write;
-    logic row_clk;
+    logic             row_write;
+    logic             row_clk;
+    logic [WIDTH-1:0] word_q;
 
     assign row_write = wr_push && wr_bin_q[ADDR_BITS-1:0] == ADDR_BITS'(row);
 
@@ -67,8 +70,10 @@ module cdc_fifo #(
     );
 
     always_ff @(posedge row_clk) begin
-      memory[row] <= wr_data;
+      word_q <= wr_data;
     end
+
+    assign memory[row] = word_q;
   end
 
   // Read a word
