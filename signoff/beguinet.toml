@@ -100,7 +100,7 @@ reason = "Gray-coded FIFO pointers, one bit into each two-stage synchronizer. On
 # MAC FIFO words
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_mac*.u_rx_fifo.memory", "u_core.u_mac*.u_tx_fifo.memory"]
+from = ["u_core.u_mac*.u_rx_fifo.g_row*.word_q", "u_core.u_mac*.u_tx_fifo.g_row*.word_q"]
 reason = "FIFO words are written a full pointer synchronization before the read side can select them, and stay unchanged until the read pointer passes them."
 
 # MAC events
