@@ -100,26 +100,41 @@ repair_timing -setup -setup_margin $setup_margin
 # setup by the trim margin, to leave room for the difference between this
 # extraction and sign-off's.
 proc trim_hold_padding {margin target} {
-  set trimmed 0
+  # Name the endpoints first, since a removal deletes pins of the paths found
+  set endpoints {}
   foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 50 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set trimmed 0
+  foreach name $endpoints {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $name]
+    }
     set buffers {}
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} {
-        continue
-      }
-      set name [get_full_name $cell]
-      if {[string match hold* $name] && $name ni $buffers} {
-        lappend buffers $name
+    foreach path [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} {
+          continue
+        }
+        set cell_name [get_full_name $cell]
+        if {[string match hold* $cell_name] && $cell_name ni $buffers} {
+          lappend buffers $cell_name
+        }
       }
     }
     foreach buffer [lreverse $buffers] {
       if {[get_property $endpoint slack_max] >= $target} {
         break
       }
+      # Never call remove_buffers without a cell, which would strip every buffer
+      set cell [get_cells -quiet $buffer]
+      if {$cell eq ""} {
+        continue
+      }
       begin_trial
-      remove_buffers [get_cells $buffer]
+      remove_buffers $cell
       if {[get_property $endpoint slack_min] < $margin} {
         end_trial -undo
       } else {
@@ -127,7 +142,7 @@ proc trim_hold_padding {margin target} {
         incr trimmed
       }
     }
-    puts [format "eco: %s setup %.3f ns, hold %.3f ns after the trim" [get_full_name $endpoint] \
+    puts [format "eco: %s setup %.3f ns, hold %.3f ns after the trim" $name \
       [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
   }
   puts "eco: $trimmed hold buffers taken back"
