@@ -48,10 +48,15 @@ foreach mux $test_clock_muxes {
   [[$block findInst $mux/u_cell] findITerm A1] disconnect
 }
 
-# Build the trees, balanced and without skew on purpose
+# Build the trees, balanced and without skew on purpose. The slew aim at
+# the registers is set to 120 ps at the slow corner: the libraries' own
+# aim of 92.5 ps made the tree repeat its upper nets, 331 buffers and 5.8 mW
+# of the core tree on layout run power-9, where 120 ps left 118 buffers and
+# 2.6 mW (power-10). Sign-off holds clock pins to 150 ps at typical.
 estimate_parasitics -placement
 set start [clock seconds]
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew 0 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew 0 -apply_ndr none \
+  -max_slew $clock_leaf_slew
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
 # Hang the test inputs on the core clock pad again

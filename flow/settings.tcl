@@ -151,6 +151,7 @@ set rc_script $platform/setRC.tcl
 
 # Clock trees
 set clock_cluster_size 8
+set clock_leaf_slew 0.12
 set clock_insertion_target 3.0
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
