@@ -19,24 +19,24 @@ The tables were made with this command::
 ===============  =========  =====  =========  ===========  =======  =====
 unit             instances  cells  registers  clock gates  buffers  logic
 ===============  =========  =====  =========  ===========  =======  =====
-u_array                  1  16004       4086          628      558  10732
-u_fbuf<n>                4  15718       2768          428      612  11910
-u_egress<n>              4  15450       4352          752      614   9732
-u_mac<n>                 4  14138       4100          308     1004   8726
-u_classifier             1   9817       2046            0      398   7373
-u_regs                   1   7179       1422           25      337   5395
-u_ingress<n>             4   6532       2520          420      263   3329
-u_tsu                    1   5349       1082          159       53   4055
-u_spi                    1   1220        133            6      296    785
-u_xbar                   1    449        152            0        2    295
-u_ctx_store              1    304        163           24        0    117
-u_droop_ctl              1    167         45            4        0    118
-top level                1    127          9            0        4    114
-u_fwd_table              1     84         35            6        0     43
-u_dp_rst_sync            1     14          2            0        1     11
-u_bank_rst_sync          1      9          0            0        1      8
-u_ref_rst_sync           1      3          2            0        0      1
-total                       92564      22917         2760     4143  62744
+u_array                  1  15798       4086          455      557  10700
+u_fbuf<n>                4  15572       2768          420      631  11753
+u_egress<n>              4  14394       4352          560      644   8838
+u_mac<n>                 4  10281       4100          132      600   5449
+u_ingress<n>             4   6753       2520          312      250   3671
+u_regs                   1   6105       1422          179      292   4212
+u_classifier             1   5997       2046          240      128   3583
+u_tsu                    1   4792       1082          114       69   3527
+u_xbar                   1    564        152           20       11    381
+u_ctx_store              1    551        163            3       24    361
+u_spi                    1    518        182           11       24    301
+u_droop_ctl              1    212         45            2        5    160
+top level                1    119          9            0        5    105
+u_fwd_table              1     99         35            1        5     58
+u_dp_rst_sync            1     12          2            0        2      8
+u_ref_rst_sync           1      7          2            0        1      4
+u_bank_rst_sync          1      3          0            0        0      3
+total                       81777      22966         2449     3248  53114
 ===============  =========  =====  =========  ===========  =======  =====
 
 Array size
@@ -46,10 +46,10 @@ Each netlist below was synthesized with the same script and another value
 of ``ARRAY_CELLS``, the number of array cells. The last column divides the
 cells of ``u_array``, its scheduler included, by that number.
 
-===========  ======  =========  ===========  =======  ==============
-array cells   cells  registers  clock gates  u_array  per array cell
-===========  ======  =========  ===========  =======  ==============
-8             92564      22917         2760    16004            2000
-12            99610      24745         3036    23329            1944
-16           106333      26525         3312    30363            1897
-===========  ======  =========  ===========  =======  ==============
+===========  =====  =========  ===========  =======  ==============
+array cells  cells  registers  clock gates  u_array  per array cell
+===========  =====  =========  ===========  =======  ==============
+8            81777      22966         2449    15798            1974
+12           88809      24794         2651    22822            1901
+16           95391      26574         2847    29719            1857
+===========  =====  =========  ===========  =======  ==============
