@@ -363,9 +363,23 @@ Two of the earlier survivors are now caught:
   for one word every 48 core cycles, the time its MAC needs to send one, so
   no other traffic shows the order of the turns.
 
-Every remaining survivor is one of those below. They cannot be caught by any
-test at the pins, because the value they change is never used or only moves
-an internal event by a cycle:
+The RTL of release 1.3 (commits ``6e6ee74`` and ``53b41e6``) gave the check
+a new draw, since it draws from each expression's text. On it the bench
+catches 28 of 30 mutants over all modules and 19 of 20 in control logic
+(sign-off run ``fn4`` in the work area, at commit ``1e6f0e3``). Its
+survivors are the context SRAM and ``header_last_q`` mutants below, and
+one that no earlier draw held:
+
+- The core clock at the test input of ``u_spi_clk_mux`` stuck at 0, so
+  that the SPI_SCK registers get no clock in test mode. The bench enters
+  test mode only in ``corners``, which sends no SPI transfer there, and
+  the bench is locked, so no test was added. The scan shift check of the
+  placed netlist (``make scan-shift``) stands in: it shifts a pattern
+  through every chain in shift mode, and the SPI registers lie on them.
+
+Every other survivor of the earlier draws is one of those below. They cannot
+be caught by any test at the pins, because the value they change is never
+used or only moves an internal event by a cycle:
 
 - A lost reset of ``header_last_q`` in an ingress unit. The register is read
   only while the unit writes a header into the frame buffer, which starts on
