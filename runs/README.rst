@@ -62,6 +62,17 @@ closure-11  trial         ECO           +0.33  0.00      +0.13  15        0    3
 closure-12  trial         ECO           +0.02  0.00      +0.13  10        0    3.01      87,090
 closure-13  37c9ff4       ECO           +0.26  0.00      +0.14  0         0    3.01      87,090
 final-7     37c9ff4       ECO           +0.26  0.00      +0.14  0         0    3.01      87,090
+power-1     trial         ECO           +0.36  0.00      +0.12  4         1    2.95      81,849
+power-2     trial         ECO           +0.40  0.00      +0.13  15        1    3.00      81,849
+power-3     trial         ECO           +0.36  0.00      +0.14  4         1    2.95      81,849
+power-4     trial         ECO           +0.21  0.00      +0.14  8         1    2.97      81,849
+power-5     trial         ECO           +0.40  0.00      +0.14  2         1    2.95      81,849
+power-6     trial         ECO           +0.37  0.00      +0.13  2         0    2.95      81,849
+power-7     trial         ECO           +0.37  0.00      +0.13  2         0    2.95      81,849
+power-8     trial         ECO           --     --        --     3         --   --        81,849
+power-9     trial         ECO           +0.32  0.00      +0.13  3         0    2.96      81,849
+power-10    8ec88ce       ECO           +0.36  0.00      +0.13  0         0    2.96      81,849
+final-8     c7d7d48       ECO           +0.36  0.00      +0.13  0         0    2.96      81,849
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -119,27 +130,47 @@ and became the flow of commit ``37c9ff4``. ``final-7`` is the layout that
 figures of ``closure-13``; sign-off run ``signoff-7`` judged it
 (``signoff_closure.rst``).
 
+The ``power`` rows were made for release 1.3 (run record *Power at the
+workload*), in ``build/flow``, ``build/flow1`` to ``build/flow5`` of the
+work area, on the RTL of commits ``6e6ee74`` (``power-1`` to ``power-7``)
+and ``53b41e6`` (the others). ``power-2`` synthesized the new RTL without
+the larger clock gate groups. ``power-1`` to ``power-5`` each left one short
+at the droop monitor's pins after the ECO (DRC column), ``power-3`` repeats
+``power-1`` with the hold trim of the ECO, and ``power-8`` stopped in that
+trim. ``power-4`` and ``power-10`` changed only the clock trees, from the
+placement of ``power-3`` and ``power-9``. The overflow of these rows is
+that of the first global route; before detailed routing it was 7, 1, 7, 8,
+129, 4, 4, 6 and 6 tracks on ``power-1`` to ``power-7``, ``power-9`` and
+``power-10``. ``final-8`` is the layout that ``make signoff`` built from a
+clean checkout of ``c7d7d48``; its final DEF equals that of ``power-10``
+byte for byte, and sign-off run ``signoff-8`` judged it
+(``signoff_release13.rst``).
+
 Records
 -------
 
-========================  ==============================================================
-record                    what it decided
-========================  ==============================================================
-``bench_latency.rst``     timed cut-through start and aligned SFD stamps
-``cell_count.rst``        cells by unit, and the array size of 8
-``placement.rst``         clock gating, synthesis margin and the order of placement steps
-``cts.rst``               clock trees to one insertion target, and the routing overflow
-``own_checks.rst``        scan shift simulation and four-state reset check
-``signoff_placed.rst``    crossing and structure checks on the placed design
-``routing.rst``           the trunk rule on the trunks alone, hold repair on global routes,
-                          and the wider buffer channels and lanes beside the pairs
-``detailed_routing.rst``  the pad ring nets, SRAM placement against the straps, bond pad
-                          loads, capture bounds in the repairs and the ECO stage
-``signoff_final.rst``     the whole sign-off of the final chip, with its misses
-``closure.rst``           the fixes of the misses by class, runs ``closure-1`` to ``closure-8``
-``signoff_closure.rst``   the whole sign-off of ``closure-6`` from a clean checkout, and release 1.0
-``pad_plan.rst``          the pad plan of the final DEF and its rules (generated)
-``ir_report.rst``         IR drop of each rail at the peak workload (generated), with ``ir_drop_map.png``
-``em_report.rst``         supply current density of each layer (generated)
-``monitor_keepout.rst``   the droop monitor's supply joins and keep-out
-========================  ==============================================================
+=========================  ==============================================================
+record                     what it decided
+=========================  ==============================================================
+``bench_latency.rst``      timed cut-through start and aligned SFD stamps
+``cell_count.rst``         cells by unit, and the array size of 8
+``placement.rst``          clock gating, synthesis margin and the order of placement steps
+``cts.rst``                clock trees to one insertion target, and the routing overflow
+``own_checks.rst``         scan shift simulation and four-state reset check
+``signoff_placed.rst``     crossing and structure checks on the placed design
+``routing.rst``            the trunk rule on the trunks alone, hold repair on global routes,
+                           and the wider buffer channels and lanes beside the pairs
+``detailed_routing.rst``   the pad ring nets, SRAM placement against the straps, bond pad
+                           loads, capture bounds in the repairs and the ECO stage
+``signoff_final.rst``      the whole sign-off of the final chip, with its misses
+``closure.rst``            the fixes of the misses by class, runs ``closure-1`` to ``closure-8``
+``signoff_closure.rst``    the whole sign-off of ``closure-6`` from a clean checkout, and release 1.0
+``power.rst``              where the power of release 1.2 went, and the changes of release 1.3
+``signoff_release13.rst``  the whole sign-off of ``final-8`` from a clean checkout, and release 1.3
+``pad_plan.rst``           the pad plan of the final DEF and its rules (generated)
+``ir_report.rst``          IR drop of each rail at the peak workload (generated), with ``ir_drop_map.png``
+``em_report.rst``          supply current density of each layer (generated)
+``power_breakdown.rst``    power by class, clock tree, unit and register group (generated),
+                           with ``power_breakdown_signoff7.rst`` of release 1.2
+``monitor_keepout.rst``    the droop monitor's supply joins and keep-out
+=========================  ==============================================================
