@@ -102,17 +102,18 @@ stripe of the monitor is joined to the core grid inside the keep-out, and
 that the keep-out holds no cell, no fill and no wire of another net. It
 reads ``KEEPOUT_DEF`` and ``KEEPOUT_GDS`` (by default ``final.def`` and
 ``final.gds`` in ``FLOW_DIR``) and never builds them. The routing stage
-closes the keep-out on Metal1 to Metal5 but for one channel of one layer
-for each of the monitor's signal pins, and on layout run ``final-7`` every
-rule passes. On layout run ``final-2``, built before those routing
+closes the keep-out on Metal1 to Metal5 but for the channels of the
+monitor's signal pins, one layer each, with the south pins' channels joined
+into one opening, and on layout run ``final-8`` every rule passes. On layout run ``final-2``, built before those routing
 blockages, 38 nets of other cells routed through the 50 um band west and
 south of the monitor. The run record *Droop monitor keep-out* gives both.
 
-Note that the views have no arc from ``enable`` to ``count``, although the
-model drives ``count`` to 0 as soon as ``enable`` falls. If the host clears
-``DROOP_CTRL.ENABLE`` so that ``enable`` falls at the edge that raises
-``done``, ``DROOP_LAST`` and ``DROOP_MIN`` take 0 and the droop interrupt is
-raised. Write 0 to ``DROOP_THRESH`` before you clear the enable.
+The views hold an estimated arc from ``enable`` to ``count``, because the
+model drives ``count`` to 0 as soon as ``enable`` falls, so that path is
+timed like the others. If the host clears ``DROOP_CTRL.ENABLE`` so that
+``enable`` falls at the edge that raises ``done``, ``DROOP_LAST`` and
+``DROOP_MIN`` take 0 and the droop interrupt is raised. Write 0 to
+``DROOP_THRESH`` before you clear the enable.
 
 Pad plan
 --------
@@ -122,8 +123,9 @@ side, its cell, its port or supply, and the centre of its 70 x 70 um bond
 pad, in um from the lower-left corner of the die. Use it for the bonding
 diagram and the package. West and east pads are counted from the north, and
 south and north pads from the west, as in the table of section Floorplan of
-the *Beguinet-IEC specification*. On layout run ``final-2`` the die is 3038.4 um square and the
-bond pads are at least 130 um apart, centre to centre.
+the *Beguinet-IEC specification*. On layout run ``final-8`` the die is
+3012.0 um square (3038.4 um up to release 1.2), and the bond pads are at
+least 130 um apart, centre to centre.
 
 ``make pad-plan`` writes the record from the final DEF of the flow
 (``PAD_DEF``, by default ``final.def`` in ``FLOW_DIR``), and prints PASS or
@@ -143,19 +145,19 @@ reliability targets of the *Beguinet-IEC specification*. The static drop of
 each rail must stay within 2% of the supply at 1.25 times the peak power, and
 every core supply wire and via must carry at most 70% of its LEF DC current
 limit halved for 125 C and 20 years. The figures below come from sign-off
-run ``signoff-2`` on layout run ``final``, with the DEF that the run exported
-when it started.
+run ``signoff-8`` on layout run ``final-8``, release 1.3, with the DEF that
+the run exported when it started.
 
 ================================  ================================  =====
-figure                            ``signoff-2``, run ``final``      limit
+figure                            ``signoff-8``, run ``final-8``    limit
 ================================  ================================  =====
-power drawn from the core grid    70.44 mW, 58.70 mA at 1.2 V
-worst drop of VDD                 3.84 mV, 0.40% at 1.25 times      2%
-worst drop of VSS                 4.08 mV, 0.43% at 1.25 times      2%
-current of a VDD pad              7.91 to 12.45 mA
-current of a VSS pad              7.81 to 11.97 mA
-worst wire                        49.0% (Metal1 rail of VSS)        70%
-worst via                         10.8% (TopVia2 of VSS)            70%
+power drawn from the core grid    46.50 mW, 38.75 mA at 1.2 V
+worst drop of VDD                 3.32 mV, 0.345% at 1.25 times     2%
+worst drop of VSS                 3.39 mV, 0.353% at 1.25 times     2%
+current of a VDD pad              4.92 to 8.37 mA
+current of a VSS pad              4.69 to 8.36 mA
+worst wire                        25.9% (Metal1 rail of VDD)        70%
+worst via                         7.6% (TopVia1 of VSS)             70%
 ================================  ================================  =====
 
 The east and west pads carry the most current. The wire and via shares are

@@ -758,4 +758,6 @@ measures. Every core supply wire and via must carry at most 70% of its LEF
 DC current limit after that limit is halved for 125 C and 20 years, which is
 35% of the LEF figure. The peak workload is the testbench's ``workload``
 run: every port cuts through back-to-back 64-byte frames at line rate (port 0
-to 2, 2 to 0, 1 to 3, 3 to 1) with one plane reload per frame.
+to 2, 2 to 0, 1 to 3, 3 to 1) with one plane reload per frame. From release
+1.3 on, the power of that run, as sign-off measures it, is at most 65 mW,
+and at most 26.5 mW of it in the clock network.
