@@ -37,7 +37,7 @@ $(STAMPS)/place.sum: $(FLOW_DIR)/pdn.odb FORCE
 	@$(call stamp,$< $(SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl)
 
 $(STAMPS)/cts.sum: $(FLOW_DIR)/placed.def FORCE
-	@$(call stamp,$(FLOW_DIR)/placed.odb $(SDC) flow/settings.tcl flow/cts.tcl flow/clock_trees.tcl)
+	@$(call stamp,$(FLOW_DIR)/placed.odb $(SDC) flow/settings.tcl flow/cts.tcl flow/clock_trees.tcl tools/layout_hooks.tcl)
 
 $(STAMPS)/groute.sum: $(FLOW_DIR)/cts.def FORCE
 	@$(call stamp,$(FLOW_DIR)/cts.odb $(SDC) flow/settings.tcl flow/route.tcl)
@@ -46,7 +46,7 @@ $(STAMPS)/droute.sum: $(FLOW_DIR)/groute.odb FORCE
 	@$(call stamp,$< $(SDC) flow/settings.tcl flow/droute.tcl)
 
 $(STAMPS)/eco.sum: $(FLOW_DIR)/routed.odb FORCE
-	@$(call stamp,$< $(SDC) flow/settings.tcl flow/eco.tcl)
+	@$(call stamp,$< $(SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl)
 
 $(STAMPS)/equivalence.sum: $(FLOW_DIR)/placed.v FORCE
 	@$(call stamp,$< $(RTL) $(VIEWS) tools/equivalence_job.py)

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/clock_trees.tcl
+source tools/layout_hooks.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set_thread_count $threads
 
@@ -55,8 +56,8 @@ foreach mux $test_clock_muxes {
 # 2.6 mW (power-10). Sign-off holds clock pins to 150 ps at typical.
 estimate_parasitics -placement
 set start [clock seconds]
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew 0 -apply_ndr none \
-  -max_slew $clock_leaf_slew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none \
+  {*}[clock_tree_options $clock_leaf_slew]
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
 # Hang the test inputs on the core clock pad again

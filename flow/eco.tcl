@@ -1,6 +1,7 @@
 # Beguinet-IEC timing ECO on the routed chip
 
 source flow/settings.tcl
+source tools/layout_hooks.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
 
@@ -133,14 +134,11 @@ proc trim_hold_padding {margin target} {
       if {$cell eq ""} {
         continue
       }
-      begin_trial
+      trial_begin
       remove_buffers $cell
-      if {[get_property $endpoint slack_min] < $margin} {
-        end_trial -undo
-      } else {
-        end_trial -keep
-        incr trimmed
-      }
+      set kept [expr {[get_property $endpoint slack_min] >= $margin}]
+      trial_end $kept
+      incr trimmed $kept
     }
     puts [format "eco: %s setup %.3f ns, hold %.3f ns after the trim" $name \
       [get_property $endpoint slack_max] [get_property $endpoint slack_min]]
