@@ -156,7 +156,7 @@ is 123 ps at the slow corner.
 cut the leaf buffers' internal power. It built 5,188 core tree buffers in
 place of 3,726, and the clock network took 0.95 mW more. A trial on
 ``final-7``'s placement with the leaves' slew aim raised from 92.5 to
-180 ps (``-max_slew``) built 4,816 core buffers in place of 4,502 and put
+180 ps built 4,816 core buffers in place of 4,502 and put
 0.34 ns on the insertion delay; it was stopped after the clock tree stage.
 A cluster diameter of 100 um on ``power-9``'s placement (build folder
 ``flow4``) built 6,556 core buffers in place of 3,806 and was stopped in

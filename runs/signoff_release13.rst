@@ -121,7 +121,11 @@ pad plan                pass    60 pads, every pad ring rule kept
 scan shift              pass    chains of 5,742, 5,742, 5,741 and 5,741 flops
 four-state reset        pass    no control output unknown
 power breakdown         pass    ``power_breakdown.rst``
+antenna, stricter deck  pass    0 markers on the GDS of ``final-8``
 ======================  ======  =====================================================
 
-The reports ``em_report.rst``, ``ir_report.rst``, ``ir_drop_map.png``,
-``pad_plan.rst`` and ``power_breakdown.rst`` were written by this run.
+The stricter antenna deck (``make antenna-strict`` in the clean checkout,
+run on its GDS while sign-off ran) took 60 minutes on 4 threads and found no
+marker. The reports ``em_report.rst``, ``ir_report.rst``,
+``ir_drop_map.png``, ``pad_plan.rst`` and ``power_breakdown.rst`` were
+written by this run.
