@@ -1,6 +1,77 @@
 Beguinet-IEC release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the RTL of commit ``53b41e6``, with the layout that the flow
+builds from a clean checkout of commit ``c7d7d48`` (layout run
+``final-8``), and the views, reports and records that come with it. It
+keeps the function, the pins and the registers of release 1.2, and takes
+its power at the ``workload`` run down by 31%.
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Registers that loaded data which nothing reads load only when it is
+  used: each FIFO row of the MACs has a clock gate of its own on its write,
+  the SRAM wrappers' read registers a written clock gate on their read, and
+  the frame buffers, the crossbar, the array's reload bus, the egress
+  correction field and the SYNC_OUT snapshot an enable. The bench, the
+  model and the function at the pins are unchanged.
+- Up to 64 register bits share one clock gate, in place of about six.
+- The clock trees aim at 120 ps of slew at the registers at the slow
+  corner, in place of the libraries' 92.5 ps, which took most of the
+  buffers above the leaves away.
+- The ECO takes back hold buffers from input paths that miss capture setup
+  while their hold margin holds.
+- The droop monitor's south pin channels are joined into one opening,
+  which ended a short that the router left on the smaller core.
+- The droop monitor's views hold an estimated arc from ``enable`` to
+  ``count``.
+- The netlist has 81,817 cells in place of 87,058, so the core is
+  2,270.40 x 2,271.78 um and the die 3,012.0 um square (9.072 mm2, in place
+  of 9.232 mm2), at the same 53% starting utilization.
+
+=============================  ===========  ===========
+figure                         release 1.2  release 1.3
+=============================  ===========  ===========
+power at the workload run      76.23 mW     52.57 mW
+clock network                  35.35 mW     24.88 mW
+energy per workload frame      174.7 nJ     120.5 nJ
+worst setup slack              +0.052 ns    +0.387 ns
+worst hold slack               +0.107 ns    +0.100 ns
+static drop at 1.25 x peak     0.469%       0.353%
+worst supply wire, EM          29.0%        25.9%
+=============================  ===========  ===========
+
+How it was judged
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run from a clean checkout of commit ``c7d7d48``. Its
+whole sign-off run ``signoff-8``, with ``--record``, ended in ``SIGNOFF
+PASS`` with 28 checks passed, every own check passed, and its figures are
+in ``runs/signoff.csv``. The release run ``signoff run --release``
+(``release-4``) then judged the files of that build in the work area, at
+commit ``cc773de``, in 56 minutes on 12 cores, and ended in ``SIGNOFF
+PASS`` with 30 checks passed, the locked limits compared and the record
+matched on 18 of 18 figures. The stricter antenna deck found no marker on
+its GDS. The runs are described in the run
+record *Sign-off of release 1.3*, and the power work in *Power at the
+workload*.
+
+Known misses
+~~~~~~~~~~~~
+
+- 6 tracks of global routing overflow are left before detailed routing, on
+  four edges west of the array ring; detailed routing ends without a
+  marker.
+- Three mutants are not shown at the pins; one needs a test-mode SPI run,
+  which the locked bench does not have.
+- Sign-off's SRAM power is low by about 0.57 mW, against the access counts.
+- The droop monitor is a black box in the GDS, and its own layout must
+  replace it before tape-out.
+
 Release 1.2
 -----------
 

@@ -129,3 +129,22 @@ run on its GDS while sign-off ran) took 60 minutes on 4 threads and found no
 marker. The reports ``em_report.rst``, ``ir_report.rst``,
 ``ir_drop_map.png``, ``pad_plan.rst`` and ``power_breakdown.rst`` were
 written by this run.
+
+Release 1.3
+-----------
+
+Run ``release-4`` (``signoff run --release``) judged the files of the
+``make signoff`` build of ``final-8`` from the work area at commit
+``cc773de``, in 56 minutes on 12 cores, while the next ``make signoff``
+shared the machine:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2307 s
+    PASS  gatesim      24 of 24 items passed, 2803 s
+    PASS  lvs          26 of 26 items passed, 3347 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS beguinet: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
