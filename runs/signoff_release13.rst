@@ -78,6 +78,11 @@ capture   setup  +0.507    ``u_array/u_sched/step_data[15]`` to ``u_array/out_da
 capture   hold   +0.100    as in func
 ========  =====  ========  ==================================================================
 
+The droop monitor's new arc from ``enable`` to ``count`` is timed: the path
+from ``u_droop_ctl/enable_q`` through it into ``u_droop_ctl/last_q[0]``
+meets setup by 3.99 ns on the flow's own extraction of ``final-8`` (0.525 ns
+through the monitor). It is far from the worst path of any mode.
+
 The field-mode setup path is again an SRAM read into its output register,
 now behind the register's written clock gate, as on ``signoff-6``. The
 register bank's counter read of ``signoff-7`` (+0.052 ns) is no longer
