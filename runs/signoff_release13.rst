@@ -153,3 +153,17 @@ shared the machine:
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS beguinet: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Run ``signoff-9`` on ``final-9``
+--------------------------------
+
+The layout scripts changed once more at commit ``9a2ff11``, which takes the
+layout tool's own options of the clock tree stage and the ECO's trials from
+``tools/``. ``make signoff THREADS=8 SIGNOFF_CORES=8`` from a clean checkout
+of ``9a2ff11`` built layout run ``final-9`` in 12 minutes, with the same
+synthesized netlist and final DEF as ``final-8`` byte for byte, and its
+whole sign-off run ``signoff-9`` (67 minutes on 8 cores, beside the release
+run and a CI run) ended in ``SIGNOFF PASS`` with 28 checks passed. Every own
+check passed, and ``runs/signoff.csv`` was written again with the same
+figures. The reports of ``runs/`` are kept as ``signoff-8`` wrote them; those
+of ``signoff-9`` differ only in the run's name.
+

@@ -76,7 +76,12 @@ passed, and every own check passing (clock report, trunk check, EM, IR,
 keep-out, pad plan, scan shift, four-state reset, power breakdown). The
 `lock` check is not applicable in a clean checkout outside the work area,
 where the locked limits are not found; the release run, made in the work
-area, compares them (section Release 1.3).
+area, compares them (section Release 1.3). The layout scripts changed once
+more after `c7d7d48`, at `9a2ff11`, to take the layout tool's own options
+from `tools/`: `make signoff` from a clean checkout of `9a2ff11` (layout
+run `final-9`, sign-off run `signoff-9`) rebuilt the same synthesized
+netlist and final DEF byte for byte, ended in `SIGNOFF PASS` with 28 checks
+and every own check passing, and wrote the same `runs/signoff.csv`.
 
 Release 1.3 takes the power at the `workload` run from 76.23 to 52.57 mW
 and the clock network's share from 35.35 to 24.88 mW, while every target
@@ -117,8 +122,8 @@ within the locked 9,232,000) and the core 2,270.40 x 2,271.78 um
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench, coverage and mutants, the bench with random register start values,
 and the flow to global placement with its checks. The last CI run, at
-commit `c7d7d48` from a clean clone with an empty home folder, passed in
-11.1 minutes (665 s) while `make signoff` shared the machine. Later
+commit `2b19b2c` from a clean clone with an empty home folder, passed in
+10.9 minutes (652 s) while `make signoff` shared the machine. Later
 commits change only documents and records.
 
 The sign-off size check counts 81,817 cells, about two and a half times
@@ -166,7 +171,7 @@ to date, runs the sign-off command on the design, the bench, its coverage and
 its mutants, runs the bench with random register start values, and takes the
 chip through synthesis, floorplan, power grid and global placement with the
 floorplan, placed-design, equivalence and early constraint checks. It took
-665 s in the last CI run.
+652 s in the last CI run.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
