@@ -56,9 +56,11 @@ in ``runs/signoff.csv``. The release run ``signoff run --release``
 commit ``cc773de``, in 56 minutes on 12 cores, and ended in ``SIGNOFF
 PASS`` with 30 checks passed, the locked limits compared and the record
 matched on 18 of 18 figures. The stricter antenna deck found no marker on
-its GDS. The runs are described in the run
-record *Sign-off of release 1.3*, and the power work in *Power at the
-workload*.
+its GDS. After a last change of the layout scripts, ``make signoff`` from
+a clean checkout of commit ``9a2ff11`` (``signoff-9``) rebuilt the same
+netlist and final DEF byte for byte and ended in ``SIGNOFF PASS`` as well.
+The runs are described in the run record *Sign-off of release 1.3*, and the
+power work in *Power at the workload*.
 
 Known misses
 ~~~~~~~~~~~~
