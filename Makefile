@@ -40,10 +40,10 @@ $(STAMPS)/cts.sum: $(FLOW_DIR)/placed.def FORCE
 	@$(call stamp,$(FLOW_DIR)/placed.odb $(SDC) flow/settings.tcl flow/cts.tcl flow/clock_trees.tcl tools/layout_hooks.tcl)
 
 $(STAMPS)/groute.sum: $(FLOW_DIR)/cts.def FORCE
-	@$(call stamp,$(FLOW_DIR)/cts.odb $(SDC) flow/settings.tcl flow/route.tcl)
+	@$(call stamp,$(FLOW_DIR)/cts.odb $(SDC) flow/settings.tcl flow/route.tcl flow/macro_diodes.tcl)
 
 $(STAMPS)/droute.sum: $(FLOW_DIR)/groute.odb FORCE
-	@$(call stamp,$< $(SDC) flow/settings.tcl flow/droute.tcl)
+	@$(call stamp,$< $(SDC) flow/settings.tcl flow/droute.tcl flow/macro_diodes.tcl)
 
 $(STAMPS)/eco.sum: $(FLOW_DIR)/routed.odb FORCE
 	@$(call stamp,$< $(SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl)

@@ -23,49 +23,13 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Protect the macro edges. The SRAM and monitor abstracts carry no antenna
-# area, so the checker cannot see long wires into their inputs or from their
-# outputs: put a diode beside each macro input and each gate a macro drives.
+# Protect the macro pins whose nets the hold repair has split
+source flow/macro_diodes.tcl
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_diode_cell]
-set diode_count 0
-proc add_diode {block master net x y} {
-  global diode_count
-  set inst [odb::dbInst_create $block $master macro_diode_$diode_count]
-  incr diode_count
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
 global_route -start_incremental
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] eq $bondpad_cell} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $block $diode_master $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-          set box [[$sink getInst] getBBox]
-          add_diode $block $diode_master $net [$box xMin] [$box yMin]
-        }
-      }
-    }
-  }
-}
-puts "droute: $diode_count diodes at macro pins"
+set diode_count [add_macro_diodes $block $diode_master $bondpad_cell macro_diode_split]
+puts "droute: $diode_count more diodes at macro pins"
 
 # Repair antennas on the global routes and route the diodes in
 repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin

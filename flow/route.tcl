@@ -167,6 +167,16 @@ dict for {layer_name layer_opens} $opens {
 }
 puts "groute: monitor keep-out closed by $obstructions routing blockages, $channels pin channels"
 
+# Protect the macro edges before the first route, so that it plans the
+# diodes' wires with the rest
+source flow/macro_diodes.tcl
+set diode_master [[ord::get_db] findMaster $antenna_diode_cell]
+set diode_count [add_macro_diodes $block $diode_master $bondpad_cell macro_diode]
+puts "groute: $diode_count diodes at macro pins"
+detailed_placement
+global_connect
+check_placement
+
 # Set the layers and their capacity. Metal2 and Metal3 keep most of their
 # tracks free for detailed routing, which crowding there slows down most.
 set_routing_layers -signal $routing_layers -clock $routing_layers
