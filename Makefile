@@ -187,8 +187,8 @@ signoff-function:
 	signoff run signoff/beguinet.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Test command of the README, run by CI
-ci: model-test cases-check signoff-function random-init ci-flow
-	@echo "ci: 5 passed, 0 failed"
+ci: model-test cases-check signoff-function random-init spi-test-mode spi-test-mode-bad ci-flow
+	@echo "ci: 7 passed, 0 failed"
 
 # Insertion delay and skew of every tree in every mode, and the slacks
 clock-report: $(CLOCK_FIGURES)

@@ -524,7 +524,8 @@ Resets
 
 ``rst_n`` resets every domain. It is asserted asynchronously and released
 through a ``reset_sync`` in each domain, one for each MAC. In test mode every
-reset comes from ``rst_n`` directly.
+reset comes from ``rst_n`` directly, and ``spi_cs_n`` no longer clears the
+SPI shifter and bit counter.
 
 The host has two soft resets in ``CTRL``:
 

@@ -373,9 +373,9 @@ one that no earlier draw held:
 - The core clock at the test input of ``u_spi_clk_mux`` stuck at 0, so
   that the SPI_SCK registers get no clock in test mode. The bench enters
   test mode only in ``corners``, which sends no SPI transfer there, and
-  the bench is locked, so no test was added. The scan shift check of the
-  placed netlist (``make scan-shift``) stands in: it shifts a pattern
-  through every chain in shift mode, and the SPI registers lie on them.
+  the bench is locked, so the check still counts this mutant as a
+  survivor. An own bench of the chip top catches it at the pins (section
+  SPI write in test mode below).
 
 Every other survivor of the earlier draws is one of those below. They cannot
 be caught by any test at the pins, because the value they change is never
@@ -436,3 +436,38 @@ capture across a falling CORE_CLK edge. ``make reader-turns-bad`` runs
 ``resets`` on a frame buffer of port 0 whose reader search starts two places
 late, and passes only when the first error is the ``TX_UNDERRUN`` count of
 the cut-through frame at port 3.
+
+SPI write in test mode
+----------------------
+
+``tests/spi_test_mode_tb.sv`` drives the chip top alone. It enters capture
+mode (``test_mode`` 1, ``scan_en`` 0) while ``rst_n`` is low, releases the
+reset and shifts one SPI write on CORE_CLK, which clocks the SPI_SCK
+registers through ``u_spi_clk_mux`` in test mode. It then clears
+``test_mode`` without a reset and reads the register back over ordinary SPI
+on ``spi_sck``, followed by ``ID``. Nothing can be seen at the pins in test
+mode, because ``spi_miso`` is held low there, so the read back after test
+mode is what shows the write.
+
+==================  ==============  ================================================
+register            value           reason
+==================  ==============  ================================================
+``TIME_SET_NS_LO``  ``5A3C96E1``    read and write, 32 bits, reset value 0, no
+                                    effect until ``TIME_CMD`` is written, never
+                                    answered as not ready
+``ID``              ``BE610801``    known without the write, so it shows that the
+                                    read path works
+==================  ==============  ================================================
+
+In test mode the SPI shifter and bit counter are cleared by ``rst_n`` alone
+and not by ``spi_cs_n``, so the bench aligns the frame with the release of
+``rst_n``. Both reads must also return the status byte with ``LAST_WRITE``
+set. The write reaches the register 4 core cycles after the last edge, and
+the bench waits 32.
+
+``make spi-test-mode`` runs the bench and passes on its line ``SPI TEST MODE
+PASS``. ``make spi-test-mode-bad`` runs it on a copy of the top whose
+``u_spi_clk_mux`` has its test clock tied to 0, the survivor of the mutation
+check above, and passes only when the first error is the read back of
+``TIME_SET_NS_LO`` with its reset value. Both take under a second and run in
+``make ci``.

@@ -104,10 +104,11 @@ Open:
   cross, after the macro-edge diodes; after the first global route and
   after the hold repair it has none. Detailed routing ends without a
   marker. Listed in [signoff/pending](signoff/pending) with its attempts.
-- Three mutants of release 1.3's draw are not shown at the pins, for the
-  reasons given in the verification guide, section Mutants; one of them,
+- Three mutants of release 1.3's draw survive the locked bench, for the
+  reasons given in the verification guide, section Mutants. One of them,
   the SPI test clock stuck, needs a test-mode SPI run that the locked bench
-  does not have, and the scan shift check stands in.
+  does not have; an own bench of the chip top (`make spi-test-mode`, in CI)
+  catches it at the pins, but sign-off's mutation figure still counts it.
 - Sign-off gives the SRAMs 0.035 mW, while their access counts and Liberty
   energies give 0.60 mW (run record *Power at the workload*, section
   SRAMs), so the power figures leave out about 0.57 mW.
@@ -121,7 +122,8 @@ within the locked 9,232,000) and the core 2,270.40 x 2,271.78 um
 
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench, coverage and mutants, the bench with random register start values,
-and the flow to global placement with its checks. The last CI run, at
+the SPI write in test mode, and the flow to global placement with its
+checks. The last CI run, at
 commit `2b19b2c` from a clean clone with an empty home folder, passed in
 10.9 minutes (652 s) while `make signoff` shared the machine. Later
 commits change only documents and records.
@@ -168,7 +170,8 @@ The test command, which CI runs, is
 
 It runs the model's unit tests, checks that the generated bench cases are up
 to date, runs the sign-off command on the design, the bench, its coverage and
-its mutants, runs the bench with random register start values, and takes the
+its mutants, runs the bench with random register start values and the SPI
+write in test mode with its planted fault, and takes the
 chip through synthesis, floorplan, power grid and global placement with the
 floorplan, placed-design, equivalence and early constraint checks. It took
 652 s in the last CI run.
