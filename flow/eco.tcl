@@ -65,10 +65,83 @@ proc net_pins {block} {
 }
 set before [net_pins $block]
 
+# Read each output's capacitance limit from the slow Liberty, since the
+# timer gives no access to it
+proc capacitance_limits {libs} {
+  set limits [dict create]
+  foreach lib $libs {
+    set file [open $lib]
+    set default 0.0
+    set cell ""
+    set pin ""
+    while {[gets $file line] >= 0} {
+      regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin
+      if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+        dict set limits $cell "" $default
+      } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell $pin $value
+      }
+    }
+    close $file
+  }
+  return $limits
+}
+
+# Size up drivers whose load comes within the margin of their limit once
+# scaled to sign-off's maximum RC corner, which takes the nominal
+# capacitance of this extraction times 1.12. A 1.26 mm net on a buf_1 output
+# read 280 fF here and 318 fF in sign-off, against its 300 fF (layout run
+# final-10). Sizing keeps the nets as they are. repair_design would count
+# the macro-edge diodes as fanout, which sign-off does not, and buffer the
+# nets into the SRAMs for them.
+proc size_up_loaded_drivers {limits scale margin} {
+  set corner [sta::find_corner slow]
+  set resized 0
+  foreach net [get_nets *] {
+    set load [expr {[$net capacitance $corner max] * 1e12 * $scale}]
+    if {$load < 0.2} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set port [get_property $pin lib_pin_name]
+      if {![dict exists $limits $master]} {
+        continue
+      }
+      set limit [expr {[dict exists $limits $master $port] ? [dict get $limits $master $port] : [dict get $limits $master ""]}]
+      if {$load <= $limit * (1.0 - $margin)} {
+        continue
+      }
+      if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        continue
+      }
+      foreach larger {2 4 8 16} {
+        set candidate ${family}_$larger
+        if {$larger <= $size || ![dict exists $limits $candidate]} {
+          continue
+        }
+        set candidate_limit [expr {[dict exists $limits $candidate $port] ? [dict get $limits $candidate $port] : [dict get $limits $candidate ""]}]
+        if {$load <= $candidate_limit * (1.0 - $margin)} {
+          replace_cell [get_full_name $cell] [get_lib_cells */$candidate]
+          puts [format "eco: %s %s to %s for %.0f fF against %.0f fF" [get_full_name $cell] $master $candidate \
+            [expr {$load * 1000}] [expr {$limit * 1000}]]
+          incr resized
+          break
+        }
+      }
+    }
+  }
+  puts "eco: $resized drivers sized up for their load"
+}
+
 # Repair setup and hold in the field mode, then setup in capture mode
 remove_fillers
 global_route -start_incremental
 report_mode func
+size_up_loaded_drivers [capacitance_limits $slow_libs] 1.12 0.05
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 report_mode capture
