@@ -1,19 +1,19 @@
-Power breakdown of sign-off run signoff-8
-=========================================
+Power breakdown of sign-off run signoff-11
+==========================================
 
 Written by ``scripts/power_report.py`` from the run's power table, activity and
 final netlist; ``make power-report`` writes it again.
 
-Power by class, 52.57 mW in all
+Power by class, 52.61 mW in all
 
 =========================  =========  =====  =====
 class                      instances  mW     share
 =========================  =========  =====  =====
-clock buffers and muxes    4,750      19.35  36.8%
-registers on a free clock  2,668      12.60  24.0%
+clock buffers and muxes    4,750      19.43  36.9%
+registers on a free clock  2,668      12.60  23.9%
 pads                       60         6.06   11.5%
 clock gates                2,449      5.53   10.5%
-logic                      82,299     4.63   8.8% 
+logic                      78,216     4.59   8.7% 
 registers behind a gate    20,303     4.37   8.3% 
 SRAMs                      11         0.04   0.1% 
 droop monitor              1          0.00   0.0% 
@@ -24,8 +24,8 @@ Clock trees, mW
 ====  ===========  ====  ============  =========================  =======================
 tree  tree buffer  gate  gated buffer  registers on a free clock  registers behind a gate
 ====  ===========  ====  ============  =========================  =======================
-core  17.66        5.50  0.20          10.49                      4.29                   
-ref   1.45         0.02  0.01          2.08                       0.07                   
+core  17.74        5.50  0.20          10.49                      4.29                   
+ref   1.46         0.02  0.01          2.08                       0.07                   
 spi   0.02         0.00  0.00          0.03                       0.00                   
 ====  ===========  ====  ============  =========================  =======================
 
@@ -42,7 +42,7 @@ Units (N stands for the four copies), mW; clock buffers and logic outside named 
 ===============  ===========  =========================  =======================  =====  =====  ====
 unit             clock gates  registers on a free clock  registers behind a gate  logic  SRAMs  all 
 ===============  ===========  =========================  =======================  =====  =====  ====
-u_array          1.09         4.14                       2.43                     0.00   0.00   7.66
+u_array          1.09         4.14                       2.43                     0.00   0.00   7.65
 u_macN           0.25         2.84                       0.16                     0.00   0.00   3.25
 u_tsu            0.26         1.31                       1.28                     0.00   0.00   2.85
 u_egressN        1.26         0.87                       0.11                     0.00   0.00   2.24
@@ -68,14 +68,14 @@ registers                                      tree  bits  mW     Q toggles per 
 u_core/u_array/g_cell[].u_cell/immediate_q[]   core  128   0.901  0.0398                    
 u_core/u_array/g_cell[].u_cell/write_q[]       core  128   0.866  0.0173                    
 u_core/u_tsu/time_q[]                          core  96    0.827  0.1296                    
-u_core/u_array/g_cell[].u_cell/a_select_q[]    core  64    0.418  0.0211                    
+u_core/u_array/g_cell[].u_cell/a_select_q[]    core  64    0.417  0.0211                    
 u_core/u_tsu/next_edge_q[]                     core  64    0.411  0.0000                    
 u_core/u_fbufN/slot_done_q[]                   core  64    0.411  0.0000                    
 u_core/u_macN/u_rx/crc_q[]                     ref   128   0.352  0.1407                    
 u_core/u_macN/u_tx/crc_q[]                     ref   128   0.338  0.1367                    
 u_core/u_macN/u_tx/word_q[]                    ref   120   0.272  0.0630                    
 u_core/u_array/g_cell[].u_cell/b_select_q[]    core  32    0.223  0.0300                    
-u_core/u_macN/u_rx/word_q[]                    ref   128   0.222  0.0081                    
+u_core/u_macN/u_rx/word_q[]                    ref   128   0.223  0.0081                    
 u_core/u_array/g_cell[].u_cell/flag_write_q[]  core  32    0.207  0.0030                    
 u_core/u_array/g_cell[].u_cell/eq[]            core  32    0.207  0.0000                    
 u_core/u_array/g_cell[].u_cell/lt[]            core  32    0.205  0.0000                    
