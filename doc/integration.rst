@@ -104,7 +104,7 @@ reads ``KEEPOUT_DEF`` and ``KEEPOUT_GDS`` (by default ``final.def`` and
 ``final.gds`` in ``FLOW_DIR``) and never builds them. The routing stage
 closes the keep-out on Metal1 to Metal5 but for the channels of the
 monitor's signal pins, one layer each, with the south pins' channels joined
-into one opening, and on layout run ``final-8`` every rule passes. On layout run ``final-2``, built before those routing
+into one opening, and on layout run ``final-11`` every rule passes. On layout run ``final-2``, built before those routing
 blockages, 38 nets of other cells routed through the 50 um band west and
 south of the monitor. The run record *Droop monitor keep-out* gives both.
 
@@ -123,7 +123,7 @@ side, its cell, its port or supply, and the centre of its 70 x 70 um bond
 pad, in um from the lower-left corner of the die. Use it for the bonding
 diagram and the package. West and east pads are counted from the north, and
 south and north pads from the west, as in the table of section Floorplan of
-the *Beguinet-IEC specification*. On layout run ``final-8`` the die is
+the *Beguinet-IEC specification*. On layout run ``final-11`` the die is
 3012.0 um square (3038.4 um up to release 1.2), and the bond pads are at
 least 130 um apart, centre to centre.
 
@@ -145,18 +145,18 @@ reliability targets of the *Beguinet-IEC specification*. The static drop of
 each rail must stay within 2% of the supply at 1.25 times the peak power, and
 every core supply wire and via must carry at most 70% of its LEF DC current
 limit halved for 125 C and 20 years. The figures below come from sign-off
-run ``signoff-8`` on layout run ``final-8``, release 1.3, with the DEF that
-the run exported when it started.
+run ``signoff-11`` on layout run ``final-11``, release 1.4, with the DEF
+that the run exported when it started.
 
 ================================  ================================  =====
-figure                            ``signoff-8``, run ``final-8``    limit
+figure                            ``signoff-11``, run ``final-11``  limit
 ================================  ================================  =====
-power drawn from the core grid    46.50 mW, 38.75 mA at 1.2 V
-worst drop of VDD                 3.32 mV, 0.345% at 1.25 times     2%
+power drawn from the core grid    46.55 mW, 38.79 mA at 1.2 V
+worst drop of VDD                 3.32 mV, 0.346% at 1.25 times     2%
 worst drop of VSS                 3.39 mV, 0.353% at 1.25 times     2%
 current of a VDD pad              4.92 to 8.37 mA
-current of a VSS pad              4.69 to 8.36 mA
-worst wire                        25.9% (Metal1 rail of VDD)        70%
+current of a VSS pad              4.70 to 8.37 mA
+worst wire                        26.8% (Metal1 rail of VDD)        70%
 worst via                         7.6% (TopVia1 of VSS)             70%
 ================================  ================================  =====
 

@@ -1,6 +1,69 @@
 Beguinet-IEC release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the RTL of commit ``53b41e6``, unchanged from release 1.3,
+with the layout that the flow builds from a clean checkout of commit
+``d5bf215`` (layout run ``final-11``), and the views, reports and records
+that come with it. It keeps the function, the pins, the registers and the
+die of release 1.3, and ends its global routing overflow.
+
+What changed since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The antenna diodes at macro pins go in before the first global route, so
+  that the route plans their wires with the rest. A second pass after the
+  hold repair covers the nets that the hold buffers split. No grid cell
+  edge overflows before detailed routing, against 6 tracks on release 1.3.
+- The ECO sizes up every driver whose load, scaled to sign-off's maximum
+  RC corner, comes within 5% of its Liberty limit. Two ``sg13g2_buf_1``
+  became ``sg13g2_buf_2``.
+- An own bench of the chip top writes a register over SPI in capture mode
+  and reads it back after test mode (``make spi-test-mode``, in CI). It
+  catches the stuck SPI test clock that the locked bench misses.
+
+=============================  ===========  ===========
+figure                         release 1.3  release 1.4
+=============================  ===========  ===========
+overflow before detailed       6 tracks     none
+routing
+power at the workload run      52.57 mW     52.61 mW
+clock network                  24.88 mW     24.96 mW
+energy per workload frame      120.5 nJ     120.6 nJ
+worst setup slack              +0.387 ns    +0.388 ns
+worst hold slack               +0.100 ns    +0.086 ns
+static drop at 1.25 x peak     0.353%       0.353%
+worst supply wire, EM          25.9%        26.8%
+=============================  ===========  ===========
+
+How it was judged
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run from a clean checkout of commit ``d5bf215``. Its
+whole sign-off run ``signoff-11``, with ``--record``, ended in ``SIGNOFF
+PASS`` with 28 checks passed, every own check passed, and its figures are
+in ``runs/signoff.csv``. The release run ``signoff run --release``
+(``release-5``) then judged the files of that build in the work area, at
+commit ``8467610``, in 50 minutes on 12 cores, and ended in ``SIGNOFF
+PASS`` with 30 checks passed, the locked limits compared and the record
+matched on 18 of 18 figures. The stricter antenna deck found no marker on
+its GDS. The first build of the diode change, ``final-10`` from
+commit ``716dff5``, failed sign-off's capacitance check on one pin
+(``signoff-10``), which the ECO's sizing answers. The runs are described
+in the run records *Antenna diodes before global routing* and *Sign-off of
+release 1.4*.
+
+Known misses
+~~~~~~~~~~~~
+
+- Three mutants survive the locked bench; one, the stuck SPI test clock, is
+  caught by the own bench of test-mode SPI.
+- Sign-off's SRAM power is low by about 0.57 mW, against the access counts.
+- The droop monitor is a black box in the GDS, and its own layout must
+  replace it before tape-out.
+
 Release 1.3
 -----------
 

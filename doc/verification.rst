@@ -366,8 +366,8 @@ Two of the earlier survivors are now caught:
 The RTL of release 1.3 (commits ``6e6ee74`` and ``53b41e6``) gave the check
 a new draw, since it draws from each expression's text. On it the bench
 catches 28 of 30 mutants over all modules and 19 of 20 in control logic
-(sign-off run ``signoff-8``, from a clean checkout of ``c7d7d48``). Its
-survivors are the context SRAM and ``header_last_q`` mutants below, and
+(sign-off run ``signoff-8``, from a clean checkout of ``c7d7d48``, and the
+same on ``signoff-11`` of release 1.4). Its survivors are the context SRAM and ``header_last_q`` mutants below, and
 one that no earlier draw held:
 
 - The core clock at the test input of ``u_spi_clk_mux`` stuck at 0, so

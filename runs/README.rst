@@ -73,6 +73,11 @@ power-8     trial         ECO           --     --        --     3         --   -
 power-9     trial         ECO           +0.32  0.00      +0.13  3         0    2.96      81,849
 power-10    8ec88ce       ECO           +0.36  0.00      +0.13  0         0    2.96      81,849
 final-8     c7d7d48       ECO           +0.36  0.00      +0.13  0         0    2.96      81,849
+diodes-1    trial         ECO           +0.36  0.00      +0.12  1         0    2.96      81,849
+diodes-2    5da7b08       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
+final-10    716dff5       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
+diodes-3    d5bf215       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
+final-11    d5bf215       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -146,6 +151,18 @@ clean checkout of ``c7d7d48``; its final DEF equals that of ``power-10``
 byte for byte, and sign-off run ``signoff-8`` judged it
 (``signoff_release13.rst``).
 
+The ``diodes`` rows were made for release 1.4 in a scratch work area from
+the clock trees of ``final-8`` (``diodes.rst``). ``diodes-1`` placed the
+macro-edge diodes before the first global route, ``diodes-2`` added the
+second pass after the hold repair, and ``diodes-3`` reran the ECO of
+``diodes-2`` with the driver sizing for capacitance. Their overflow is that
+of the first route; after the hold repair and before detailed routing it
+was none on each. ``final-10`` and ``final-11`` are the layouts that ``make
+signoff`` built from clean checkouts of ``716dff5`` and ``d5bf215``, with
+the final DEFs of ``diodes-2`` and ``diodes-3`` byte for byte. Sign-off run
+``signoff-10`` failed ``final-10`` on one capacitance, and ``signoff-11``
+passed ``final-11`` (``signoff_release14.rst``).
+
 Records
 -------
 
@@ -167,6 +184,9 @@ record                     what it decided
 ``signoff_closure.rst``    the whole sign-off of ``closure-6`` from a clean checkout, and release 1.0
 ``power.rst``              where the power of release 1.2 went, and the changes of release 1.3
 ``signoff_release13.rst``  the whole sign-off of ``final-8`` from a clean checkout, and release 1.3
+``diodes.rst``             macro-edge diodes before global routing, and driver sizing for
+                           sign-off's maximum RC corner
+``signoff_release14.rst``  the whole sign-off of ``final-11`` from a clean checkout, and release 1.4
 ``pad_plan.rst``           the pad plan of the final DEF and its rules (generated)
 ``ir_report.rst``          IR drop of each rail at the peak workload (generated), with ``ir_drop_map.png``
 ``em_report.rst``          supply current density of each layer (generated)

@@ -11,99 +11,98 @@ and fill.
 
 <img src="runs/beguinet_routed.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of layout run `final-8`, release 1.3: pad
-ring, the eight frame buffer SRAMs beside the port MACs, the two context
+The picture shows the routed chip of layout run `final-11`, release 1.4:
+pad ring, the eight frame buffer SRAMs beside the port MACs, the two context
 SRAMs in the north band, the droop monitor in the north-east keep-out, and
 the routing over the core.
 
 ## Targets and results
 
-Release 1.3's figures come from layout run `final-8`, which `make signoff`
-built from a clean checkout of commit `c7d7d48` (RTL of release 1.3 at
-commit `53b41e6`), and from its whole sign-off run `signoff-8`, which also
-wrote [runs/signoff.csv](runs/signoff.csv) and the IR, EM, pad plan and
-power reports of `runs/`. Release 1.2's figures come from layout run
-`final-7` (commit `37c9ff4`, RTL of commit `dff4a01`) and its sign-off run
-`signoff-7`. Run names refer to [runs/README.rst](runs/README.rst); the
-power work is described in [runs/power.rst](runs/power.rst) and the
-sign-off in [runs/signoff_release13.rst](runs/signoff_release13.rst).
+Release 1.4's figures come from layout run `final-11`, which `make signoff`
+built from a clean checkout of commit `d5bf215` (RTL of release 1.3 at
+commit `53b41e6`, unchanged), and from its whole sign-off run `signoff-11`,
+which also wrote [runs/signoff.csv](runs/signoff.csv) and the IR, EM, pad
+plan and power reports of `runs/`. Release 1.3's figures come from layout
+run `final-8` (commit `c7d7d48`) and its sign-off run `signoff-8`, and
+release 1.2's from `final-7` (commit `37c9ff4`, RTL of commit `dff4a01`)
+and `signoff-7`. Run names refer to [runs/README.rst](runs/README.rst).
+The sign-off of release 1.4 is described in
+[runs/signoff_release14.rst](runs/signoff_release14.rst), its layout
+changes in [runs/diodes.rst](runs/diodes.rst), and the power work of
+release 1.3 in [runs/power.rst](runs/power.rst).
 
-| target | limit | release 1.3 (`final-8`, `signoff-8`) | release 1.2 (`final-7`, `signoff-7`) |
-|---|---|---|---|
-| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.387 ns in the field mode (a context SRAM read), +0.507 ns in capture, +3.160 ns in shift | +0.052 ns in the field and capture modes (a read of the counter registers), +2.907 ns in shift |
-| hold, every mode, both corners | no negative slack | +0.100 ns at the fast corner | +0.107 ns at the fast corner |
-| frames delivered intact, all ports at line rate | 100% | 100% | 100% |
-| cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | 36 on every frame |
-| power at the `workload` run | at most 65 mW (goal of release 1.3) | 52.57 mW | 76.23 mW |
-| clock network power at the `workload` run | at most 26.5 mW (goal of release 1.3) | 24.88 mW | 35.35 mW |
-| energy per workload frame | recorded | 120.5 nJ | 174.7 nJ |
-| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 81,817 by the sign-off size check (78,527 logic cells) | 87,058 (83,445 logic cells) |
-| array cells | 8 to 16 | 8 | 8 |
-| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | 3.012 x 3.012 mm (9,072,144 um2), core 2.270 x 2.272 mm | 3.038 x 3.038 mm (9,231,875 um2), core 2.297 x 2.298 mm |
-| utilization | 53% at the start | 58.4% of the core with cells, taps and macros | 57.2% |
-| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | the same |
-| clock insertion and skew | 3.5 ns and 0.6 ns per domain | worst of every mode at the slow corner: CORE_CLK 2.308 / 0.385 ns, REF_CLK 2.497 / 0.282 ns, SPI_SCK 2.275 / 0.044 ns (table below) | every tree within both limits |
-| clock trunks | twice minimum width and spacing | 203 trunk nets on the rule, no tapered segment away from pins | 309 trunk nets |
-| global routing | no overflow before detailed routing | none after the first route and after the hold repair; 6 tracks on 4 edges with free tracks before detailed routing (missed) | 0, 0 and 1 track (missed) |
-| routing | no open, short or marker | none; 8.51 m of wire on Metal1 to Metal5 | none; 8.45 m of wire |
-| DRC and LVS | clean | no marker, LVS 26 of 26 | the same |
-| fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 48.9 to 55.3% over the die, every window of Metal2 to Metal5 at 36.8% or more; no density marker in sign-off | Metal2 52.3%, Metal3 to Metal5 48.9 to 55.3% over the die, every window at 35% or more |
-| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `final-8` (`make antenna-strict`) | 0 markers on the GDS of `final-7` |
-| monitor keep-out | no cell, fill or foreign wire | supplies joined inside; no cell, fill or wire of another net | the same |
-| static IR drop at 1.25 times peak | 2% per rail | 0.345% on VDD, 0.353% on VSS | 0.455% on VDD, 0.469% on VSS |
-| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 25.9% (Metal1 rail), worst via 7.6% | worst wire 29.0%, worst via 9.2% |
-| coverage | 90% of lines and branches | 99.66% of lines, 99.17% of branches | 99.66% and 99.16% |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 18 of 20 |
-| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | the same |
-| four-state reset | no control output unknown after reset | none unknown | none unknown |
+| target | limit | release 1.4 (`final-11`, `signoff-11`) | release 1.3 (`final-8`, `signoff-8`) | release 1.2 (`final-7`, `signoff-7`) |
+|---|---|---|---|---|
+| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.388 ns in the field mode (a context SRAM read), +0.547 ns in capture, +3.095 ns in shift | +0.387 ns in the field mode (a context SRAM read), +0.507 ns in capture, +3.160 ns in shift | +0.052 ns in the field and capture modes (a read of the counter registers), +2.907 ns in shift |
+| hold, every mode, both corners | no negative slack | +0.086 ns at the fast corner | +0.100 ns at the fast corner | +0.107 ns at the fast corner |
+| frames delivered intact, all ports at line rate | 100% | 100% | 100% | 100% |
+| cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | 36 on every frame | 36 on every frame |
+| power at the `workload` run | at most 65 mW (goal since release 1.3) | 52.61 mW | 52.57 mW | 76.23 mW |
+| clock network power at the `workload` run | at most 26.5 mW (goal since release 1.3) | 24.96 mW | 24.88 mW | 35.35 mW |
+| energy per workload frame | recorded | 120.6 nJ | 120.5 nJ | 174.7 nJ |
+| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 81,817 by the sign-off size check (78,527 logic cells) | 81,817 (78,527 logic cells) | 87,058 (83,445 logic cells) |
+| array cells | 8 to 16 | 8 | 8 | 8 |
+| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | 3.012 x 3.012 mm (9,072,144 um2), core 2.270 x 2.272 mm | the same | 3.038 x 3.038 mm (9,231,875 um2), core 2.297 x 2.298 mm |
+| utilization | 53% at the start | 57.9% of the core with cells, taps and macros | 58.4% | 57.2% |
+| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | the same | the same |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | worst of every mode at the slow corner: CORE_CLK 2.307 / 0.371 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.272 / 0.044 ns (table below) | CORE_CLK 2.308 / 0.385 ns, REF_CLK 2.497 / 0.282 ns, SPI_SCK 2.275 / 0.044 ns | every tree within both limits |
+| clock trunks | twice minimum width and spacing | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets | 309 trunk nets |
+| global routing | no overflow before detailed routing | none before detailed routing and after the hold repair; 1 track after the first route | 6 tracks on 4 edges before detailed routing (missed) | 1 track before detailed routing (missed) |
+| routing | no open, short or marker | none; 8.45 m of wire on Metal1 to Metal5 | none; 8.51 m of wire | none; 8.45 m of wire |
+| DRC and LVS | clean | no marker, LVS 26 of 26 | the same | the same |
+| fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 49.0 to 55.3% over the die, every window of Metal2 to Metal5 at 37.1% or more; no density marker in sign-off | every window at 36.8% or more | every window at 35% or more |
+| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `final-11` (`make antenna-strict`) | 0 markers on the GDS of `final-8` | 0 markers on the GDS of `final-7` |
+| monitor keep-out | no cell, fill or foreign wire | supplies joined inside; no cell, fill or wire of another net | the same | the same |
+| static IR drop at 1.25 times peak | 2% per rail | 0.346% on VDD, 0.353% on VSS | 0.345% on VDD, 0.353% on VSS | 0.455% on VDD, 0.469% on VSS |
+| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 26.8% (Metal1 rail), worst via 7.6% | worst wire 25.9%, worst via 7.6% | worst wire 29.0%, worst via 9.2% |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.17% of branches | the same | 99.66% and 99.16% |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | the same | 29 of 30, 18 of 20 |
+| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | the same | the same |
+| four-state reset | no control output unknown after reset | none unknown | none unknown | none unknown |
 
-Clock trees of `final-8`, insertion delay from the clock pad to the latest
+Clock trees of `final-11`, insertion delay from the clock pad to the latest
 register and skew among the tree's registers, in ns, by `make
 final-clock-report` in `make signoff`:
 
 | tree | sinks | field mode, slow / fast | shift mode, slow / fast | capture mode, slow / fast |
 |---|---|---|---|---|
-| CORE_CLK | 20,494 | 2.308 and 0.385 / 0.983 and 0.142 | 2.308 and 0.385 / 0.983 and 0.142 | 2.308 and 0.385 / 0.983 and 0.142 |
-| REF_CLK, behind its test mux | 2,395 | 2.368 and 0.282 / 0.991 and 0.103 | 2.497 and 0.282 / 1.047 and 0.102 | 2.497 and 0.282 / 1.047 and 0.102 |
-| SPI_SCK, behind its test mux | 94 | 2.193 and 0.044 / 0.944 and 0.013 | 2.275 and 0.044 / 0.980 and 0.013 | 2.275 and 0.044 / 0.980 and 0.013 |
+| CORE_CLK | 20,494 | 2.307 and 0.371 / 0.999 and 0.151 | 2.307 and 0.371 / 0.999 and 0.151 | 2.307 and 0.371 / 0.999 and 0.151 |
+| REF_CLK, behind its test mux | 2,395 | 2.368 and 0.285 / 0.992 and 0.106 | 2.497 and 0.285 / 1.048 and 0.105 | 2.497 and 0.285 / 1.048 and 0.105 |
+| SPI_SCK, behind its test mux | 94 | 2.191 and 0.044 / 0.941 and 0.013 | 2.272 and 0.044 / 0.977 and 0.013 | 2.272 and 0.044 / 0.977 and 0.013 |
 
 ## Status
 
-Release 1.3 is **signed off**: `make signoff` from a clean checkout of
-`c7d7d48` built layout run `final-8` and ended with status 0, its whole
-sign-off run `signoff-8` (with `--record`) in `SIGNOFF PASS` with 28 checks
-passed, and every own check passing (clock report, trunk check, EM, IR,
-keep-out, pad plan, scan shift, four-state reset, power breakdown). The
+Release 1.4 is **signed off**: `make signoff` from a clean checkout of
+`d5bf215` built layout run `final-11` and ended with status 0, its whole
+sign-off run `signoff-11` (with `--record`) in `SIGNOFF PASS` with 28
+checks passed, and every own check passing (clock report, trunk check, EM,
+IR, keep-out, pad plan, scan shift, four-state reset, power breakdown). The
 `lock` check is not applicable in a clean checkout outside the work area,
 where the locked limits are not found; the release run, made in the work
-area, compares them (section Release 1.3). The layout scripts changed once
-more after `c7d7d48`, at `9a2ff11`, to take the layout tool's own options
-from `tools/`: `make signoff` from a clean checkout of `9a2ff11` (layout
-run `final-9`, sign-off run `signoff-9`) rebuilt the same synthesized
-netlist and final DEF byte for byte, ended in `SIGNOFF PASS` with 28 checks
-and every own check passing, and wrote the same `runs/signoff.csv`.
+area, compares them (section Release 1.4). The stricter antenna deck found
+no marker on its GDS.
 
-Release 1.3 takes the power at the `workload` run from 76.23 to 52.57 mW
-and the clock network's share from 35.35 to 24.88 mW, while every target
-of release 1.2 stays met. Registers that loaded data which nothing reads
-got enables in the RTL (FIFO rows, SRAM read registers, frame buffer,
-crossbar, reload bus, correction field, SYNC_OUT snapshot), up to 64 bits
-now share one clock gate, the clock trees aim at 120 ps of slew at the
-registers, and the ECO takes back hold buffers that break capture setup
-on the inputs. The netlist fell to 81,817 cells, so at the same 53%
-starting utilization the die shrank from 3,038.4 to 3,012.0 um square.
-The droop monitor's views gained the estimated arc from `enable` to
-`count`, so that path is timed. The record
-[runs/power.rst](runs/power.rst) gives the breakdown before and after, the
-reason for each change and every attempt, the rejected ones too.
+Release 1.4 closes the last miss of release 1.3. The antenna diodes at
+macro pins now go in before the first global route, so that the route plans
+their wires, and no edge overflows before detailed routing; the first route
+leaves 1 track, which the incremental route of the hold repair clears. The
+first build of that change (`final-10`, sign-off run `signoff-10`) failed
+sign-off's capacitance check on one `sg13g2_buf_1` at the end of a 1.26 mm
+net, at 318 fF against 300 fF, because sign-off's maximum RC corner takes
+the flow's extracted capacitance times 1.12. The ECO now sizes up every
+driver whose load comes within 5% of its limit at that corner. The power
+and setup figures moved by at most 0.08 mW and 0.07 ns from release 1.3's,
+and hold fell from +0.100 to +0.086 ns. An own bench of the chip top now
+writes a register over SPI in test mode and catches the stuck SPI test
+clock that survives the locked bench.
+
+Release 1.3 took the power at the `workload` run from 76.23 to 52.57 mW
+and the clock network's share from 35.35 to 24.88 mW, and the die from
+3,038.4 to 3,012.0 um square at the same 53% starting utilization
+([runs/power.rst](runs/power.rst)).
 
 Open:
 
-- Global routing leaves 6 tracks of overflow on 4 edges before detailed
-  routing, west of the array ring where ingress header and scheduler nets
-  cross, after the macro-edge diodes; after the first global route and
-  after the hold repair it has none. Detailed routing ends without a
-  marker. Listed in [signoff/pending](signoff/pending) with its attempts.
 - Three mutants of release 1.3's draw survive the locked bench, for the
   reasons given in the verification guide, section Mutants. One of them,
   the SPI test clock stuck, needs a test-mode SPI run that the locked bench
@@ -115,18 +114,19 @@ Open:
 - The droop monitor is a black box in the GDS, and its own layout must
   replace it before tape-out.
 
-**RTL freeze** of release 1.3 is at commit `53b41e6`; release 1.2's RTL
-stays at `dff4a01`. The die is 3,012.0 x 3,012.0 um (9,072,144 um2,
-within the locked 9,232,000) and the core 2,270.40 x 2,271.78 um
-(5.158 mm2), with 58.4% utilization after routing (53% at the start).
+Nothing stands in [signoff/pending](signoff/pending).
+
+**RTL freeze** of releases 1.3 and 1.4 is at commit `53b41e6`; release
+1.2's RTL stays at `dff4a01`. The die is 3,012.0 x 3,012.0 um (9,072,144
+um2, within the locked 9,232,000) and the core 2,270.40 x 2,271.78 um
+(5.158 mm2), with 57.9% utilization after routing (53% at the start).
 
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench, coverage and mutants, the bench with random register start values,
 the SPI write in test mode, and the flow to global placement with its
-checks. The last CI run, at
-commit `2b19b2c` from a clean clone with an empty home folder, passed in
-10.9 minutes (652 s) while `make signoff` shared the machine. Later
-commits change only documents and records.
+checks. The last CI run, at commit `8467610` from a clean clone with an
+empty home folder, passed in 13.1 minutes (789 s) while the release run
+shared the machine. Later commits change only documents and records.
 
 The sign-off size check counts 81,817 cells, about two and a half times
 the planned 32,000 but within the size check of the locked limits. The
@@ -134,17 +134,27 @@ design holds about 23,000 registers against the 11,000 that the plan
 estimated, and every register is kept by name
 ([runs/cell_count.rst](runs/cell_count.rst)).
 
+## Release 1.4
+
+Release 1.4 is the RTL of commit `53b41e6` with the layout that the flow
+builds from a clean checkout of commit `d5bf215` (layout run `final-11`),
+as listed in the release notes ([doc/release_notes.rst](doc/release_notes.rst)).
+`signoff run signoff/beguinet.toml --release` on the files of the `make
+signoff` build of `final-11` (run `release-5`, 50 minutes on 12 cores, at
+commit `8467610` in the work area) ends in `SIGNOFF PASS` with 30 checks
+passed, `lock` among them, and the record of `signoff-11` matched on 18 of
+18 figures. No miss of the sign-off or the own checks remains.
+
 ## Release 1.3
 
 Release 1.3 is the RTL of commit `53b41e6` with the layout that the flow
-builds from a clean checkout of commit `c7d7d48` (layout run `final-8`),
-as listed in the release notes ([doc/release_notes.rst](doc/release_notes.rst)).
+builds from a clean checkout of commit `c7d7d48` (layout run `final-8`).
 `signoff run signoff/beguinet.toml --release` on the files of the `make
 signoff` build of `final-8` (run `release-4`, 56 minutes on 12 cores, at
-commit `cc773de` in the work area) ends in `SIGNOFF PASS` with 30 checks
+commit `cc773de` in the work area) ended in `SIGNOFF PASS` with 30 checks
 passed, `lock` among them, and the record of `signoff-8` matched on 18 of
-18 figures. The global routing overflow of 6 tracks is the miss that
-remains, listed above and in [signoff/pending](signoff/pending).
+18 figures. Its miss was 6 tracks of global routing overflow before
+detailed routing.
 
 ## Release 1.2
 
@@ -174,7 +184,7 @@ its mutants, runs the bench with random register start values and the SPI
 write in test mode with its planted fault, and takes the
 chip through synthesis, floorplan, power grid and global placement with the
 floorplan, placed-design, equivalence and early constraint checks. It took
-652 s in the last CI run.
+789 s in the last CI run.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
@@ -186,17 +196,18 @@ what it needs first:
 | `make views` | the hand-off views of the integration notes: LEF, Liberty at the slow and fast corners, netlists, SPEF, SDC of each mode, and the GDS |
 | `make final-clock-report trunk-check` | insertion, skew and slack of every mode and corner, and the clock trunk rule on the routed wires |
 | `make scan-shift reset-xcheck` | scan shift through every chain, and the four-state reset check |
+| `make spi-test-mode` | an SPI register write in capture mode on the RTL, read back after test mode |
 | `make em-check em-report ir-report` | supply current density and the IR drop at 1.25 times peak, from sign-off's IR files of the same run and DEF |
 | `make keepout-check pad-plan` | the monitor's supply joins and keep-out, and the pad plan with the pad ring's rules |
 | `make power-report` | power by class, clock tree, unit and register group, and the SRAMs' power from their access counts, from sign-off's results |
-| `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (60 minutes on 4 threads on the GDS of `final-8`) |
+| `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (67 minutes on 4 threads on the GDS of `final-11`) |
 | `make signoff` | everything above from a clean checkout, the whole sign-off with `--record`, and then the own checks |
 
 Each own check and report has a `-bad` target that shows it failing on a
-planted fault. In `make signoff` of run `final-8` the flow took 3 minutes to
-the final database on 8 threads, the GDS and views another 6, and the whole
-sign-off 53 minutes on 12 cores, while a CI run and then the stricter
-antenna deck on 4 threads shared the 15 cores. Build outputs go to
+planted fault. In `make signoff` of run `final-11` the flow took 3 minutes
+to the final database on 8 threads, the GDS and views another 6, and the
+whole sign-off 58 minutes on 12 cores, while the stricter antenna deck on 4
+threads shared the 15 cores. Build outputs go to
 `build/flow` (set `FLOW_DIR` for another copy).
 Set `THREADS=8`: the layout repeats exactly at a fixed thread count, and the
 figures above come from 8.
