@@ -14,7 +14,7 @@ $(shell if [ -L build ] && [ ! -d build ]; then mkdir -p "$$(readlink build)"; e
 
 .PHONY: all synth floorplan pdn place equivalence early check-floorplan check-floorplan-bad \
 	check-placed check-placed-bad ci-flow picture picture-final cell-count clean FORCE \
-	ci model-test cases-check signoff-function signoff \
+	ci model-test cases-check signoff-function signoff release-signoff \
 	cts groute droute eco clock-report clock-report-bad final-clock-report
 
 all: place check-floorplan
@@ -187,8 +187,8 @@ signoff-function:
 	signoff run signoff/beguinet.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Test command of the README, run by CI
-ci: model-test cases-check signoff-function random-init spi-test-mode spi-test-mode-bad ci-flow
-	@echo "ci: 7 passed, 0 failed"
+ci: model-test cases-check signoff-function random-init spi-test-mode spi-test-mode-bad ci-flow eco1-ci
+	@echo "ci: 8 passed, 0 failed"
 
 # Insertion delay and skew of every tree in every mode, and the slacks
 clock-report: $(CLOCK_FIGURES)
@@ -207,8 +207,9 @@ clock-report-bad: $(CLOCK_FIGURES)
 	@grep "^FAIL" $(FLOW_DIR)/clock_report_bad.log | head -3
 	@echo "clock-report-bad: the report failed on a skew limit below the measured skew"
 
-# Whole sign-off of the chip from a clean checkout: every stage, the GDS,
-# the hand-off views, sign-off, and the project's own checks on the result.
+# Whole sign-off of the chip from a clean checkout: release 1.4 and then
+# its ECO 1, each with every stage, the GDS, the hand-off views, sign-off,
+# and the project's own checks on the result.
 # The own checks run after sign-off whatever its verdict, and the target
 # fails if sign-off or any of them fails.
 # The run records its figures in runs/signoff.csv unless SIGNOFF_FLAGS says
@@ -220,7 +221,12 @@ SIGNOFF_RUN ?= make-signoff
 LAYOUT_RUN ?= $(SIGNOFF_RUN)
 OWN_CHECKS := final-clock-report trunk-check em-check em-report ir-report keepout-check pad-plan \
 	scan-shift reset-xcheck power-report
-signoff: $(FLOW_DIR)/final.gds views
+signoff:
+	status=0; $(MAKE) --no-print-directory release-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	exit $$status
+
+release-signoff: $(FLOW_DIR)/final.gds views
 	status=0; signoff run signoff/beguinet.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check IR_DIR=$(SIGNOFF_OUT)/ir SIGNOFF_DIR=$(SIGNOFF_OUT) SIGNOFF_RUN=$(SIGNOFF_RUN) \
@@ -417,21 +423,26 @@ GDS_SCRIPTS := flow/gds_merge.py flow/seal_ring.py flow/fill.py flow/density.py
 $(STAMPS)/gds.sum: $(FLOW_DIR)/final.def FORCE
 	@$(call stamp,$< $(GDS_LEFS) $(GDS_FILES) $(GDS_SCRIPTS) flow/settings.tcl)
 
-$(FLOW_DIR)/final.gds: $(STAMPS)/gds.sum
-	@mkdir -p $(GDS_DIR)
-	$(GDS_MERGE) --def $(FLOW_DIR)/final.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $(GDS_DIR)/merged.gds \
-	  > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }
-	@grep -E "^gds_merge: (DEF|vias|PASS)" $(GDS_DIR)/merge.log
-	$(KLAYOUT_PYTHON) flow/seal_ring.py --def $(FLOW_DIR)/final.def --in $(GDS_DIR)/merged.gds --out $(GDS_DIR)/sealed.gds \
-	  > $(GDS_DIR)/seal_ring.log 2>&1 || { tail -20 $(GDS_DIR)/seal_ring.log; exit 1; }
-	@grep "^seal_ring: PASS" $(GDS_DIR)/seal_ring.log
-	$(KLAYOUT_PYTHON) flow/fill.py --in $(GDS_DIR)/sealed.gds --out $(GDS_DIR)/filled.gds --def $(FLOW_DIR)/final.def \
-	  --settings flow/settings.tcl --threads $(THREADS) --report $(GDS_DIR)/density.txt \
+# Merge, seal and fill the final DEF of a flow folder $(1) into $(1)/final.gds
+define GDS_BUILD
+	@mkdir -p $(1)/gds
+	$(GDS_MERGE:$(GDS_DIR)=$(1)/gds) --def $(1)/final.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $(1)/gds/merged.gds \
+	  > $(1)/gds/merge.log 2>&1 || { tail -20 $(1)/gds/merge.log; exit 1; }
+	@grep -E "^gds_merge: (DEF|vias|PASS)" $(1)/gds/merge.log
+	$(KLAYOUT_PYTHON) flow/seal_ring.py --def $(1)/final.def --in $(1)/gds/merged.gds --out $(1)/gds/sealed.gds \
+	  > $(1)/gds/seal_ring.log 2>&1 || { tail -20 $(1)/gds/seal_ring.log; exit 1; }
+	@grep "^seal_ring: PASS" $(1)/gds/seal_ring.log
+	$(KLAYOUT_PYTHON) flow/fill.py --in $(1)/gds/sealed.gds --out $(1)/gds/filled.gds --def $(1)/final.def \
+	  --settings flow/settings.tcl --threads $(THREADS) --report $(1)/gds/density.txt \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(if $(filter 1,$(DENSITY_STRICT)),--strict) \
-	  > $(GDS_DIR)/fill.log 2>&1 || { tail -30 $(GDS_DIR)/fill.log; exit 1; }
-	@grep -E "^fill: (Activ|Metal|Top|density|PASS|FAIL)" $(GDS_DIR)/fill.log
-	mv $(GDS_DIR)/filled.gds $@
-	rm -f $(GDS_DIR)/merged.gds $(GDS_DIR)/sealed.gds
+	  > $(1)/gds/fill.log 2>&1 || { tail -30 $(1)/gds/fill.log; exit 1; }
+	@grep -E "^fill: (Activ|Metal|Top|density|PASS|FAIL)" $(1)/gds/fill.log
+	mv $(1)/gds/filled.gds $(1)/final.gds
+	rm -f $(1)/gds/merged.gds $(1)/gds/sealed.gds
+endef
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds.sum
+	$(call GDS_BUILD,$(FLOW_DIR))
 
 gds: $(FLOW_DIR)/final.gds
 

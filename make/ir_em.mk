@@ -6,6 +6,9 @@ IR_DEF ?= $(FLOW_DIR)/final.def
 EM_DEF ?= $(FLOW_DIR)/final.def
 SIGNOFF_RUN ?=
 IR_EM_DIR := build/ir_em
+IR_REPORT ?= runs/ir_report.rst
+IR_PICTURE ?= runs/ir_drop_map.png
+EM_REPORT ?= runs/em_report.rst
 
 .PHONY: ir-report em-report ir-report-bad em-report-bad
 
@@ -18,13 +21,13 @@ IR_EM_INPUTS = @for input in $(SIGNOFF_DIR)/layout/final.def $(SIGNOFF_DIR)/repo
 ir-report:
 	$(call IR_EM_INPUTS,$(IR_DEF) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv)
 	python3 scripts/ir_report.py $(SIGNOFF_DIR) --ir $(IR_DIR) --def $(IR_DEF) --run "$(SIGNOFF_RUN)" \
-	  --report runs/ir_report.rst --picture runs/ir_drop_map.png
+	  --report $(IR_REPORT) --picture $(IR_PICTURE)
 
 # Worst wire and via of each supply layer against the halved LEF limit
 em-report:
 	$(call IR_EM_INPUTS,$(EM_DEF) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv)
 	python3 scripts/em_check.py $(IR_DIR) --def $(EM_DEF) --signoff-dir $(SIGNOFF_DIR) --run "$(SIGNOFF_RUN)" \
-	  --report runs/em_report.rst
+	  --report $(EM_REPORT)
 
 # Copy the layout that the run judged with one cell moved by a site
 IR_EM_MOVED = awk '!moved && / \+ PLACED \( / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break }; \

@@ -3,6 +3,7 @@
 PAD_DEF ?= $(FLOW_DIR)/final.def
 PAD_RUN ?=
 PAD_PLAN_DIR := build/pad_plan
+PAD_REPORT ?= runs/pad_plan.rst
 
 .PHONY: pad-plan pad-plan-bad
 
@@ -10,7 +11,7 @@ PAD_PLAN_DIR := build/pad_plan
 # prerequisite from the flow would start the whole layout flow again
 pad-plan:
 	@test -f $(PAD_DEF) || { echo "pad-plan: FAIL: $(PAD_DEF) is missing"; exit 1; }
-	python3 scripts/pad_plan.py $(PAD_DEF) --run "$(PAD_RUN)" --out runs/pad_plan.rst
+	python3 scripts/pad_plan.py $(PAD_DEF) --run "$(PAD_RUN)" --out $(PAD_REPORT)
 
 # Show that the check fails on a copy of the DEF with a west and a south pad
 # swapped and a north IOVDD pad made an input pad, and on a DEF cut short
