@@ -187,6 +187,8 @@ record                     what it decided
 ``diodes.rst``             macro-edge diodes before global routing, and driver sizing for
                            sign-off's maximum RC corner
 ``signoff_release14.rst``  the whole sign-off of ``final-11`` from a clean checkout, and release 1.4
+``hold_buffers.rst``       hold buffers of ``final-11`` and ``final-8`` by endpoint and clock, and
+                           why ``final-11`` holds 4,112 fewer (ECO padding after the diode change)
 ``pad_plan.rst``           the pad plan of the final DEF and its rules (generated)
 ``ir_report.rst``          IR drop of each rail at the peak workload (generated), with ``ir_drop_map.png``
 ``em_report.rst``          supply current density of each layer (generated)
