@@ -250,6 +250,11 @@ report_mode func
 report_checks -path_delay min_max -group_path_count 3 -format end
 report_mode capture
 report_checks -path_delay min_max -group_path_count 3 -format end
+
+# Free every cell and net again, or the global connection leaves the fill's
+# supply pins open and the database keeps the marks
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 detailed_placement
 check_placement
 

@@ -8,7 +8,7 @@ ECO1_RTL := $(addprefix $(ECO1_DIR)/,$(RTL))
 ECO1_SIM_RTL := $(filter-out $(ECO1_DIR)/rtl/droop_monitor.sv,$(ECO1_RTL))
 
 .PHONY: eco1-ci eco1-sources eco1-function eco1-synth eco1 eco1-gds eco1-views eco1-early eco1-signoff \
-	eco1-release-signoff eco1-scan-shift eco1-reset-xcheck eco1-own-checks eco1-picture
+	eco1-release-signoff eco1-antenna-strict eco1-scan-shift eco1-reset-xcheck eco1-own-checks eco1-picture
 
 # Copy the RTL and the bench, apply every patch of eco/, and point a copy of
 # design.json at the patched files
@@ -51,6 +51,10 @@ eco1-early: $(ECO1_DIR)/synth.v
 	signoff run signoff/beguinet_eco1.toml -D eco=$(ECO1_DIR) --early $(ECO1_DIR)/synth.v -j $(SIGNOFF_CORES) \
 	  --out $(ECO1_DIR)/signoff_early
 
+# The ECO's layout rules stand only where the flow folder is release 1.4's,
+# since the inner make below runs the release's targets on the ECO's folder
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
+
 # The ECO on release 1.4's final database
 $(ECO1_FLOW)/eco1.sum: $(FLOW_DIR)/final.def FORCE
 	@mkdir -p $(ECO1_FLOW) && $(call stamp,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(FLOW_DIR)/chains.txt \
@@ -72,6 +76,8 @@ $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/gds.sum
 
 eco1-gds: $(ECO1_FLOW)/final.gds
 
+endif
+
 # The targets of release 1.4 on the ECO's folder. The ECO's DEF and GDS
 # are built here first and held as they are in the inner make, whose own
 # rules for them would start the layout flow in that folder.
@@ -84,6 +90,10 @@ eco1-picture: $(ECO1_FLOW)/final.def
 	PICTURE_DEF=$(ECO1_FLOW)/final.def PICTURE=runs/beguinet_eco1_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(ECO1_FLOW)/picture_final.log 2>&1
 	@grep "^picture:" $(ECO1_FLOW)/picture_final.log
+
+# The stricter antenna deck on the ECO's GDS
+eco1-antenna-strict: $(ECO1_FLOW)/final.gds
+	$(ECO1_MAKE) antenna-strict
 
 # Scan shift through every chain of the ECO's netlist, with its new order
 eco1-scan-shift: eco1-views
