@@ -84,6 +84,52 @@ would otherwise be counted into every arc. Each model is written alone in
 its session, because with both corners loaded the fast model would take the
 slow corner's delays.
 
+Release 1.5
+-----------
+
+Release 1.5 adds one interrupt to release 1.4. Bit 5 of ``IRQ_STATUS``
+(``RX_BAD``) is set when any port counts a frame in ``RX_BAD``, it is enabled
+by bit 5 of ``IRQ_ENABLE``, and the revision field of ``ID`` reads 0x02.
+Nothing else changes at the pins or in the registers. The host sees the
+following:
+
+- ``ID`` reads 0xBE61_0802, where release 1.4 reads 0xBE61_0801. Read the
+  revision field to tell the two releases apart.
+- Bit 5 is set whether it is enabled or not, and is cleared by writing 1,
+  like bits 0 to 4. A clear in the cycle of a new event leaves it set.
+- While bit 5 of ``IRQ_ENABLE`` is 0, ``irq_n`` behaves as on release 1.4.
+  Note that a driver that writes all ones to ``IRQ_ENABLE`` enables the new
+  interrupt too.
+- On release 1.4 bit 5 reads 0 and ignores writes, so a driver written for
+  release 1.5 also runs on release 1.4, without the new interrupt.
+
+The bits and their events are listed in the *Beguinet-IEC interface*,
+section Interrupts, and what each reset does to bit 5 in the
+*Beguinet-IEC specification*, section Resets.
+
+Release 1.5 is built as an ECO on the routed database of release 1.4
+(layout run ``final-11``), not by a new layout. The changed netlist is put
+into that database, the cells of release 1.4 stay where they are, and the
+new cells are placed in free sites. The new flip-flops are put on the clock
+net of the other interrupt registers of the register bank and join the two
+shorter scan chains, so the four chains stay balanced within one flip-flop.
+Setup and hold are repaired locally, and only the nets that the change
+touches are routed again. Antenna repair follows, the fill is put back, and
+the GDS is written with its seal ring. The floorplan, the pad ring, the
+clock trees and the routing of the untouched nets are those of release 1.4.
+Scan patterns for release 1.5 must be generated from its own netlist,
+because two chains are longer.
+
+The database of release 1.4 holds no spare cells, so the new cells need new
+transistors. Release 1.5 is therefore a base-layer change that needs a new
+set of all masks, not a metal-only change.
+
+The views of release 1.5 are built by the ECO stage of release 1.5 into
+``build/eco1``. The RTL change is kept as a patch that the build applies to
+a copy of the sources in ``build/eco1``, so the sources of release 1.4 stay
+unchanged and its views are still built as described in section `Hand-off
+views`_.
+
 Droop monitor view
 ------------------
 

@@ -94,39 +94,44 @@ Register map
 Addresses are 32-bit word addresses. Unused bits read as 0 and ignore
 writes, and unused addresses read as 0.
 
-============  ======================  ====  ===========  ======================================================
-address       name                    type  reset        fields
-============  ======================  ====  ===========  ======================================================
-0x0000        ID                      RO    0xBE61_0801  [31:16] 0xBE61, [15:8] ARRAY_CELLS, [7:0] revision
-0x0001        CTRL                    RW    0            [0] CORE_RST, [7:4] MAC_RST per port
-0x0002        STATUS                  RO    --           [0] DP_READY, [7:4] MAC_READY per port
-0x0003        IRQ_STATUS              W1C   0            [0] SYNC_IN, [1] DROOP, [2] RX_DROP, [3] TX_DROP, [4] TX_UNDERRUN
-0x0004        IRQ_ENABLE              RW    0            same bits; ``irq_n`` is low while any enabled bit is set
-0x0008+p      DEFAULT_FWD<p>          RW    0            forwarding entry for unmatched frames of port p
-0x0010        TIME_NS_LO              RO    --           time base ns[31:0]; reading takes a snapshot
-0x0011        TIME_NS_HI              RO    --           snapshot ns[63:32]
-0x0012        TIME_FRAC               RO    --           snapshot fraction
-0x0013        TIME_SET_NS_LO          RW    0            new time ns[31:0]
-0x0014        TIME_SET_NS_HI          RW    0            new time ns[63:32]
-0x0015        TIME_SET_FRAC           RW    0            new time fraction
-0x0016        TIME_CMD                WO    --           [0] load the new time
-0x0017        INCR_NS                 RW    6            [7:0] increment, whole ns
-0x0018        INCR_FRAC               RW    0xAAAAAAAB   increment, fraction
-0x0019        SYNC_IN_NS_LO           RO    0            ns[31:0] at the last ``sync_in`` edge
-0x001A        SYNC_IN_NS_HI           RO    0            ns[63:32] at the last ``sync_in`` edge
-0x001B        SYNC_OUT_PERIOD         RW    0            ns between ``sync_out`` pulses; 0 is off
-0x0020        DROOP_CTRL              RW    0            [0] ENABLE
-0x0021        DROOP_PERIOD            RW    1000         [15:0] core cycles between samples
-0x0022        DROOP_THRESH            RW    0            [11:0] alarm below this count
-0x0023        DROOP_LAST              RO    0            [11:0] last count
-0x0024        DROOP_MIN               RO    0xFFF        [11:0] lowest count; any write sets it to 0xFFF
-0x0040+8p+k   counters of port p      RO    0            32-bit event counts; any write clears one
-0x0100+4e     CLS<e>_ETHERTYPE        RW    0            [15:0] ETHERTYPE (shadow until CFG is written)
-0x0101+4e     CLS<e>_FID              RW    0            [15:0] FID_LO, [31:16] FID_HI (shadow)
-0x0102+4e     CLS<e>_CFG              RW    0            [5:0] CONTEXT, [15:8] BASE, [23:16] ROWS, [31] ENABLE; commits the entry
-0x1000+r      FWD<r>                  RW    --           forwarding-table row r (0 to 255)
-0x2000+16k+w  CTX<k>_<w>              RW    --           context k (0 to 63), 32-bit word w (0 to 15)
-============  ======================  ====  ===========  ======================================================
+The map holds for release 1.4 and release 1.5. They differ only in the
+revision field of ``ID`` and in bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE``,
+which release 1.5 adds. In release 1.4 that bit is unused.
+
+============  ======================  ====  ==================  ======================================================
+address       name                    type  reset               fields
+============  ======================  ====  ==================  ======================================================
+0x0000        ID                      RO    0xBE61_0801 (1.4),  [31:16] 0xBE61, [15:8] ARRAY_CELLS, [7:0] revision (0x01 in release 1.4, 0x02 in release 1.5)
+                                            0xBE61_0802 (1.5)
+0x0001        CTRL                    RW    0                   [0] CORE_RST, [7:4] MAC_RST per port
+0x0002        STATUS                  RO    --                  [0] DP_READY, [7:4] MAC_READY per port
+0x0003        IRQ_STATUS              W1C   0                   [0] SYNC_IN, [1] DROOP, [2] RX_DROP, [3] TX_DROP, [4] TX_UNDERRUN, [5] RX_BAD (release 1.5 only)
+0x0004        IRQ_ENABLE              RW    0                   same bits; ``irq_n`` is low while any enabled bit is set
+0x0008+p      DEFAULT_FWD<p>          RW    0                   forwarding entry for unmatched frames of port p
+0x0010        TIME_NS_LO              RO    --                  time base ns[31:0]; reading takes a snapshot
+0x0011        TIME_NS_HI              RO    --                  snapshot ns[63:32]
+0x0012        TIME_FRAC               RO    --                  snapshot fraction
+0x0013        TIME_SET_NS_LO          RW    0                   new time ns[31:0]
+0x0014        TIME_SET_NS_HI          RW    0                   new time ns[63:32]
+0x0015        TIME_SET_FRAC           RW    0                   new time fraction
+0x0016        TIME_CMD                WO    --                  [0] load the new time
+0x0017        INCR_NS                 RW    6                   [7:0] increment, whole ns
+0x0018        INCR_FRAC               RW    0xAAAAAAAB          increment, fraction
+0x0019        SYNC_IN_NS_LO           RO    0                   ns[31:0] at the last ``sync_in`` edge
+0x001A        SYNC_IN_NS_HI           RO    0                   ns[63:32] at the last ``sync_in`` edge
+0x001B        SYNC_OUT_PERIOD         RW    0                   ns between ``sync_out`` pulses; 0 is off
+0x0020        DROOP_CTRL              RW    0                   [0] ENABLE
+0x0021        DROOP_PERIOD            RW    1000                [15:0] core cycles between samples
+0x0022        DROOP_THRESH            RW    0                   [11:0] alarm below this count
+0x0023        DROOP_LAST              RO    0                   [11:0] last count
+0x0024        DROOP_MIN               RO    0xFFF               [11:0] lowest count; any write sets it to 0xFFF
+0x0040+8p+k   counters of port p      RO    0                   32-bit event counts; any write clears one
+0x0100+4e     CLS<e>_ETHERTYPE        RW    0                   [15:0] ETHERTYPE (shadow until CFG is written)
+0x0101+4e     CLS<e>_FID              RW    0                   [15:0] FID_LO, [31:16] FID_HI (shadow)
+0x0102+4e     CLS<e>_CFG              RW    0                   [5:0] CONTEXT, [15:8] BASE, [23:16] ROWS, [31] ENABLE; commits the entry
+0x1000+r      FWD<r>                  RW    --                  forwarding-table row r (0 to 255)
+0x2000+16k+w  CTX<k>_<w>              RW    --                  context k (0 to 63), 32-bit word w (0 to 15)
+============  ======================  ====  ==================  ======================================================
 
 Classifier entries read back their active value, not the shadow. A write to
 ``CLS<e>_CFG`` copies the two shadow words and the written value into the
@@ -157,5 +162,36 @@ Counters wrap at 2^32.
 Interrupts
 ~~~~~~~~~~
 
-``IRQ_STATUS`` bits are set by their event and cleared by writing 1. ``irq_n``
-is an open level: low while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+An ``IRQ_STATUS`` bit is set by its event, whether it is enabled or not, and
+stays set until the host writes 1 to it. Writing 0 leaves a bit as it is, and
+a read changes nothing. ``irq_n`` is a level, not a pulse. It is low while
+``IRQ_STATUS & IRQ_ENABLE`` is not zero, and follows that value one core cycle
+later.
+
+===  ===========  ===========  =============================================================
+bit  name         release      event that sets the bit
+===  ===========  ===========  =============================================================
+0    SYNC_IN      1.4 and 1.5  a rising edge of ``sync_in``, as the time-stamp unit sees it
+1    DROOP        1.4 and 1.5  a droop monitor sample with a count below ``DROOP_THRESH``
+2    RX_DROP      1.4 and 1.5  the ``RX_DROP`` counter of any port counts a frame
+3    TX_DROP      1.4 and 1.5  the ``TX_DROP`` counter of any port counts a frame
+4    TX_UNDERRUN  1.4 and 1.5  the ``TX_UNDERRUN`` counter of any port counts a frame
+5    RX_BAD       1.5 only     the ``RX_BAD`` counter of any port counts a frame (a frame with a complete header, written into the buffer, that ended bad)
+===  ===========  ===========  =============================================================
+
+Bits 2 to 5 take the same event pulses as the counters, and each is set in
+the core cycle in which its counter counts. A host write that clears a
+counter in the cycle of its event loses that count, but the event still sets
+its ``IRQ_STATUS`` bit.
+
+When a write of 1 to a bit and a new event of that bit fall in the same core
+cycle, the event wins and the bit stays set. An event in any earlier cycle is
+cleared by the write, even one that came after the host read the register.
+This rule holds for bits 0 to 4 in both releases and for bit 5 in release
+1.5. It is the opposite of the rule for the counters, where the clear wins
+over an increment in the same cycle.
+
+The chip reset (``rst_n``) clears ``IRQ_STATUS`` and ``IRQ_ENABLE``. The soft
+resets in ``CTRL`` and the SPI port leave both registers as they are. What
+each reset does to the events is given in the *Beguinet-IEC specification*,
+section Resets.

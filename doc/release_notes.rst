@@ -1,6 +1,52 @@
 Beguinet-IEC release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with one engineering change, ECO 1. It adds an
+interrupt for bad received frames and sets the revision to 0x02. It is built
+as an ECO on the routed database of layout run ``final-11``, so the
+floorplan, the placement of release 1.4's cells, the clock trees and the
+routing of untouched nets stay as they were. The database holds no spare
+cells, so the change reaches the base layers and every mask changes.
+
+What changed since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Bit 5 of ``IRQ_STATUS`` (``RX_BAD``) is set in the core cycle in which the
+  ``RX_BAD`` counter of any port counts a frame. It is cleared by writing 1
+  and enabled by bit 5 of ``IRQ_ENABLE``, like bits 0 to 4, and an event in
+  the cycle of a clear leaves it set.
+- The revision field of ``ID`` reads 0x02, so ``ID`` reads 0xBE61_0802.
+- The patched netlist is put into the final database of ``final-11``. The
+  new cells go into free sites, the new flip-flops into the two shorter scan
+  chains, and setup and hold are repaired locally. Only the touched nets are
+  routed again, followed by antenna repair, fill and the GDS with its seal
+  ring.
+- The RTL change is a patch that the build applies to a copy in
+  ``build/eco1``, so the sources of release 1.4 are unchanged. The ECO has a
+  sign-off configuration of its own with the limits of release 1.4.
+
+======================================  ===========
+figure                                  release 1.5
+======================================  ===========
+flip-flops added                        (figure)
+logic cells added                       (figure)
+repair buffers added                    (figure)
+antenna diodes added                    (figure)
+cells moved                             (figure)
+nets rerouted                           (figure)
+worst setup slack, field mode           (figure)
+worst setup slack, shift mode           (figure)
+worst setup slack, capture mode         (figure)
+worst hold slack, field mode            (figure)
+worst hold slack, shift mode            (figure)
+worst hold slack, capture mode          (figure)
+sign-off verdict, sources               (figure)
+sign-off verdict, whole chip            (figure)
+======================================  ===========
+
 Release 1.4
 -----------
 

@@ -186,6 +186,11 @@ When the buffer runs full in the middle of a frame, the rest of the frame is
 not written, and the frame ends there with the bad flag set. Egress ports
 that already send it end it with an inverted FCS.
 
+A frame that ingress writes into the buffer and that ends bad is counted in
+``RX_BAD<p>`` when ingress closes it. From release 1.5 on, the same event
+sets bit 5 (``RX_BAD``) of ``IRQ_STATUS``. A frame that is dropped at its
+header for lack of room is not counted in ``RX_BAD<p>``, even when it is bad.
+
 Classifier
 ----------
 
@@ -554,7 +559,9 @@ While a domain is in reset nothing on its boundary accepts a transfer:
   ends that frame at once with an inverted FCS. A frame that it receives
   while the core side is in reset is dropped whole, and reception starts
   again with the next frame after the core side is back.
-- Ingress ends a frame in progress as bad when its MAC goes into reset.
+- Ingress ends a frame that it is writing into the buffer as bad when its
+  MAC goes into reset. A frame whose header is not complete yet is dropped
+  and counted in ``RX_DROP`` (section Resets and the RX_BAD interrupt).
 - Egress treats a MAC as in reset until the MAC's release has come back to
   CORE_CLK, and drops and counts its frames meanwhile.
 - While the core datapath is in reset, the register bank still answers.
@@ -564,6 +571,55 @@ While a domain is in reset nothing on its boundary accepts a transfer:
 
 After each reset ends, the first core cycle can accept an access: an SPI
 request or a frame's first word is handled normally.
+
+Resets and the RX_BAD interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds bit 5 (``RX_BAD``) to ``IRQ_STATUS`` and ``IRQ_ENABLE``. The
+bit is set in the core cycle in which the ``RX_BAD`` counter of any port
+counts a frame. Each reset alone acts on it as follows.
+
+======================  ==============================================================
+reset                   effect on bit 5 of ``IRQ_STATUS``
+======================  ==============================================================
+chip (``rst_n``)        Cleared, with the rest of ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+core datapath (bit 0)   Kept, because the register bank is not reset. No frame is
+                        counted while the datapath is in reset, so the bit is not set
+                        meanwhile.
+MAC ``n`` (bit 4+n)     Kept. It is set afterwards only for a frame that ingress was
+                        already writing into the buffer (below).
+``spi_cs_n`` high       Kept.
+======================  ==============================================================
+
+The host can read and clear the bit while the datapath is in reset, because
+the register bank still answers. A frame that ingress is still receiving or
+writing when the datapath reset begins is lost with the state of ingress and
+is not counted in ``RX_BAD``.
+
+A MAC reset cuts the frame that the MAC is passing to ingress. What follows
+depends on how far the frame had come:
+
+- Its header (the first five words) was complete and ingress was writing
+  the frame into the buffer. Ingress ends the frame as bad, counts it in
+  ``RX_BAD<n>`` and sets bit 5, once the words received before the cut have
+  passed the array and the end of the frame is written. ``RX_FRAMES<n>``
+  counted the frame when its header was complete.
+- Its header was complete, but ingress was dropping the frame because the
+  buffer had no room. The frame is already counted in ``RX_DROP<n>``, and the
+  cut only ends it. Bit 5 is not set.
+- Its header was not complete. Ingress drops the frame and counts it in
+  ``RX_DROP<n>`` only, which sets bit 2. ``RX_BAD<n>`` does not count it, and
+  bit 5 is not set.
+- No word of the frame had reached the core side. Ingress never sees the
+  frame, and no counter counts it.
+
+Frames that start while the MAC is in reset are dropped as given in section
+`Ingress`_, and none of them sets bit 5.
+
+``spi_cs_n`` high, and the clear of the SPI shifter that it causes, leave bit
+5 as it is. A write reaches the register bank only after the last SPI_SCK
+edge of a transfer, so a transfer that is cut short clears no bit. A read
+never changes ``IRQ_STATUS``.
 
 Requests that meet
 ------------------
@@ -578,6 +634,7 @@ write of an entry's third word and a lookup        the lookup uses the old entry
 ingress write and egress reads of a frame buffer   the write first; readers in round robin order
 two egress units reading one source buffer         round robin; each keeps its own read pointer
 host write of a counter and its increment          the write (a clear) wins, the increment is lost
+clear of an ``IRQ_STATUS`` bit and its event       the event wins, and the bit stays set
 host write of ``TIME_CMD`` and a stamp event        the stamp takes the time before the write
 two cells writing the port output in one step      the lowest cell index
 =================================================  ===========================================================
