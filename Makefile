@@ -226,12 +226,20 @@ signoff:
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
+# The stricter antenna deck runs beside sign-off on threads of its own.
+ANTENNA_THREADS ?= 3
 release-signoff: $(FLOW_DIR)/final.gds views
-	status=0; signoff run signoff/beguinet.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; \
+	$(MAKE) --no-print-directory antenna-strict THREADS=$(ANTENNA_THREADS) > $(FLOW_DIR)/antenna_strict_make.log 2>&1 & \
+	antenna=$$!; \
+	signoff run signoff/beguinet.toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check IR_DIR=$(SIGNOFF_OUT)/ir SIGNOFF_DIR=$(SIGNOFF_OUT) SIGNOFF_RUN=$(SIGNOFF_RUN) \
 	    EM_DEF=$(FLOW_DIR)/final.def TRUNK_DEF=$(FLOW_DIR)/final.def PAD_RUN=$(LAYOUT_RUN) || status=1; \
-	done; exit $$status
+	done; \
+	wait $$antenna || status=1; \
+	tail -3 $(FLOW_DIR)/antenna_strict_make.log; \
+	exit $$status
 
 # Picture of the placed layout
 picture: $(FLOW_DIR)/placed.def

@@ -126,7 +126,12 @@ eco1-own-checks: eco1-views $(ECO1_DIR)/design.json
 	exit $$status
 
 eco1-signoff: $(ECO1_DIR)/synth.v $(ECO1_DIR)/design.json eco1-views
-	status=0; signoff run signoff/beguinet_eco1.toml -D eco=$(ECO1_DIR) -D release=$(FLOW_DIR) -j $(SIGNOFF_CORES) \
+	status=0; \
+	$(ECO1_MAKE) antenna-strict THREADS=$(ANTENNA_THREADS) > $(ECO1_FLOW)/antenna_strict_make.log 2>&1 & \
+	antenna=$$!; \
+	signoff run signoff/beguinet_eco1.toml -D eco=$(ECO1_DIR) -D release=$(FLOW_DIR) -j $(SIGNOFF_CORES) \
 	  --out $(ECO1_SIGNOFF_OUT) $(ECO1_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	wait $$antenna || status=1; \
+	tail -3 $(ECO1_FLOW)/antenna_strict_make.log; \
 	exit $$status
