@@ -33,8 +33,9 @@ eco1-function: $(ECO1_DIR)/design.json
 	  --out $(ECO1_DIR)/signoff_function
 
 # Continuous integration of the ECO level: the patched copy's lock, design
-# and bench checks, and the early check of its synthesized netlist
-eco1-ci: eco1-function eco1-early
+# and bench checks, the early check of its synthesized netlist, and the
+# bench against its planted faults
+eco1-ci: eco1-function eco1-early eco1-bench-bad
 
 # Synthesis of the patched RTL, the reference of the ECO's equivalence
 $(ECO1_DIR)/synth.sum: $(ECO1_DIR)/design.json FORCE
