@@ -189,6 +189,7 @@ reason = "Every output pin drives 10 pF on the board, above the 2.1 pF limit of 
 
 # Size of the change: no start cell moved, at most 150 cells for the logic,
 # scan and repair of the change (fill not counted), and the rerouted nets
+# recorded under a name of their own, since a goal can't reuse a figure's
 [[goal]]
 figure = "cells_moved"
 max = 0.0
@@ -198,7 +199,7 @@ figure = "cells_added"
 max = 150.0
 
 [[goal]]
-figure = "nets_rerouted"
+figure = "eco_nets_rerouted"
 value = "nets_rerouted"
 
 # Power at the workload run, at most 85% of release 1.2's 76.23 mW and 75%
