@@ -96,9 +96,10 @@ eco1-picture: $(ECO1_FLOW)/final.def
 eco1-antenna-strict: $(ECO1_FLOW)/final.gds
 	$(ECO1_MAKE) antenna-strict
 
-# Scan shift through every chain of the ECO's netlist, with its new order
+# Scan shift through every chain of the ECO's netlist, with its new order.
+# Take the bond pad's model too, since the final netlist holds the bond pads.
 eco1-scan-shift: eco1-views
-	python3 scripts/scan_shift.py --simulator "$(SIMULATE_GATES)" --models $(SIM_MODELS) \
+	python3 scripts/scan_shift.py --simulator "$(SIMULATE_GATES)" --models $(SIM_MODELS) views/bondpad_70x70.v \
 	  --netlist $(ECO1_FLOW)/views/beguinet.v --chains $(ECO1_FLOW)/chains.txt --work $(CHECK_DIR)/eco1_scan_shift
 
 # No register with a reset and no output pin is unknown after reset, on the patched RTL
