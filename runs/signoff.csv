@@ -15,3 +15,20 @@ beguinet,setup_slack_ns,0.388238
 beguinet,synth_cells,81817
 beguinet,timed_endpoints,165901
 beguinet,wire_length_um,8.44971e+06
+beguinet_eco1,bench_cut_through_cycles,36
+beguinet_eco1,bench_forwarded_pct,100
+beguinet_eco1,cell_area_um2,2.31241e+06
+beguinet_eco1,core_area_um2,5.15785e+06
+beguinet_eco1,die_area_um2,9.07214e+06
+beguinet_eco1,eco_nets_rerouted,105
+beguinet_eco1,energy_per_frame_nj,120.605
+beguinet_eco1,excepted_endpoints,29277
+beguinet_eco1,exceptions,15
+beguinet_eco1,hold_slack_ns,0.086326
+beguinet_eco1,max_delays_ns,16.667
+beguinet_eco1,period_ns,6.667
+beguinet_eco1,power_mw,52.6253
+beguinet_eco1,setup_slack_ns,0.179755
+beguinet_eco1,synth_cells,81315
+beguinet_eco1,timed_endpoints,165919
+beguinet_eco1,wire_length_um,8.46396e+06
