@@ -124,8 +124,10 @@ The database of release 1.4 holds no spare cells, so the new cells need new
 transistors. Release 1.5 is therefore a base-layer change that needs a new
 set of all masks, not a metal-only change.
 
-The views of release 1.5 are built by the ECO stage of release 1.5 into
-``build/eco1``. The RTL change is kept as a patch that the build applies to
+``make eco1-views`` builds the views of release 1.5 into
+``build/eco1/flow/views``, with the same files and names as the views of
+release 1.4 in section `Hand-off views`_, and its GDS is
+``build/eco1/flow/final.gds``. The RTL change is kept as a patch that the build applies to
 a copy of the sources in ``build/eco1``, so the sources of release 1.4 stay
 unchanged and its views are still built as described in section `Hand-off
 views`_.

@@ -28,24 +28,29 @@ What changed since release 1.4
   ``build/eco1``, so the sources of release 1.4 are unchanged. The ECO has a
   sign-off configuration of its own with the limits of release 1.4.
 
-======================================  ===========
+======================================  ==============================
 figure                                  release 1.5
-======================================  ===========
-flip-flops added                        (figure)
-logic cells added                       (figure)
-repair buffers added                    (figure)
-antenna diodes added                    (figure)
-cells moved                             (figure)
-nets rerouted                           (figure)
-worst setup slack, field mode           (figure)
-worst setup slack, shift mode           (figure)
-worst setup slack, capture mode         (figure)
-worst hold slack, field mode            (figure)
-worst hold slack, shift mode            (figure)
-worst hold slack, capture mode          (figure)
-sign-off verdict, sources               (figure)
-sign-off verdict, whole chip            (figure)
-======================================  ===========
+======================================  ==============================
+flip-flops added                        2
+logic cells added                       14
+repair buffers added                    9 (setup; no hold buffer)
+antenna diodes added                    0
+cells moved                             0
+nets rerouted                           105
+worst setup slack, field mode           +0.180 ns
+worst setup slack, shift mode           +3.095 ns
+worst setup slack, capture mode         +0.180 ns
+worst hold slack, field mode            +0.086 ns
+worst hold slack, shift mode            +0.086 ns
+worst hold slack, capture mode          +0.086 ns
+sign-off verdict, sources               PASS (lock, design, bench)
+sign-off verdict, whole chip            PASS (``signoff-14``)
+======================================  ==============================
+
+The figures come from the clean ``make signoff`` of commit ``deb56ba``
+(layout run ``eco1-b``, sign-off run ``signoff-14``), and the sources'
+verdict from ``make eco1-function`` in the work area. The run record
+*ECO 1 on release 1.4* gives the worst paths and what failed.
 
 Release 1.4
 -----------

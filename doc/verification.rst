@@ -471,3 +471,62 @@ PASS``. ``make spi-test-mode-bad`` runs it on a copy of the top whose
 check above, and passes only when the first error is the read back of
 ``TIME_SET_NS_LO`` with its reset value. Both take under a second and run in
 ``make ci``.
+
+Release 1.5 tests
+-----------------
+
+Release 1.5 adds bit 5 (``RX_BAD``) to ``IRQ_STATUS`` and ``IRQ_ENABLE`` and
+revision 0x02 as an ECO on release 1.4, and its tests are added to the same
+bench. The bench of release 1.4 stays as it is, and the new checks are the
+patch ``eco/bench.patch``. ``make eco1-sources`` applies it, with the RTL
+patch, to a copy of the sources in ``build/eco1``, and the ECO's sign-off
+configuration takes that copy as its design and bench. The new checks run
+inside the existing runs, so the ECO level has the same twelve runs, and
+each of them must still pass on the patched copy.
+
+=============  ==========================================================================
+run            new checks
+=============  ==========================================================================
+``errors``     good frames on every port leave bit 5 clear, one bad frame on each port
+               in turn sets it (bad FCS, ``rx_er``, a short frame and a frame of only the
+               header), ``irq_n`` with bit 5 enabled and disabled, a write of 1 to bit 5
+               clears it alone and a write of 1 to bits 0 to 4 leaves it, and a clear and
+               an event in the same core cycle
+``spi``        ``ID`` reads 0xBE61_0802, and a bad frame that is stored and forwarded sets
+               bit 5 at ingress and bit 3 at egress
+``resets``     each MAC reset in mid-frame sets bit 5 and in mid-header sets bit 2 alone,
+               bit 5 keeps its value through the datapath reset and is cleared in it,
+               chip select high in mid-transfer leaves it, the chip reset clears bit 5 and
+               its enable, and the first access after each reset reads them
+``corners``    a write of 1 to bit 5 leaves bit 4 (``TX_UNDERRUN``) and the other way
+               round, and bit 5 is kept through test mode until the chip reset
+=============  ==========================================================================
+
+A clear and an event in the same cycle cannot be aimed from the SPI port,
+whose writes land in a core cycle that depends on the clocks' phases. The
+``errors`` run therefore measures from the pins how long after a frame's
+first dibit its event reaches ``irq_n``, and how long after a transfer's
+start its clear does, and then sweeps the clear across the event a quarter
+of a core cycle at a time. With bit 0 set and enabled, ``irq_n`` stays low
+through the trial only when the clear and the event meet in one cycle, and
+the run requires such a trial with bit 5 read back as 1. The rule is shown
+for an event of port 0 only. A single trial cannot tell a lost event from
+an event one cycle before the clear, so a lost event is found from the
+order of the trials and rests on the measured latencies.
+
+Two targets plant faults into the patched copy and pass only when the run
+fails on the check under test:
+
+- ``make eco1-rx-bad-bad`` sets bit 5 from the ``RX_DROP`` events instead of
+  ``RX_BAD``. The ``errors`` run must fail first on the bad frame of port 0,
+  which counts only in ``RX_BAD``, with ``IRQ_STATUS`` at 0 where 0x20 is
+  expected.
+- ``make eco1-same-cycle-bad`` lets a write of 1 win over an event in the
+  same cycle for every bit. The ``errors`` run must fail first on the lost
+  ``RX_BAD`` event of the sweep.
+
+Both run in ``make ci`` as ``eco1-bench-bad``, with sign-off's lock, design
+and bench checks on the patched copy (``make eco1-function``) and its early
+check on the copy's synthesized netlist (``make eco1-early``). The ECO
+level's coverage and mutation checks take longer than CI allows and run in
+``make signoff``.

@@ -78,6 +78,10 @@ diodes-2    5da7b08       ECO           +0.36  0.00      +0.13  1         0    2
 final-10    716dff5       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
 diodes-3    d5bf215       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
 final-11    d5bf215       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
+eco1-1      trial         ECO 1         --     --        --     --        --   --        81,347
+eco1-a      94114a7       ECO 1         +0.36  0.00      +0.13  --        0    2.96      81,347
+final-13    deb56ba       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
+eco1-b      deb56ba       ECO 1         +0.36  0.00      +0.13  --        0    2.96      81,347
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -163,6 +167,16 @@ the final DEFs of ``diodes-2`` and ``diodes-3`` byte for byte. Sign-off run
 ``signoff-10`` failed ``final-10`` on one capacitance, and ``signoff-11``
 passed ``final-11`` (``signoff_release14.rst``).
 
+The ``eco1`` rows are the ECO of release 1.5 on the final database of
+``final-11`` (``eco1.rst``). Their slacks are the flow's own after the
+ECO's local repair, and their cells are those of the patched RTL's
+synthesis, which the ECO does not place (it adds 25 cells to the database).
+``eco1-1`` repaired the whole chip and was stopped. ``final-13`` and
+``eco1-b`` are the layouts that ``make signoff`` built from a clean checkout
+of ``deb56ba`` on a new machine, with the layout digests of ``final-11``
+and ``eco1-a``, and sign-off runs ``signoff-13`` and ``signoff-14`` passed
+them.
+
 Records
 -------
 
@@ -187,6 +201,8 @@ record                     what it decided
 ``diodes.rst``             macro-edge diodes before global routing, and driver sizing for
                            sign-off's maximum RC corner
 ``signoff_release14.rst``  the whole sign-off of ``final-11`` from a clean checkout, and release 1.4
+``eco1.rst``               ECO 1 on ``final-11``: the patch, cells added, scan, repair, routing,
+                           sign-off runs ``signoff-12`` and ``signoff-14``, and what failed
 ``hold_buffers.rst``       hold buffers of ``final-11`` and ``final-8`` by endpoint and clock, and
                            why ``final-11`` holds 4,112 fewer (ECO padding after the diode change)
 ``pad_plan.rst``           the pad plan of the final DEF and its rules (generated)
