@@ -72,6 +72,16 @@ final-clock-report` in `make signoff`:
 
 ## Status
 
+Release 1.5 (ECO 1: `IRQ_STATUS` bit 5 `RX_BAD` and revision 0x02) is
+**signed off** at the sign-off command: `make signoff` from a clean checkout
+of `deb56ba` rebuilt release 1.4 (`final-13`, the layout of `final-11`,
+`signoff-13` in `SIGNOFF PASS`) and the ECO (`eco1-b`, `signoff-14` in
+`SIGNOFF PASS` with 29 checks): 25 cells added, 0 moved, 105 nets rerouted,
+setup +0.180 ns (field and capture) and +3.095 ns (shift), hold +0.086 ns.
+Its scan shift failed in that run on a missing bond pad model, fixed in
+`3c6da03` and passed on the same build; the ECO's `--release` run is not
+yet made. See [runs/eco1.rst](runs/eco1.rst).
+
 Release 1.4 is **signed off**: `make signoff` from a clean checkout of
 `d5bf215` built layout run `final-11` and ended with status 0, its whole
 sign-off run `signoff-11` (with `--record`) in `SIGNOFF PASS` with 28
