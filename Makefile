@@ -21,8 +21,8 @@ all: place check-floorplan
 
 # Stamp a stage's inputs by content, so that a stage runs again only when
 # the content of an input changes, not its date
-stamp = mkdir -p $(STAMPS) && sha256sum $(1) > $@.new && \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+stamp = mkdir -p $(STAMPS) && sha256sum $(1) > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(STAMPS)/synth.sum: FORCE
 	@$(call stamp,$(RTL) $(SDC) $(VIEWS) flow/settings.tcl tools/synth.tcl tools/tools.mk)
@@ -186,9 +186,31 @@ SIGNOFF_CORES ?= 8
 signoff-function:
 	signoff run signoff/beguinet.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# Test command of the README, run by CI
-ci: model-test cases-check signoff-function random-init spi-test-mode spi-test-mode-bad ci-flow eco1-ci
+# Test command of the README, run by CI. The ECO's patched sources are made
+# first, since two lanes read them. Three lanes then run side by side at
+# pinned core counts, 8 + 4 + 4 on the build machine's 15 cores, each lane's
+# targets in order and each lane's output printed when it ends:
+# - sign-off of the chip level's design, bench, coverage and mutants;
+# - the ECO level's design and bench, then the bench against its planted faults;
+# - the model, the cases, the SPI write in test mode, the random start
+#   values, the flow to global placement with its checks, and the early
+#   sign-off of the ECO level.
+CI_LANES := ci-lane-function ci-lane-eco ci-lane-flow
+.PHONY: $(CI_LANES)
+ci:
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_LANES)
 	@echo "ci: 8 passed, 0 failed"
+
+ci-lane-function:
+	$(MAKE) --no-print-directory -j 1 signoff-function SIGNOFF_CORES=8
+
+ci-lane-eco:
+	$(MAKE) --no-print-directory -j 1 eco1-function eco1-bench-bad SIGNOFF_CORES=4 THREADS=4
+
+ci-lane-flow:
+	$(MAKE) --no-print-directory -j 1 model-test cases-check spi-test-mode spi-test-mode-bad \
+	  random-init ci-flow eco1-early SIGNOFF_CORES=4 THREADS=4 RANDOM_INIT_JOBS=4
 
 # Insertion delay and skew of every tree in every mode, and the slacks
 clock-report: $(CLOCK_FIGURES)

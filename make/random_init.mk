@@ -6,15 +6,23 @@ RANDOM_INIT_SPI_SEEDS := 2 3 4
 RANDOM_INIT = tools/random_init.sh --threads 1 --module beguinet
 RANDOM_INIT_FILES = $(SIM_RTL) $(SIM_MODELS) tb/bench_pkg.sv tb/rmii_phy.sv tb/spi_host.sv tb/beguinet_tb.sv
 
-# Run a list of test:seed pairs at once into a folder, and fail if any fails
+# At most this many runs at once, each on one thread (all at once by default;
+# CI runs 4 at a time beside its other lanes)
+RANDOM_INIT_JOBS ?= 64
+
+# Run a list of test:seed pairs into a folder, RANDOM_INIT_JOBS at a time,
+# and fail if any fails
 define RANDOM_INIT_RUN
 	@mkdir -p $(1)
 	@printf '%s\n' $(3) > $(1)/files.f
-	@for run in $(2); do \
+	@running=0; \
+	for run in $(2); do \
 	  test=$${run%:*}; seed=$${run#*:}; \
 	  echo "$@: running $$test with start values of seed $$seed"; \
 	  $(RANDOM_INIT) --seed $$seed beguinet_tb $(1)/files.f tb \
 	    +test=$$test +period_ns=6.667 > $(1)/$${test}_$$seed.log 2>&1 & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(RANDOM_INIT_JOBS) ]; then wait; running=0; fi; \
 	done; wait
 	@failed=0; \
 	for run in $(2); do \
