@@ -191,10 +191,12 @@ signoff-function:
 # pinned core counts, 8 + 4 + 4 on the build machine's 15 cores, each lane's
 # targets in order and each lane's output printed when it ends:
 # - sign-off of the chip level's design, bench, coverage and mutants;
-# - the ECO level's design and bench, then the bench against its planted faults;
+# - the ECO level's design and bench, whose build is the longest target:
+#   one C++ file of 172,000 lines, the bench's main process, that takes the
+#   compiler about 16 minutes on one core;
 # - the model, the cases, the SPI write in test mode, the random start
-#   values, the flow to global placement with its checks, and the early
-#   sign-off of the ECO level.
+#   values, the flow to global placement with its checks, the early
+#   sign-off of the ECO level and the ECO bench against its planted faults.
 CI_LANES := ci-lane-function ci-lane-eco ci-lane-flow
 .PHONY: $(CI_LANES)
 ci:
@@ -206,11 +208,11 @@ ci-lane-function:
 	$(MAKE) --no-print-directory -j 1 signoff-function SIGNOFF_CORES=8
 
 ci-lane-eco:
-	$(MAKE) --no-print-directory -j 1 eco1-function eco1-bench-bad SIGNOFF_CORES=4 THREADS=4
+	$(MAKE) --no-print-directory -j 1 eco1-function SIGNOFF_CORES=4 THREADS=4
 
 ci-lane-flow:
 	$(MAKE) --no-print-directory -j 1 model-test cases-check spi-test-mode spi-test-mode-bad \
-	  random-init ci-flow eco1-early SIGNOFF_CORES=4 THREADS=4 RANDOM_INIT_JOBS=4
+	  random-init ci-flow eco1-early eco1-bench-bad SIGNOFF_CORES=4 THREADS=4 RANDOM_INIT_JOBS=4
 
 # Insertion delay and skew of every tree in every mode, and the slacks
 clock-report: $(CLOCK_FIGURES)
