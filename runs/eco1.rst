@@ -139,7 +139,13 @@ from ``u_core.u_regs.read_addr_q[13]`` to ``register_rdata_q[11]`` at
 +0.180 ns, followed by ``register_rdata_q[12]`` at +0.245 ns. These are the
 read multiplexer paths that gained the loads of the revision decode, where
 the flow's repair left +0.36 ns on its own extraction. The worst path of
-release 1.4, a context SRAM read at +0.388 ns, is unchanged. The worst
+release 1.4, a context SRAM read at +0.388 ns, is unchanged. The revision
+decode thus cost 0.21 ns of field-mode setup margin (+0.388 to +0.180 ns).
+A metal ECO has to decode the read of ``ID`` from ``read_addr_q`` on its
+own, since it cannot reach into the synthesized read multiplexer. A
+synthesized RTL change would put the new revision into the read
+multiplexer's constants, so that no separate decode is needed and the
+outputs of ``read_addr_q`` keep their release 1.4 loads. The worst
 hold end at the fast corner is still ``u_core.u_mac3.u_rx.index_q[3]``
 from the receive FIFO at +0.086 ns.
 
