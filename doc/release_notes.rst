@@ -44,13 +44,33 @@ worst hold slack, field mode            +0.086 ns
 worst hold slack, shift mode            +0.086 ns
 worst hold slack, capture mode          +0.086 ns
 sign-off verdict, sources               PASS (lock, design, bench)
-sign-off verdict, whole chip            PASS (``signoff-14``)
+sign-off verdict, whole chip            PASS (``signoff-16``)
+release run                             not yet judged
 ======================================  ==============================
 
-The figures come from the clean ``make signoff`` of commit ``deb56ba``
-(layout run ``eco1-b``, sign-off run ``signoff-14``), and the sources'
-verdict from ``make eco1-function`` in the work area. The run record
-*ECO 1 on release 1.4* gives the worst paths and what failed.
+The figures come from the clean ``make signoff`` of commit ``a4551e8``
+(layout run ``eco1-c``, sign-off run ``signoff-16``), and equal those of
+the earlier clean build of ``deb56ba`` (``eco1-b``, ``signoff-14``). The
+sources' verdict comes from ``make eco1-function`` in the work area. The
+run record *ECO 1 on release 1.4* gives the worst paths and what failed.
+
+How it was judged
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run from a clean checkout of commit ``a4551e8`` with
+8 layout threads and 12 sign-off cores, in 16,561 s (4.6 hours; each level's sign-off waited for the stricter antenna deck, about two hours on one core). It rebuilt release
+1.4 as layout run ``final-14``, with the layout digest of ``final-11``
+(``bb9ea36d4cdeefc8``), and judged it in sign-off run ``signoff-15``:
+``SIGNOFF PASS`` with 28 checks passed, and every own check of the release
+level passed, the stricter antenna deck with 0 markers. It then built the
+ECO as layout run ``eco1-c``, with the layout digest of ``eco1-b``
+(``19d30677463f8532``), and judged it in sign-off run ``signoff-16``, with
+``--record``: ``SIGNOFF PASS`` with 29 checks passed, ``frozen`` and
+``goals`` among them. Every own check of the ECO level passed in that same
+run: clock report, trunk, EM, IR, keep-out, pad plan, power report, the
+scan shift of all four chains (5,742 flops each) and the four-state reset.
+The stricter antenna deck found 0 markers on the ECO's GDS. The ``lock`` check was not applicable there, outside the
+work area. The release run (``signoff run signoff/beguinet_eco1.toml --release``) on the files of that build was started in the work area, passed ``lock``, and had no verdict when these notes were written; release 1.5 is not released until it passes.
 
 Release 1.4
 -----------

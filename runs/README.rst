@@ -82,6 +82,8 @@ eco1-1      trial         ECO 1         --     --        --     --        --   -
 eco1-a      94114a7       ECO 1         +0.36  0.00      +0.13  --        0    2.96      81,347
 final-13    deb56ba       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
 eco1-b      deb56ba       ECO 1         +0.36  0.00      +0.13  --        0    2.96      81,347
+final-14    a4551e8       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
+eco1-c      a4551e8       ECO 1         +0.36  0.00      +0.13  --        0    2.96      81,347
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -175,7 +177,10 @@ synthesis, which the ECO does not place (it adds 25 cells to the database).
 ``eco1-b`` are the layouts that ``make signoff`` built from a clean checkout
 of ``deb56ba`` on a new machine, with the layout digests of ``final-11``
 and ``eco1-a``, and sign-off runs ``signoff-13`` and ``signoff-14`` passed
-them.
+them. ``final-14`` and ``eco1-c`` are the layouts that ``make signoff``
+built from a clean checkout of ``a4551e8``, again with the layout digests
+of ``final-11`` and ``eco1-a``, judged by sign-off runs ``signoff-15`` and
+``signoff-16``.
 
 Records
 -------

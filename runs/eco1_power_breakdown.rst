@@ -1,4 +1,4 @@
-Power breakdown of sign-off run signoff-14
+Power breakdown of sign-off run signoff-16
 ==========================================
 
 Written by ``scripts/power_report.py`` from the run's power table, activity and

@@ -1,4 +1,4 @@
-Power breakdown of sign-off run signoff-13
+Power breakdown of sign-off run signoff-15
 ==========================================
 
 Written by ``scripts/power_report.py`` from the run's power table, activity and

@@ -18,6 +18,10 @@ the routing over the core.
 
 ## Targets and results
 
+Release 1.5's figures come from layout run `eco1-c` and its sign-off run
+`signoff-16`, which `make signoff` built and ran from a clean checkout of
+commit `a4551e8` (runs/eco1.rst; the ECO's layout is pictured in
+[runs/beguinet_eco1_routed.png](runs/beguinet_eco1_routed.png)).
 Release 1.4's figures come from layout run `final-11`, which `make signoff`
 built from a clean checkout of commit `d5bf215` (RTL of release 1.3 at
 commit `53b41e6`, unchanged), and from its whole sign-off run `signoff-11`,
@@ -31,34 +35,34 @@ The sign-off of release 1.4 is described in
 changes in [runs/diodes.rst](runs/diodes.rst), and the power work of
 release 1.3 in [runs/power.rst](runs/power.rst).
 
-| target | limit | release 1.4 (`final-11`, `signoff-11`) | release 1.3 (`final-8`, `signoff-8`) | release 1.2 (`final-7`, `signoff-7`) |
+| target | limit | release 1.5 (`eco1-c`, `signoff-16`) | release 1.4 (`final-11`, `signoff-11`) | release 1.3 (`final-8`, `signoff-8`) |
 |---|---|---|---|---|
-| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.388 ns in the field mode (a context SRAM read), +0.547 ns in capture, +3.095 ns in shift | +0.387 ns in the field mode (a context SRAM read), +0.507 ns in capture, +3.160 ns in shift | +0.052 ns in the field and capture modes (a read of the counter registers), +2.907 ns in shift |
-| hold, every mode, both corners | no negative slack | +0.086 ns at the fast corner | +0.100 ns at the fast corner | +0.107 ns at the fast corner |
+| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.180 ns in the field and capture modes (`read_addr_q[13]` to `register_rdata_q[11]`, through the revision decode), +3.095 ns in shift | +0.388 ns in the field mode (a context SRAM read), +0.547 ns in capture, +3.095 ns in shift | +0.387 ns in the field mode (a context SRAM read), +0.507 ns in capture, +3.160 ns in shift |
+| hold, every mode, both corners | no negative slack | +0.086 ns at the fast corner | +0.086 ns at the fast corner | +0.100 ns at the fast corner |
 | frames delivered intact, all ports at line rate | 100% | 100% | 100% | 100% |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | 36 on every frame | 36 on every frame |
-| power at the `workload` run | at most 65 mW (goal since release 1.3) | 52.61 mW | 52.57 mW | 76.23 mW |
-| clock network power at the `workload` run | at most 26.5 mW (goal since release 1.3) | 24.96 mW | 24.88 mW | 35.35 mW |
-| energy per workload frame | recorded | 120.6 nJ | 120.5 nJ | 174.7 nJ |
-| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 81,817 by the sign-off size check (78,527 logic cells) | 81,817 (78,527 logic cells) | 87,058 (83,445 logic cells) |
+| power at the `workload` run | at most 65 mW (goal since release 1.3) | 52.63 mW | 52.61 mW | 52.57 mW |
+| clock network power at the `workload` run | at most 26.5 mW (goal since release 1.3) | 24.97 mW | 24.96 mW | 24.88 mW |
+| energy per workload frame | recorded | 120.6 nJ | 120.6 nJ | 120.5 nJ |
+| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 81,315 in the patched RTL's synthesis by the size check (78,129 logic cells); the layout is release 1.4's with 25 cells added, 0 moved, removed or resized | 81,817 by the sign-off size check (78,527 logic cells) | 81,817 (78,527 logic cells) |
 | array cells | 8 to 16 | 8 | 8 | 8 |
-| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | 3.012 x 3.012 mm (9,072,144 um2), core 2.270 x 2.272 mm | the same | 3.038 x 3.038 mm (9,231,875 um2), core 2.297 x 2.298 mm |
-| utilization | 53% at the start | 57.9% of the core with cells, taps and macros | 58.4% | 57.2% |
-| scan | 4 chains, balanced within one flop | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | the same | the same |
-| clock insertion and skew | 3.5 ns and 0.6 ns per domain | worst of every mode at the slow corner: CORE_CLK 2.307 / 0.371 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.272 / 0.044 ns (table below) | CORE_CLK 2.308 / 0.385 ns, REF_CLK 2.497 / 0.282 ns, SPI_SCK 2.275 / 0.044 ns | every tree within both limits |
-| clock trunks | twice minimum width and spacing | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets | 309 trunk nets |
-| global routing | no overflow before detailed routing | none before detailed routing and after the hold repair; 1 track after the first route | 6 tracks on 4 edges before detailed routing (missed) | 1 track before detailed routing (missed) |
-| routing | no open, short or marker | none; 8.45 m of wire on Metal1 to Metal5 | none; 8.51 m of wire | none; 8.45 m of wire |
-| DRC and LVS | clean | no marker, LVS 26 of 26 | the same | the same |
-| fill density | the kit's rules | Metal2 52.3%, Metal3 to Metal5 49.0 to 55.3% over the die, every window of Metal2 to Metal5 at 37.1% or more; no density marker in sign-off | every window at 36.8% or more | every window at 35% or more |
-| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `final-11` (`make antenna-strict`) | 0 markers on the GDS of `final-8` | 0 markers on the GDS of `final-7` |
-| monitor keep-out | no cell, fill or foreign wire | supplies joined inside; no cell, fill or wire of another net | the same | the same |
-| static IR drop at 1.25 times peak | 2% per rail | 0.346% on VDD, 0.353% on VSS | 0.345% on VDD, 0.353% on VSS | 0.455% on VDD, 0.469% on VSS |
-| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 26.8% (Metal1 rail), worst via 7.6% | worst wire 25.9%, worst via 7.6% | worst wire 29.0%, worst via 9.2% |
-| coverage | 90% of lines and branches | 99.66% of lines, 99.17% of branches | the same | 99.66% and 99.16% |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | the same | 29 of 30, 18 of 20 |
-| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | the same | the same |
-| four-state reset | no control output unknown after reset | none unknown | none unknown | none unknown |
+| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | the same | 3.012 x 3.012 mm (9,072,144 um2), core 2.270 x 2.272 mm | the same |
+| utilization | 53% at the start | 57.9% | 57.9% of the core with cells, taps and macros | 58.4% |
+| scan | 4 chains, balanced within one flop | 5,742 flops in each of the 4 chains (the two new flops in the two shorter ones), each shown to shift at its length | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | the same |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | worst of every mode at the slow corner: CORE_CLK 2.308 / 0.372 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.273 / 0.045 ns | worst of every mode at the slow corner: CORE_CLK 2.307 / 0.371 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.272 / 0.044 ns (table below) | CORE_CLK 2.308 / 0.385 ns, REF_CLK 2.497 / 0.282 ns, SPI_SCK 2.275 / 0.044 ns |
+| clock trunks | twice minimum width and spacing | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets |
+| global routing | no overflow before detailed routing | incremental route of the 57 changed nets | none before detailed routing and after the hold repair; 1 track after the first route | 6 tracks on 4 edges before detailed routing (missed) |
+| routing | no open, short or marker | none; 8.46 m of wire, 105 nets rerouted | none; 8.45 m of wire on Metal1 to Metal5 | none; 8.51 m of wire |
+| DRC and LVS | clean | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 | the same |
+| fill density | the kit's rules | no density marker in sign-off | Metal2 52.3%, Metal3 to Metal5 49.0 to 55.3% over the die, every window of Metal2 to Metal5 at 37.1% or more; no density marker in sign-off | every window at 36.8% or more |
+| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `eco1-c` (`make eco1-antenna-strict` in `make signoff`) | 0 markers on the GDS of `final-11` (`make antenna-strict`) | 0 markers on the GDS of `final-8` |
+| monitor keep-out | no cell, fill or foreign wire | the same | supplies joined inside; no cell, fill or wire of another net | the same |
+| static IR drop at 1.25 times peak | 2% per rail | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS | 0.345% on VDD, 0.353% on VSS |
+| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 26.8% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% | worst wire 25.9%, worst via 7.6% |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches | the same |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | the same |
+| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the patched RTL; crossings 19 of 19 | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | the same |
+| four-state reset | no control output unknown after reset | none unknown (6,558 pins and register bits) | none unknown | none unknown |
 
 Clock trees of `final-11`, insertion delay from the clock pad to the latest
 register and skew among the tree's registers, in ns, by `make
@@ -72,15 +76,22 @@ final-clock-report` in `make signoff`:
 
 ## Status
 
-Release 1.5 (ECO 1: `IRQ_STATUS` bit 5 `RX_BAD` and revision 0x02) is
-**signed off** at the sign-off command: `make signoff` from a clean checkout
-of `deb56ba` rebuilt release 1.4 (`final-13`, the layout of `final-11`,
-`signoff-13` in `SIGNOFF PASS`) and the ECO (`eco1-b`, `signoff-14` in
-`SIGNOFF PASS` with 29 checks): 25 cells added, 0 moved, 105 nets rerouted,
-setup +0.180 ns (field and capture) and +3.095 ns (shift), hold +0.086 ns.
-Its scan shift failed in that run on a missing bond pad model, fixed in
-`3c6da03` and passed on the same build; the ECO's `--release` run is not
-yet made. See [runs/eco1.rst](runs/eco1.rst).
+Release 1.5 (ECO 1: `IRQ_STATUS` bit 5 `RX_BAD` and revision 0x02) passes
+its whole sign-off from a clean checkout but is **not yet released**: its
+release run has no verdict yet. `make signoff` from a clean checkout of
+`a4551e8` (figures of this README's release 1.5 column) rebuilt release 1.4
+as layout run `final-14`, with the layout digest of `final-11`
+(`bb9ea36d4cdeefc8`); its sign-off run `signoff-15` ended in `SIGNOFF PASS`
+with 28 checks passed, and every own check of the release level passed, the
+stricter antenna deck with 0 markers. The same run built the ECO as layout
+run `eco1-c`, with the digest of `eco1-a` and `eco1-b`
+(`19d30677463f8532`); its sign-off run `signoff-16`, with `--record`, ended
+in `SIGNOFF PASS` with 29 checks passed, `frozen` and `goals` among them,
+and every own check of the ECO level passed in that same run: clock report,
+trunk, EM, IR, keep-out, pad plan, power report, scan shift of all four
+chains and four-state reset. The stricter antenna deck found 0 markers on the ECO's GDS, and the whole `make signoff` ended with status 0 after 16,561 s. The release run of the ECO
+level (`signoff run signoff/beguinet_eco1.toml --release`) was started in the work area on the files of that build, with the locked limits compared (`lock` passed), and had not ended when this status was written; release 1.5 has no release verdict yet.
+See [runs/eco1.rst](runs/eco1.rst).
 
 Release 1.4 is **signed off**: `make signoff` from a clean checkout of
 `d5bf215` built layout run `final-11` and ended with status 0, its whole
@@ -113,6 +124,10 @@ and the clock network's share from 35.35 to 24.88 mW, and the die from
 
 Open:
 
+- The release run of release 1.5 has no verdict yet (above).
+- CI took 1,337 s in its last timed run, over the 20-minute aim, because
+  sign-off's build of the ECO bench spends about 16 minutes compiling one
+  file (section Build and test).
 - Three mutants of release 1.3's draw survive the locked bench, for the
   reasons given in the verification guide, section Mutants. One of them,
   the SPI test clock stuck, needs a test-mode SPI run that the locked bench
@@ -133,16 +148,25 @@ um2, within the locked 9,232,000) and the core 2,270.40 x 2,271.78 um
 
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench, coverage and mutants, the bench with random register start values,
-the SPI write in test mode, and the flow to global placement with its
-checks. The last CI run, at commit `8467610` from a clean clone with an
-empty home folder, passed in 13.1 minutes (789 s) while the release run
-shared the machine. Later commits change only documents and records.
+the SPI write in test mode, the flow to global placement with its checks,
+and at the ECO level the sign-off of the patched copy's design and bench,
+its early check and its bench against planted faults. The last timed run
+of `.ci/run`, from a clean clone with an empty home folder at commit
+`9ec5fe0`, passed in 1,337 s, over the 20-minute aim (section Build and
+test). Later commits move the ECO bench's planted faults from the ECO lane
+to the flow lane and change only documents and records.
 
 The sign-off size check counts 81,817 cells, about two and a half times
 the planned 32,000 but within the size check of the locked limits. The
 design holds about 23,000 registers against the 11,000 that the plan
 estimated, and every register is kept by name
 ([runs/cell_count.rst](runs/cell_count.rst)).
+
+## Release 1.5
+
+Release 1.5 is release 1.4 (layout run `final-11`) with ECO 1 built on its
+final database: layout run `eco1-c` from a clean checkout of commit
+`a4551e8`, as listed in the release notes. Its whole sign-off passed in `make signoff` (section Status); its release run (`signoff run signoff/beguinet_eco1.toml --release`) has no verdict yet.
 
 ## Release 1.4
 
@@ -193,8 +217,26 @@ to date, runs the sign-off command on the design, the bench, its coverage and
 its mutants, runs the bench with random register start values and the SPI
 write in test mode with its planted fault, and takes the
 chip through synthesis, floorplan, power grid and global placement with the
-floorplan, placed-design, equivalence and early constraint checks. It took
-789 s in the last CI run.
+floorplan, placed-design, equivalence and early constraint checks. At the
+ECO level it runs the sign-off command on the patched copy's design and
+bench, the early check of its synthesized netlist, and the ECO bench
+against its two planted faults. These go in three lanes side by side at
+pinned core counts (8, 4 and 4 on 15 cores), each lane's targets in order;
+see the `ci` target of the Makefile. On a clean clone with an empty home
+folder at commit `9ec5fe0`, with the lanes of the landed Makefile but for
+the ECO bench's planted faults, which ran in the ECO lane and took 14 s,
+`.ci/run` passed in 1,337 s (22.3 minutes), over the 20-minute aim. The
+longest lane is the ECO level's bench: sign-off builds it as C++ at -O1,
+and one file of it, the 172,000 lines of the bench's main process, took the
+compiler 979 s on an otherwise idle machine (about 60 s for the chip
+level's 131,000 lines; in the compiler's own timing report, 397 of its
+853 s went to its incremental SSA update). Beside the other lanes the ECO
+bench check took 1,312 s. Run alone, the chip-level function sign-off took
+715 s. Run one after another, the same targets took 2,158 s at commit
+`2b693e9` on this machine, where CI's own run of that commit had reported
+1,366 s on the machine before it. Nothing was moved out of CI. A change to
+the ECO bench that splits its main process into smaller functions is open
+and untried.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
@@ -211,7 +253,12 @@ what it needs first:
 | `make keepout-check pad-plan` | the monitor's supply joins and keep-out, and the pad plan with the pad ring's rules |
 | `make power-report` | power by class, clock tree, unit and register group, and the SRAMs' power from their access counts, from sign-off's results |
 | `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (67 minutes on 4 threads on the GDS of `final-11`) |
-| `make signoff` | everything above from a clean checkout, the whole sign-off with `--record`, and then the own checks |
+| `make signoff` | everything above from a clean checkout, the whole sign-off with `--record`, and then the own checks; then the same for the ECO level (`eco1-signoff`) |
+| `make eco1-sources eco1-synth` | the ECO's patched copy of the RTL and bench in `build/eco1`, and its synthesis |
+| `make eco1 eco1-gds eco1-views` | ECO 1 on the final database of release 1.4, its GDS and its hand-off views, in `build/eco1/flow` |
+| `make eco1-function eco1-early eco1-bench-bad` | sign-off of the patched copy's design and bench, the early check of its netlist, and the ECO bench against its planted faults |
+| `make eco1-scan-shift eco1-reset-xcheck eco1-own-checks` | the own checks of release 1.4 on the ECO's layout |
+| `make eco1-signoff` | the whole sign-off of the ECO level with `--record`, the stricter antenna deck and the own checks |
 
 Each own check and report has a `-bad` target that shows it failing on a
 planted fault. In `make signoff` of run `final-11` the flow took 3 minutes
@@ -245,3 +292,4 @@ KLayout, Magic, Python 3 with pytest and numpy, and the sign-off command
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | run records, report excerpts and the layout picture |
 | `views/` | droop monitor black-box view, and the bond pad's Liberty view and model |
+| `eco/` | ECO 1 as patches of the RTL and the bench, which the build applies to a copy |
