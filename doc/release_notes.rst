@@ -45,7 +45,7 @@ worst hold slack, shift mode            +0.086 ns
 worst hold slack, capture mode          +0.086 ns
 sign-off verdict, sources               PASS (lock, design, bench)
 sign-off verdict, whole chip            PASS (``signoff-16``)
-release run                             not yet judged
+release run                             PASS (``release-6``)
 ======================================  ==============================
 
 The figures come from the clean ``make signoff`` of commit ``a4551e8``
@@ -70,7 +70,11 @@ ECO as layout run ``eco1-c``, with the layout digest of ``eco1-b``
 run: clock report, trunk, EM, IR, keep-out, pad plan, power report, the
 scan shift of all four chains (5,742 flops each) and the four-state reset.
 The stricter antenna deck found 0 markers on the ECO's GDS. The ``lock`` check was not applicable there, outside the
-work area. The release run (``signoff run signoff/beguinet_eco1.toml --release``) on the files of that build was started in the work area, passed ``lock``, and had no verdict when these notes were written; release 1.5 is not released until it passes.
+work area. The release run ``signoff run signoff/beguinet_eco1.toml --release``
+(``release-6``) then judged the files of that build in the work area, at
+commit ``c717fc8``, in 5,136 s on 12 cores, and ended in ``SIGNOFF PASS``
+with 31 checks passed, the locked limits compared and the record of
+``signoff-16`` matched on 19 of 19 figures.
 
 Release 1.4
 -----------

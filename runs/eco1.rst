@@ -186,7 +186,23 @@ The stricter antenna deck found 0 markers on the ECO's GDS. The reports ``eco1_i
 ``eco1_pad_plan.rst`` and ``eco1_power_breakdown.rst``, and those of the
 release level, were written again by this run with the same figures.
 
-The release run ``signoff run signoff/beguinet_eco1.toml --release`` on the files of this build was started in the work area at commit ``c717fc8`` (12 cores) and passed ``lock`` (3 of 3) and its first checks, but had not ended when this record was written.
+Release 1.5
+-----------
+
+Run ``release-6`` (``signoff run signoff/beguinet_eco1.toml --release``)
+judged the files of this build from the work area at commit ``c717fc8``, in
+5,136 s on 12 cores:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 914 s
+   PASS  drc          3 of 3 items passed, 4270 s
+   PASS  mutants      2 of 2 items passed, 4992 s
+   PASS  lvs          26 of 26 items passed, 5113 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS beguinet_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 What failed or was not run
 --------------------------
@@ -199,8 +215,6 @@ What failed or was not run
 - The scan shift of the ECO level failed in ``make signoff`` of
   ``deb56ba`` as above, and passed in the clean ``make signoff`` of
   ``a4551e8``.
-- The release run of the ECO level has no verdict yet (section Clean
-  sign-off of a4551e8).
 - CI took 1,337 s in its last timed run, over the 20-minute aim, because
   sign-off's build of the ECO bench spends about 16 minutes compiling one
   file (the README, section Build and test).

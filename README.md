@@ -77,8 +77,8 @@ final-clock-report` in `make signoff`:
 ## Status
 
 Release 1.5 (ECO 1: `IRQ_STATUS` bit 5 `RX_BAD` and revision 0x02) passes
-its whole sign-off from a clean checkout but is **not yet released**: its
-release run has no verdict yet. `make signoff` from a clean checkout of
+its whole sign-off from a clean checkout and its release run: it is
+**signed off**. `make signoff` from a clean checkout of
 `a4551e8` (figures of this README's release 1.5 column) rebuilt release 1.4
 as layout run `final-14`, with the layout digest of `final-11`
 (`bb9ea36d4cdeefc8`); its sign-off run `signoff-15` ended in `SIGNOFF PASS`
@@ -90,7 +90,7 @@ in `SIGNOFF PASS` with 29 checks passed, `frozen` and `goals` among them,
 and every own check of the ECO level passed in that same run: clock report,
 trunk, EM, IR, keep-out, pad plan, power report, scan shift of all four
 chains and four-state reset. The stricter antenna deck found 0 markers on the ECO's GDS, and the whole `make signoff` ended with status 0 after 16,561 s. The release run of the ECO
-level (`signoff run signoff/beguinet_eco1.toml --release`) was started in the work area on the files of that build, with the locked limits compared (`lock` passed), and had not ended when this status was written; release 1.5 has no release verdict yet.
+level (`signoff run signoff/beguinet_eco1.toml --release`) on the files of that build (run `release-6`, 5,136 s on 12 cores, in the work area at commit `c717fc8`) ended in `SIGNOFF PASS` with 31 checks passed, `lock` among them, and the record of `signoff-16` matched on 19 of 19 figures.
 See [runs/eco1.rst](runs/eco1.rst).
 
 Release 1.4 is **signed off**: `make signoff` from a clean checkout of
@@ -124,7 +124,6 @@ and the clock network's share from 35.35 to 24.88 mW, and the die from
 
 Open:
 
-- The release run of release 1.5 has no verdict yet (above).
 - CI took 1,337 s in its last timed run, over the 20-minute aim, because
   sign-off's build of the ECO bench spends about 16 minutes compiling one
   file (section Build and test).
@@ -166,7 +165,11 @@ estimated, and every register is kept by name
 
 Release 1.5 is release 1.4 (layout run `final-11`) with ECO 1 built on its
 final database: layout run `eco1-c` from a clean checkout of commit
-`a4551e8`, as listed in the release notes. Its whole sign-off passed in `make signoff` (section Status); its release run (`signoff run signoff/beguinet_eco1.toml --release`) has no verdict yet.
+`a4551e8`, as listed in the release notes. `signoff run signoff/beguinet_eco1.toml --release` on the files of the
+`make signoff` build of `eco1-c` (run `release-6`, 86 minutes on 12 cores,
+at commit `c717fc8` in the work area) ends in `SIGNOFF PASS` with 31
+checks passed, `lock` among them, and the record of `signoff-16` matched on
+19 of 19 figures. No miss of the sign-off or the own checks remains.
 
 ## Release 1.4
 
