@@ -67,9 +67,12 @@ edges      MOSI              MISO
 
 The command is ``{READ, ADDR[14:0]}``: bit 15 is 1 for a read and 0 for a
 write, and ``ADDR`` is the 32-bit word address of a register. A read is
-started after edge 15 and its data is loaded into the shifter at edge 23, so
-the chip has eight SPI_SCK periods (48 core cycles at 25 MHz) to answer. A
-write takes effect after edge 55.
+started after edge 15. ``READY`` is decided at edge 22 from the answer's
+acknowledge, which passes a two-stage synchronizer on SPI_SCK at edges 20 and
+21. The chip therefore has the five SPI_SCK periods from edge 15 to edge 20,
+less the request's synchronizer into CORE_CLK, to answer. That leaves the
+register bank about 25 core cycles at 25 MHz. A later answer comes back with
+``READY`` 0 and data 0. A write takes effect after edge 55.
 
 Status byte:
 
@@ -78,21 +81,24 @@ bit    name        meaning
 =====  ==========  =============================================================
 7:4    PATTERN     always 1010, to detect a stuck bus
 3      (zero)
-2      LAST_WRITE  the previous write was carried out
+2      LAST_WRITE  the previous write was carried out; 0 until the first write after a chip reset
 1      DP_READY    the core datapath is out of reset
 0      READY       in a read, the data that follows is this read's answer; in a write, the last read was answered
 =====  ==========  =============================================================
 
-While the core datapath is in reset, registers that need it (forwarding
-table, contexts, time) read as 0 and ignore writes. ``spi_cs_n`` must be high
-for at least one SPI_SCK period between transfers, and high while ``rst_n``
-rises. The first transfer after a chip reset needs no SPI_SCK edge before it.
+While the core datapath is in reset, ``FWD<r>``, ``CTX<k>_<w>``,
+``TIME_NS_LO``, ``TIME_NS_HI``, ``TIME_FRAC``, ``TIME_CMD``, ``SYNC_IN_NS_LO``
+and ``SYNC_IN_NS_HI`` answer not ready, read as 0 and ignore writes.
+``TIME_SET_*``, ``INCR_*`` and ``SYNC_OUT_PERIOD`` are answered by the
+register bank as usual. ``spi_cs_n`` must be high for at least one SPI_SCK
+period between transfers, and high while ``rst_n`` rises. The first transfer
+after a chip reset needs no SPI_SCK edge before it.
 
 Register map
 ------------
 
 Addresses are 32-bit word addresses. Unused bits read as 0 and ignore
-writes, and unused addresses read as 0.
+writes, and unused addresses read as 0. A WO register reads as 0.
 
 The map holds for release 1.4 and release 1.5. They differ only in the
 revision field of ``ID`` and in bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE``,
@@ -104,7 +110,7 @@ address       name                    type  reset               fields
 0x0000        ID                      RO    0xBE61_0801 (1.4),  [31:16] 0xBE61, [15:8] ARRAY_CELLS, [7:0] revision (0x01 in release 1.4, 0x02 in release 1.5)
                                             0xBE61_0802 (1.5)
 0x0001        CTRL                    RW    0                   [0] CORE_RST, [7:4] MAC_RST per port
-0x0002        STATUS                  RO    --                  [0] DP_READY, [7:4] MAC_READY per port
+0x0002        STATUS                  RO    --                  [0] DP_READY, [7:4] MAC_READY per port; ``MAC_READY<n>`` is 0 while MAC n or the core datapath is in reset
 0x0003        IRQ_STATUS              W1C   0                   [0] SYNC_IN, [1] DROOP, [2] RX_DROP, [3] TX_DROP, [4] TX_UNDERRUN, [5] RX_BAD (release 1.5 only)
 0x0004        IRQ_ENABLE              RW    0                   same bits; ``irq_n`` is low while any enabled bit is set
 0x0008+p      DEFAULT_FWD<p>          RW    0                   forwarding entry for unmatched frames of port p
@@ -152,9 +158,9 @@ k    name          counts
 1    RX_BAD        of those, frames that ended bad
 2    RX_DROP       frames dropped at ingress (short, buffer full, reset)
 3    TX_FRAMES     frames started at the transmitter
-4    TX_DROP       frames dropped at egress (bad store-and-forward, MAC in reset)
+4    TX_DROP       frames dropped at egress (bad store-and-forward, MAC in reset, egress queue full)
 5    TX_UNDERRUN   frames ended early for lack of data
-6    CUT_THROUGH   frames started before they were complete
+6    CUT_THROUGH   frames that this port started before they were complete
 ===  ============  ==============================================================
 
 Counters wrap at 2^32.

@@ -101,7 +101,8 @@ A received frame is *bad* when any of the following holds:
   0xC704DD7B,
 - ``rx_er`` was high in any cycle of the frame,
 - the frame is shorter than 64 bytes or longer than 1522 bytes (FCS
-  included), or its length is not a whole number of bytes.
+  included), or its length is not a whole number of bytes (a partial last
+  byte is kept as one byte).
 
 The bad flag comes with the last word, so a cut-through frame is already on
 its way when the verdict is known. A frame shorter than the 20-byte header is
@@ -179,8 +180,7 @@ when:
 
 - the frame is shorter than the header,
 - the frame buffer has fewer than 16 free words or no free frame slot when
-  the header is complete (see `Frame buffer and crossbar`_),
-- MAC ``p`` or the core datapath was in reset when the frame started.
+  the header is complete (see `Frame buffer and crossbar`_).
 
 When the buffer runs full in the middle of a frame, the rest of the frame is
 not written, and the frame ends there with the bad flag set. Egress ports
@@ -233,16 +233,16 @@ Forwarding and slot table
 The table has 256 rows of 32 bits in one SRAM. The default forwarding
 registers have the same format.
 
-==========  =====  =========================================================
-field       bits   meaning
-==========  =====  =========================================================
-EGRESS      3:0    egress ports; the bit of the ingress port is ignored, and a
-                   frame left with no egress port is written to no egress queue
-CUT         4      1: cut-through; 0: store-and-forward
-SLOT_OFF    15:8   first payload half-word that the array steps
-SLOT_LEN    23:16  number of half-words stepped; 0 steps to the end of the frame
-(reserved)  31:24  read as written, no effect
-==========  =====  =========================================================
+==========  ==========  =========================================================
+field       bits        meaning
+==========  ==========  =========================================================
+EGRESS      3:0         egress ports; the bit of the ingress port is ignored, and a
+                        frame left with no egress port is written to no egress queue
+CUT         4           1: cut-through; 0: store-and-forward
+SLOT_OFF    15:8        first payload half-word that the array steps
+SLOT_LEN    23:16       number of half-words stepped; 0 steps to the end of the frame
+(reserved)  7:5, 31:24  read as written, no effect
+==========  ==========  =========================================================
 
 A store-and-forward frame is sent only once it is complete and not bad; a bad
 one is dropped and counted at each of its egress ports. A lookup has
@@ -312,7 +312,8 @@ W1_FIRST    23:16  window 1 first index
 W1_LAST     31:24  window 1 last index (inclusive)
 ==========  =====  ================================================
 
-For the windows, the half-word index saturates at 255.
+For the windows, the half-word index saturates at 255. A window whose FIRST
+is above its LAST never opens.
 
 Cell fields (bit positions within the cell's 30 bits):
 
@@ -398,7 +399,10 @@ Egress
 
 The egress unit of port ``q`` holds up to four descriptors in arrival order.
 A descriptor names the source port, the frame slot, the forwarding mode, the
-ingress SFD time stamp and the receiver's ``ref_time`` of byte 19.
+ingress SFD time stamp and the receiver's ``ref_time`` of byte 19. A
+descriptor that arrives while four descriptors wait, and none of them leaves
+in that cycle, is dropped. It releases its read of the source buffer, counts
+in ``TX_DROP<q>`` and sets bit 3 of ``IRQ_STATUS``.
 
 The unit is *free* once it has handed the last word of its previous frame to
 the transmit FIFO. When it is free and the oldest descriptor is a
@@ -469,9 +473,18 @@ from pin to pin.
 
 ``sync_out`` gives a pulse of 1 us (50 REF_CLK cycles) each time the time
 base passes a multiple of ``SYNC_OUT_PERIOD`` nanoseconds, when that
-register is not zero. ``sync_in`` is sampled on REF_CLK before it crosses to
-CORE_CLK, and ``sync_out`` leaves from a REF_CLK register, so both are timed
-like the RMII pins.
+register is not zero. The pulse rises within four REF_CLK cycles after the
+time base passes the multiple. For about 0.45 us (67 core cycles) after a
+write that changes ``SYNC_OUT_PERIOD`` or loads the time through
+``TIME_CMD``, the unit searches for the next multiple, and a multiple that
+passes in that time is pulsed at its end. A multiple that comes while a pulse is high
+restarts the pulse. After such a write a pulse can end 1.45 us after its
+multiple, so two pulses merge at periods below about 1.5 us. You must set
+``SYNC_OUT_PERIOD`` to 0 or to at least 2,000 (2 us).
+
+``sync_in`` is sampled on REF_CLK before it crosses to CORE_CLK, and
+``sync_out`` leaves from a REF_CLK register, so both are timed like the RMII
+pins.
 
 The host reads the time through a snapshot: reading ``TIME_NS_LO`` copies
 the whole time base into ``TIME_NS_HI`` and ``TIME_FRAC``. It writes the
@@ -565,9 +578,11 @@ While a domain is in reset nothing on its boundary accepts a transfer:
 - Egress treats a MAC as in reset until the MAC's release has come back to
   CORE_CLK, and drops and counts its frames meanwhile.
 - While the core datapath is in reset, the register bank still answers.
-  Accesses that need a unit in reset (forwarding table, contexts, time)
-  return the not-ready status in the SPI status byte and read as 0; writes to
-  them are ignored.
+  Accesses to the forwarding table, the contexts, ``TIME_NS_LO``,
+  ``TIME_NS_HI``, ``TIME_FRAC``, ``TIME_CMD``, ``SYNC_IN_NS_LO`` and
+  ``SYNC_IN_NS_HI`` return the not-ready status in the SPI status byte and
+  read as 0, and writes to them are ignored. ``TIME_SET_*``, ``INCR_*`` and
+  ``SYNC_OUT_PERIOD`` are held in the register bank and answer as usual.
 
 After each reset ends, the first core cycle can accept an access: an SPI
 request or a frame's first word is handled normally.
@@ -613,8 +628,13 @@ depends on how far the frame had come:
 - No word of the frame had reached the core side. Ingress never sees the
   frame, and no counter counts it.
 
-Frames that start while the MAC is in reset are dropped as given in section
-`Ingress`_, and none of them sets bit 5.
+At the pins, the case follows from the frame byte on ``rmii<n>_rxd`` when the
+write that sets the MAC reset ends (edge 55). For a write that ends within
+bytes 4 to 8, either of the last two cases can occur, and within bytes 20 to
+24 either of the first and third.
+
+A frame that starts while its MAC or the core datapath is in reset is dropped
+whole and counted nowhere.
 
 ``spi_cs_n`` high, and the clear of the SPI shifter that it causes, leave bit
 5 as it is. A write reaches the register bank only after the last SPI_SCK
