@@ -447,6 +447,13 @@ come back to CORE_CLK. Meanwhile it drops every frame at the head of its
 queue, counts each in ``TX_DROP<q>``, and releases its read of the source
 buffer.
 
+A MAC reset that comes while egress copies a frame cuts that frame. Egress
+reads the rest of it from the source buffer to its end flag and discards the
+words, also when the MAC's release comes back before then, so that no word
+of the cut frame reaches the restarted MAC. The source buffer frees the
+frame at its end as usual. Egress treats the MAC as in reset until that end,
+and the next frame starts only after it.
+
 Time-stamp unit
 ---------------
 
@@ -485,6 +492,13 @@ multiple, so two pulses merge at periods below about 1.5 us. You must set
 ``sync_in`` is sampled on REF_CLK before it crosses to CORE_CLK, and
 ``sync_out`` leaves from a REF_CLK register, so both are timed like the RMII
 pins.
+
+Both ends of these two crossings follow the chip reset alone. The core
+datapath reset clears the time base, the search for the next multiple and
+the capture registers, but not the ``sync_in`` synchronizer and its edge
+register or the ``sync_out`` toggle. A datapath reset therefore starts no
+``sync_out`` pulse (a pulse that has begun runs its full width), and a
+``sync_in`` level that is held across the reset is not taken as an edge.
 
 The host reads the time through a snapshot: reading ``TIME_NS_LO`` copies
 the whole time base into ``TIME_NS_HI`` and ``TIME_FRAC``. It writes the
@@ -550,10 +564,11 @@ The host has two soft resets in ``CTRL``:
 ======================  ========================================================
 reset                   what it resets
 ======================  ========================================================
-core datapath (bit 0)   everything on CORE_CLK except the register bank and
-                        the SPI bridge: ingress, classifier lookups, array,
-                        context store sequencer, frame buffers, crossbar,
-                        egress, time-stamp unit
+core datapath (bit 0)   everything on CORE_CLK except the register bank, the
+                        SPI bridge and the CORE_CLK ends of the pin crossings
+                        of the time-stamp unit: ingress, classifier lookups,
+                        array, context store sequencer, frame buffers,
+                        crossbar, egress, time-stamp unit
 MAC ``n`` (bit 4+n)     MAC ``n`` on REF_CLK, and the core-side ends of its
                         FIFOs and event lines
 ======================  ========================================================
@@ -569,7 +584,9 @@ While a domain is in reset nothing on its boundary accepts a transfer:
 
 - A MAC in reset drops incoming frames and keeps ``tx_en`` low.
 - A MAC whose core side goes into reset in the middle of a transmission
-  ends that frame at once with an inverted FCS. A frame that it receives
+  ends that frame where the byte on the wire ends, with the inverted FCS of
+  the bytes sent. A frame still in its preamble first completes its
+  preamble and SFD. A frame that it receives
   while the core side is in reset is dropped whole, and reception starts
   again with the next frame after the core side is back.
 - Ingress ends a frame that it is writing into the buffer as bad when its
