@@ -84,6 +84,43 @@ would otherwise be counted into every arc. Each model is written alone in
 its session, because with both corners loaded the fast model would take the
 slow corner's delays.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with three repairs of its reset behaviour, ECO 2.
+The registers, their addresses and their reset values are those of release
+1.5, and ``ID`` still reads 0xBE61_0802, so no register tells the two
+releases apart. The host sees the following at the pins:
+
+- A MAC reset (``CTRL`` bit 4+q) during a frame that egress ``q`` is
+  copying no longer stops the port. Egress reads the cut frame from the
+  source buffer to its end and discards it, also when ``CTRL`` releases the
+  MAC before the frame has arrived, and the next frame to port ``q`` is sent
+  whole. On release 1.5 such a release could hang port ``q`` for good, or
+  send the tail of the cut frame as its next frame, and the source port
+  then ran out of buffer slots.
+- A core datapath reset (``CTRL`` bit 0) during a transmission ends the
+  frame on ``rmii<n>_txd`` after whole bytes, with the inverted FCS. A frame
+  cut in its preamble is ended after its SFD. On release 1.5 the frame
+  could end in the middle of a byte, or after the preamble without an SFD.
+- A core datapath reset starts no ``sync_out`` pulse, and a ``sync_in``
+  level held high across it sets no ``IRQ_STATUS`` bit 0 and no
+  ``SYNC_IN_NS``. A ``sync_out`` pulse that has begun runs its full 1 us.
+
+Release 1.6 is built as an ECO on the routed database of release 1.5
+(layout run ``eco1-c``), in the same way as release 1.5 was built on
+release 1.4. Each egress unit gains one flip-flop, which joins the scan
+chain of its ``busy_q`` right behind it, so chain 1 grows by three
+flip-flops and chain 3 by one. Scan patterns must be generated from the
+netlist of release 1.6. The change reaches the base layers, so it needs a
+new set of all masks.
+
+``make eco2-views`` builds the views of release 1.6 into
+``build/eco2/flow/views``, with the files and names of section `Hand-off
+views`_, and its GDS is ``build/eco2/flow/final.gds``. The change is kept
+as a patch that the build applies after that of release 1.5, to a copy of
+the sources in ``build/eco2``.
+
 Release 1.5
 -----------
 

@@ -86,8 +86,12 @@ puts "eco2: [llength $held] start cells held in place"
 # Add the logic
 source flow/eco2_logic.tcl
 
-# Stitch each cut register into the chain of its egress unit's busy_q,
-# right behind it
+# Stitch one cut register into each chain, so that the chains stay balanced
+# within one flip-flop. A cut register goes right behind its busy_q where
+# that chain is its own, else behind the nearest flip-flop of its chain that
+# sits on the CORE_CLK tree and is followed by another such flip-flop, so
+# that no lockup latch is needed. The ports and chains are matched for the
+# least total distance.
 proc read_chains {file} {
   global chain_header chain_cells
   set handle [open $file]
@@ -131,9 +135,103 @@ proc chain_of {flop} {
   }
   error "eco2: $flop is in no chain"
 }
+
+# Root of the clock that reaches a flip-flop through buffers, inverters and
+# clock gates
+proc clock_root {inst} {
+  set net [pin_net $inst CLK]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
+      set net [pin_net $driver [expr {[string match sg13g2_slgcp* $master] ? "CLK" : "A"}]]
+    } else {
+      return [plain [$driver getName]]
+    }
+  }
+}
+
+proc nearest_core_flop {chain inst root} {
+  global chain_cells
+  lassign [$inst getLocation] x y
+  set best ""
+  set cells $chain_cells($chain)
+  foreach cell [lrange $cells 0 end-1] following [lrange $cells 1 end] {
+    if {[lindex $cell 0] ne "flop" || [lindex $following 0] ne "flop"} {
+      continue
+    }
+    set flop [register [lindex $cell 1]]
+    lassign [$flop getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best ne "" && $distance >= [lindex $best 0]} {
+      continue
+    }
+    if {[clock_root $flop] eq $root && [clock_root [register [lindex $following 1]]] eq $root} {
+      set best [list $distance [lindex $cell 1]]
+    }
+  }
+  return $best
+}
+
+set chains [lsort -integer [array names chain_cells]]
+if {[llength $chains] != 4} {
+  error "eco2: [llength $chains] chains, expected four"
+}
 foreach port {0 1 2 3} {
-  set busy "u_core/u_egress$port/busy_q\$_DFFE_PN0P_"
-  chain_insert [chain_of $busy] $busy "u_core/u_egress$port/cut_q\$_DFF_PN0_"
+  set busy_name "u_core/u_egress$port/busy_q\$_DFFE_PN0P_"
+  set busy [register $busy_name]
+  set root [clock_root $busy]
+  set own [chain_of $busy_name]
+  foreach chain $chains {
+    if {$chain eq $own} {
+      set place($port,$chain) [list 0 $busy_name]
+    } else {
+      set place($port,$chain) [nearest_core_flop $chain $busy $root]
+    }
+  }
+}
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend result [linsert $rest 0 $item]
+    }
+  }
+  return $result
+}
+set best ""
+foreach order [permutations $chains] {
+  set total 0
+  foreach port {0 1 2 3} chain $order {
+    if {$place($port,$chain) eq ""} {
+      set total ""
+      break
+    }
+    set total [expr {$total + [lindex $place($port,$chain) 0]}]
+  }
+  if {$total ne "" && ($best eq "" || $total < [lindex $best 0])} {
+    set best [list $total $order]
+  }
+}
+if {$best eq ""} {
+  error "eco2: no way to put one cut register into each chain"
+}
+foreach port {0 1 2 3} chain [lindex $best 1] {
+  lassign $place($port,$chain) distance after
+  chain_insert $chain $after "u_core/u_egress$port/cut_q\$_DFF_PN0_"
+  puts [format "eco2: cut register of port %d in chain %d, %.1f um from busy_q" $port $chain \
+    [expr {double($distance) / $dbu}]]
 }
 set handle [open $eco_dir/chains.txt w]
 foreach chain [lsort -integer [array names chain_header]] {
