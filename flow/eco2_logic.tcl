@@ -78,6 +78,54 @@ proc is_inverter {inst} {
   return [regexp {^sg13g2_inv_} [[$inst getMaster] getName]]
 }
 
+# Loads of a net that count against the fanout limit of the constraints,
+# antenna diodes aside
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A net for new loads under the fanout limit of 8: the net itself where it
+# has room, else the output of one of its buffers that has room, else a new
+# buffer that also takes over scan inputs and then other loads of the net
+# until the net is back at the limit
+proc with_room {net loads name} {
+  if {[load_count $net] + $loads <= 8} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      set out [lindex [output_nets $inst] 0]
+      if {[load_count $out] + $loads <= 8} {
+        return $out
+      }
+    }
+  }
+  set buffered [new_net $name]
+  set loads_before {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads_before [list [expr {[[$iterm getMTerm] getName] ne "SCD"}] [plain [[$iterm getInst] getName]] $iterm]
+    }
+  }
+  new_cell sg13g2_buf_1 ${name}_buf [dict create A $net X $buffered]
+  foreach load [lsort -integer -index 0 [lsort -index 1 $loads_before]] {
+    if {[load_count $net] <= 8} {
+      break
+    }
+    set iterm [lindex $load 2]
+    move_pin [$iterm getInst] [[$iterm getMTerm] getName] $buffered
+    puts "eco2: [lindex $load 1]/[[$iterm getMTerm] getName] moves behind ${name}_buf"
+  }
+  return $buffered
+}
+
 proc output_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -236,6 +284,44 @@ proc split_loads {net new_net prefix} {
   }
 }
 
+# Clock leaf for a new register beside a given one: its own leaf where that
+# has room under the fanout limit, else the nearest leaf with room that the
+# same clock buffer's parent drives
+proc clock_leaf {inst} {
+  set leaf [pin_net $inst CLK]
+  if {[load_count $leaf] < 8} {
+    return $leaf
+  }
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set parent [pin_net $driver A]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach iterm [$parent getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set net [lindex [output_nets $buffer] 0]
+    if {[load_count $net] >= 8} {
+      continue
+    }
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "eco2: no clock leaf with room beside [plain [$inst getName]]"
+  }
+  return [lindex $best 1]
+}
+
 # 1. Egress: discard the rest of a frame that a MAC reset cut
 #
 # cut_q is set while egress is busy with the MAC in reset and held until
@@ -252,7 +338,7 @@ foreach port {0 1 2 3} {
   set cut_q [new_net "$egress/cut_q"]
   set cut_d [new_net eco2_cut_${port}_d]
   set cut [new_cell sg13g2_sdfrbpq_1 "$egress/cut_q\$_DFF_PN0_" [dict create \
-    Q $cut_q D $cut_d CLK [pin_net $busy CLK] RESET_B [pin_net $busy RESET_B] SCE [pin_net $busy SCE]]]
+    Q $cut_q D $cut_d CLK [clock_leaf $busy] RESET_B [pin_net $busy RESET_B] SCE [pin_net $busy SCE]]]
   set cut_flop($port) $cut
 
   set up [new_net eco2_mac_up_$port]
@@ -346,10 +432,10 @@ if {[llength $core_resets] == 0} {
 }
 foreach port {0 1 2 3} {
   set tx u_core/u_mac$port/u_tx
-  set state0 [pin_net [register "$tx/state_q\[0\]\$_DFFE_PN0P_"] Q]
-  set state1 [pin_net [register "$tx/state_q\[1\]\$_DFFE_PN0P_"] Q]
-  set left0 [pin_net [register "$tx/left_q\[0\]\$_DFFE_PN0P_"] Q]
-  set left1 [pin_net [register "$tx/left_q\[1\]\$_DFFE_PN0P_"] Q]
+  set state0 [with_room [pin_net [register "$tx/state_q\[0\]\$_DFFE_PN0P_"] Q] 2 eco2_tx${port}_state0]
+  set state1 [with_room [pin_net [register "$tx/state_q\[1\]\$_DFFE_PN0P_"] Q] 2 eco2_tx${port}_state1]
+  set left0 [with_room [pin_net [register "$tx/left_q\[0\]\$_DFFE_PN0P_"] Q] 1 eco2_tx${port}_left0]
+  set left1 [with_room [pin_net [register "$tx/left_q\[1\]\$_DFFE_PN0P_"] Q] 1 eco2_tx${port}_left1]
   set state_registers [lsort [list "$tx/state_q\[0\]\$_DFFE_PN0P_" "$tx/state_q\[1\]\$_DFFE_PN0P_"]]
 
   set abandon {}
@@ -398,7 +484,7 @@ foreach port {0 1 2 3} {
 # 3. Time-stamp unit: the CORE_CLK ends of the pin crossings on the chip reset
 #
 # Each register takes the net of the register bank's reset tree whose driver
-# lies nearest.
+# lies nearest among those with room under the fanout limit.
 set bank_root [pin_net [[ord::get_db_block] findInst [escaped u_core/u_bank_rst_sync/u_bypass]] X]
 set bank_nets [list $bank_root]
 for {set index 0} {$index < [llength $bank_nets]} {incr index} {
@@ -423,6 +509,9 @@ foreach name {out_toggle_q$_DFFE_PN0P_ sync_in_prev_q$_DFF_PN0_ u_sync_in/stage1
   lassign [$flop getLocation] x y
   set best ""
   foreach net $bank_nets {
+    if {[load_count $net] >= 8} {
+      continue
+    }
     lassign [driver_location $net] nx ny
     set distance [expr {abs($nx - $x) + abs($ny - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {

@@ -22,7 +22,7 @@ start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The four cut registers are new sinks of the trees that clock busy_q
 except = ["u_core.u_egress0.cut_q$_DFF_PN0_", "u_core.u_egress1.cut_q$_DFF_PN0_", "u_core.u_egress2.cut_q$_DFF_PN0_", "u_core.u_egress3.cut_q$_DFF_PN0_"]
-reason = "Each egress unit gains cut_q, which joins the CORE_CLK leaf of busy_q in its unit. No tree cell is added, moved or resized."
+reason = "Each egress unit gains cut_q, which joins the CORE_CLK leaf of busy_q in its unit, or a leaf beside it under the same clock buffer where that leaf already drives the eight sinks that the fanout limit allows. No tree cell is added, moved or resized."
 
 # Corners, with the pad ring's and the droop monitor's timing views
 [[corner]]
