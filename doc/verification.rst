@@ -525,8 +525,69 @@ fails on the check under test:
   same cycle for every bit. The ``errors`` run must fail first on the lost
   ``RX_BAD`` event of the sweep.
 
-Both run in ``make ci`` as ``eco1-bench-bad``, with sign-off's lock, design
-and bench checks on the patched copy (``make eco1-function``) and its early
-check on the copy's synthesized netlist (``make eco1-early``). The ECO
-level's coverage and mutation checks take longer than CI allows and run in
-``make signoff``.
+Both run in ``make ci`` as ``eco1-bench-bad``. Sign-off's lock, design
+and bench checks and its early check run in CI on the copy of release 1.6
+below, whose bench holds these checks too.
+
+Release 1.6 tests
+-----------------
+
+Release 1.6 repairs three reset defects of release 1.5 as ECO 2. Its checks
+are the patch ``eco/eco2/bench.patch``, which ``make eco2-sources`` applies
+after the patches of release 1.5, with the RTL patch of ECO 2, to a copy of
+the sources in ``build/eco2``. They run inside the existing runs again.
+
+=============  ==========================================================================
+run            new checks
+=============  ==========================================================================
+``resets``     a 200-byte frame cut through from port 0 to port 2 is cut by a reset of
+               MAC 2 that is released 80 bytes before the frame's end at port 0, and 17
+               frames must then leave port 2 whole (one queued at the release and 16 of 64
+               bytes from port 0, enough to show that the cut frame's slot was freed);
+               the same from port 1 to port 3 with a 160-byte frame released 12 bytes
+               before its end, where no stale frame may leave; a frame that reaches the
+               head of egress 0 while MAC 0 is held in reset is dropped and counted in
+               ``TX_DROP0``; ``TX_FRAMES``, ``TX_DROP``, ``TX_UNDERRUN`` and ``RX_DROP``
+               are read back after each case
+``corners``    five frames from port 3 to port 1, each cut by a datapath reset launched
+               one REF_CLK cycle later than the one before, must each leave as preamble,
+               SFD, whole bytes and the inverted FCS of those bytes, with the cuts falling
+               on and between byte ends; a cut in the preamble must give exactly 48
+               dibits (preamble, SFD and the FCS FFFFFFFF); the next frames leave whole
+``ptp``        with ``SYNC_OUT_PERIOD`` at 5000, a datapath reset 1.5 us after a pulse
+               began gives no pulse, and one during the first pulse after the release
+               leaves that pulse its 50 REF_CLK cycles; ``sync_in`` held high across a
+               datapath reset sets no ``IRQ_STATUS`` bit 0 and leaves ``SYNC_IN_NS`` at
+               0, and a new rising edge after the release is captured
+=============  ==========================================================================
+
+Release 1.5 is the planted fault of these checks. Three targets apply the
+bench patch to a copy of release 1.5 and pass only when the run fails and
+the first error after each step's note is that step's own:
+
+- ``make eco2-egress-hang-bad`` (``resets``): port 2 sends none of the 17
+  frames, and port 3 sends the tail of the cut frame as a frame of 20 bytes
+  with a good FCS.
+- ``make eco2-mid-byte-bad`` (``corners``): a cut frame ends with a partial
+  byte, and a frame cut in its preamble sends 32 dibits and no SFD.
+- ``make eco2-false-sync-bad`` (``ptp``): a pulse comes from the datapath
+  reset, the pulse under way is cut short, and ``SYNC_IN_NS`` reads 13 with
+  bit 0 set.
+
+They run in ``make ci`` as ``eco2-bench-bad``, with sign-off's lock, design
+and bench checks on the copy (``make eco2-function``) and its early check
+on the copy's synthesized netlist (``make eco2-early``). The ECO levels'
+coverage and mutation checks take longer than CI allows and run in ``make
+signoff``.
+
+A set of 52 single-bit faults of the changed conditions, made by hand and
+not by sign-off's draw, left 8 that these runs do not catch. Five cannot
+change an output: ``mac_up`` without the cut term (``tx_valid`` is still
+gated and the FIFO cannot be full in a cut), two terms of ``busy_next`` and
+of the cut's next state that ``start`` already implies, and a reset value
+of 1 for ``cut_q`` or ``sync_in_prev_q``, which the first cycle clears. Two
+are not reached by a test: the ``TIME_CMD`` and period terms of
+``edge_pass``, which matter only when such a write lands in the core cycle
+in which the time base passes a multiple. The last, the start and SFD
+count clear with ``!mac_up`` inverted, is the condition that release 1.5
+had as ``!mac_ready``, which its bench did not catch either.
