@@ -84,6 +84,12 @@ final-13    deb56ba       ECO           +0.36  0.00      +0.13  1         0    2
 eco1-b      deb56ba       ECO 1         +0.36  0.00      +0.13  --        0    2.96      81,347
 final-14    a4551e8       ECO           +0.36  0.00      +0.13  1         0    2.96      81,849
 eco1-c      a4551e8       ECO 1         +0.36  0.00      +0.13  --        0    2.96      81,347
+eco2-1      trial         ECO 2         +0.36  0.00      +0.13  --        0    2.96      81,496
+eco2-2      trial         ECO 2         +0.36  0.00      +0.13  --        0    2.96      81,496
+eco2-3      trial         ECO 2         +0.36  0.00      +0.13  --        0    2.96      81,496
+eco2-4      trial         ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
+eco2-a      3628ea2       ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
+eco2-b      e91caee       ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -182,6 +188,16 @@ built from a clean checkout of ``a4551e8``, again with the layout digests
 of ``final-11`` and ``eco1-a``, judged by sign-off runs ``signoff-15`` and
 ``signoff-16``.
 
+The ``eco2`` rows are the ECO of release 1.6 on the final database of
+``eco1-c`` (``eco2.rst``), with the slacks of the flow after the ECO's local
+repair and the cells of the patched RTL's synthesis; the ECO adds 85 cells
+to the database. ``eco2-1`` to ``eco2-4`` were built in the work area and
+rejected as that record says. ``eco2-b`` is the layout that ``make
+signoff`` built from a clean checkout of ``e91caee``, whose final DEF equals
+that of ``eco2-a`` byte for byte (layout digest ``3b624f136f37b160``). The
+same build rebuilt release 1.5 and release 1.4 with the layout digests of
+``eco1-c`` (``19d30677463f8532``) and ``final-14`` (``bb9ea36d4cdeefc8``).
+
 Records
 -------
 
@@ -208,6 +224,8 @@ record                     what it decided
 ``signoff_release14.rst``  the whole sign-off of ``final-11`` from a clean checkout, and release 1.4
 ``eco1.rst``               ECO 1 on ``final-11``: the patch, cells added, scan, repair, routing,
                            sign-off runs ``signoff-12`` and ``signoff-14``, and what failed
+``eco2.rst``               ECO 2 on ``eco1-c``: the defects, the patch, the edits, scan, repair,
+                           trials ``eco2-1`` to ``eco2-4``, and sign-off run ``signoff-17``
 ``hold_buffers.rst``       hold buffers of ``final-11`` and ``final-8`` by endpoint and clock, and
                            why ``final-11`` holds 4,112 fewer (ECO padding after the diode change)
 ``pad_plan.rst``           the pad plan of the final DEF and its rules (generated)
