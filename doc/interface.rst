@@ -100,18 +100,20 @@ Register map
 Addresses are 32-bit word addresses. Unused bits read as 0 and ignore
 writes, and unused addresses read as 0. A WO register reads as 0.
 
-The map holds for release 1.4 and release 1.5. They differ only in the
+The map holds for releases 1.4, 1.5 and 1.6. They differ only in the
 revision field of ``ID`` and in bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE``,
-which release 1.5 adds. In release 1.4 that bit is unused.
+which release 1.5 adds. In release 1.4 that bit is unused. Release 1.6
+keeps the map and the revision of release 1.5.
 
 ============  ======================  ====  ==================  ======================================================
 address       name                    type  reset               fields
 ============  ======================  ====  ==================  ======================================================
-0x0000        ID                      RO    0xBE61_0801 (1.4),  [31:16] 0xBE61, [15:8] ARRAY_CELLS, [7:0] revision (0x01 in release 1.4, 0x02 in release 1.5)
-                                            0xBE61_0802 (1.5)
+0x0000        ID                      RO    0xBE61_0801 (1.4),  [31:16] 0xBE61, [15:8] ARRAY_CELLS, [7:0] revision (0x01 in release 1.4, 0x02 in releases 1.5 and 1.6)
+                                            0xBE61_0802 (1.5,
+                                            1.6)
 0x0001        CTRL                    RW    0                   [0] CORE_RST, [7:4] MAC_RST per port
 0x0002        STATUS                  RO    --                  [0] DP_READY, [7:4] MAC_READY per port; ``MAC_READY<n>`` is 0 while MAC n or the core datapath is in reset
-0x0003        IRQ_STATUS              W1C   0                   [0] SYNC_IN, [1] DROOP, [2] RX_DROP, [3] TX_DROP, [4] TX_UNDERRUN, [5] RX_BAD (release 1.5 only)
+0x0003        IRQ_STATUS              W1C   0                   [0] SYNC_IN, [1] DROOP, [2] RX_DROP, [3] TX_DROP, [4] TX_UNDERRUN, [5] RX_BAD (from release 1.5)
 0x0004        IRQ_ENABLE              RW    0                   same bits; ``irq_n`` is low while any enabled bit is set
 0x0008+p      DEFAULT_FWD<p>          RW    0                   forwarding entry for unmatched frames of port p
 0x0010        TIME_NS_LO              RO    --                  time base ns[31:0]; reading takes a snapshot
@@ -177,12 +179,12 @@ later.
 ===  ===========  ===========  =============================================================
 bit  name         release      event that sets the bit
 ===  ===========  ===========  =============================================================
-0    SYNC_IN      1.4 and 1.5  a rising edge of ``sync_in``, as the time-stamp unit sees it
-1    DROOP        1.4 and 1.5  a droop monitor sample with a count below ``DROOP_THRESH``
-2    RX_DROP      1.4 and 1.5  the ``RX_DROP`` counter of any port counts a frame
-3    TX_DROP      1.4 and 1.5  the ``TX_DROP`` counter of any port counts a frame
-4    TX_UNDERRUN  1.4 and 1.5  the ``TX_UNDERRUN`` counter of any port counts a frame
-5    RX_BAD       1.5 only     the ``RX_BAD`` counter of any port counts a frame (a frame with a complete header, written into the buffer, that ended bad)
+0    SYNC_IN      1.4 to 1.6   a rising edge of ``sync_in``, as the time-stamp unit sees it
+1    DROOP        1.4 to 1.6   a droop monitor sample with a count below ``DROOP_THRESH``
+2    RX_DROP      1.4 to 1.6   the ``RX_DROP`` counter of any port counts a frame
+3    TX_DROP      1.4 to 1.6   the ``TX_DROP`` counter of any port counts a frame
+4    TX_UNDERRUN  1.4 to 1.6   the ``TX_UNDERRUN`` counter of any port counts a frame
+5    RX_BAD       1.5, 1.6     the ``RX_BAD`` counter of any port counts a frame (a frame with a complete header, written into the buffer, that ended bad)
 ===  ===========  ===========  =============================================================
 
 Bits 2 to 5 take the same event pulses as the counters, and each is set in
@@ -193,8 +195,8 @@ its ``IRQ_STATUS`` bit.
 When a write of 1 to a bit and a new event of that bit fall in the same core
 cycle, the event wins and the bit stays set. An event in any earlier cycle is
 cleared by the write, even one that came after the host read the register.
-This rule holds for bits 0 to 4 in both releases and for bit 5 in release
-1.5. It is the opposite of the rule for the counters, where the clear wins
+This rule holds for bits 0 to 4 in every release and for bit 5 from release
+1.5 on. It is the opposite of the rule for the counters, where the clear wins
 over an increment in the same cycle.
 
 The chip reset (``rst_n``) clears ``IRQ_STATUS`` and ``IRQ_ENABLE``. The soft
