@@ -32,3 +32,20 @@ beguinet_eco1,setup_slack_ns,0.179755
 beguinet_eco1,synth_cells,81315
 beguinet_eco1,timed_endpoints,165919
 beguinet_eco1,wire_length_um,8.46396e+06
+beguinet_eco2,bench_cut_through_cycles,36
+beguinet_eco2,bench_forwarded_pct,100
+beguinet_eco2,cell_area_um2,2.3137e+06
+beguinet_eco2,core_area_um2,5.15785e+06
+beguinet_eco2,die_area_um2,9.07214e+06
+beguinet_eco2,eco_nets_rerouted,193
+beguinet_eco2,energy_per_frame_nj,120.718
+beguinet_eco2,excepted_endpoints,29309
+beguinet_eco2,exceptions,15
+beguinet_eco2,hold_slack_ns,0.085651
+beguinet_eco2,max_delays_ns,16.667
+beguinet_eco2,period_ns,6.667
+beguinet_eco2,power_mw,52.6743
+beguinet_eco2,setup_slack_ns,0.180517
+beguinet_eco2,synth_cells,81464
+beguinet_eco2,timed_endpoints,165955
+beguinet_eco2,wire_length_um,8.48403e+06
