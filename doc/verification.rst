@@ -545,7 +545,9 @@ run            new checks
                frames must then leave port 2 whole (one queued at the release and 16 of 64
                bytes from port 0, enough to show that the cut frame's slot was freed);
                the same from port 1 to port 3 with a 160-byte frame released 12 bytes
-               before its end, where no stale frame may leave; a frame that reaches the
+               before its end, where no stale frame may leave; the same from port 2 to
+               port 0 and from port 3 to port 1, each with a 200-byte frame released 80
+               bytes before its end and two frames after it; a frame that reaches the
                head of egress 0 while MAC 0 is held in reset is dropped and counted in
                ``TX_DROP0``; ``TX_FRAMES``, ``TX_DROP``, ``TX_UNDERRUN`` and ``RX_DROP``
                are read back after each case
@@ -566,8 +568,8 @@ bench patch to a copy of release 1.5 and pass only when the run fails and
 the first error after each step's note is that step's own:
 
 - ``make eco2-egress-hang-bad`` (``resets``): port 2 sends none of the 17
-  frames, and port 3 sends the tail of the cut frame as a frame of 20 bytes
-  with a good FCS.
+  frames, ports 0 and 1 send neither of their two, and port 3 sends the tail
+  of the cut frame as a frame of 20 bytes with a good FCS.
 - ``make eco2-mid-byte-bad`` (``corners``): a cut frame ends with a partial
   byte, and a frame cut in its preamble sends 32 dibits and no SFD.
 - ``make eco2-false-sync-bad`` (``ptp``): a pulse comes from the datapath
@@ -591,3 +593,7 @@ are not reached by a test: the ``TIME_CMD`` and period terms of
 in which the time base passes a multiple. The last, the start and SFD
 count clear with ``!mac_up`` inverted, is the condition that release 1.5
 had as ``!mac_ready``, which its bench did not catch either.
+
+The case at egress 0 catches sign-off's mutant that inverts the end term of
+``busy_next`` in ``u_core.u_egress0`` alone, which the cases at egresses 2
+and 3 cannot see.

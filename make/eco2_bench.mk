@@ -47,17 +47,19 @@ ECO2_BENCH_BAD_JUDGE = \
 eco2-bench-bad: eco2-egress-hang-bad eco2-mid-byte-bad eco2-false-sync-bad
 	@echo "eco2-bench-bad: PASS, the bench failed on all three defects of release 1.5"
 
-# Egress that writes the rest of a cut frame into its restarted MAC: port 2
-# never sends again when the release comes more than eight words before the
-# frame's end, and port 3 sends the frame's tail as a frame of its own when
-# the release comes 12 bytes before it
+# Egress that writes the rest of a cut frame into its restarted MAC: ports 2,
+# 0 and 1 never send again when the release comes more than eight words
+# before the frame's end, and port 3 sends the frame's tail as a frame of its
+# own when the release comes 12 bytes before it
 eco2-egress-hang-bad:
 	@mkdir -p $(ECO2_BENCH_BAD_DIR)
 	@$(call ECO2_BENCH_BAD_RUN,eco2-egress-hang-bad,resets)
 	@$(call ECO2_BENCH_BAD_FAILED,eco2-egress-hang-bad,resets,resets: MAC 2 reset and released while egress 2)
 	@$(call ECO2_BENCH_BAD_JUDGE,eco2-egress-hang-bad,resets,resets: MAC 2 reset and released while egress 2,resets: port 2 sent .* frames after the cut one)
 	@$(call ECO2_BENCH_BAD_JUDGE,eco2-egress-hang-bad,resets,resets: MAC 3 reset and released while egress 3,port 3: unexpected frame of .* (good FCS))
-	@echo "eco2-egress-hang-bad: PASS, the hung port and the stale tail were found"
+	@$(call ECO2_BENCH_BAD_JUDGE,eco2-egress-hang-bad,resets,resets: MAC 0 reset and released while egress 0,resets: port 0 sent .* frames after the cut one)
+	@$(call ECO2_BENCH_BAD_JUDGE,eco2-egress-hang-bad,resets,resets: MAC 1 reset and released while egress 1,resets: port 1 sent .* frames after the cut one)
+	@echo "eco2-egress-hang-bad: PASS, the hung ports and the stale tail were found"
 
 # Transmitter that ends a frame at once on a core datapath reset: a cut in
 # the data leaves a partial byte, and a cut in the preamble sends no SFD

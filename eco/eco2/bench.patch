@@ -130,7 +130,7 @@
    endtask
  
    task automatic test_errors();
-@@ -1536,6 +1647,121 @@
+@@ -1536,6 +1647,122 @@
      set_irq_enable(6'b000000);
    endtask
  
@@ -146,7 +146,8 @@
 +  // flag. Egress must read the rest of the frame and drop it. A frame from port q^1, sent at
 +  // the release, must leave port q once egress is done with the cut frame, and so must `later`
 +  // frames from port p after it. 16 of them from port p show that the cut frame's slot was
-+  // freed, since slots are freed in arrival order.
++  // freed, since slots are freed in arrival order. Pass at least one, because the frame from
++  // port q^1 starts inside the reset window, so wait_traffic does not wait for it.
 +  task automatic check_egress_cut(int q, int length, int left, int later);
 +    int p = q ^ 2;
 +    frame cut = make_frame(p, length, OTHER_TYPE, 16'h0101);
@@ -252,7 +253,7 @@
    task automatic test_resets();
      bit [31:0] value;
      bit [31:0] unused;
-@@ -1626,6 +1852,13 @@
+@@ -1626,6 +1853,17 @@
  
      check_readers_in_turn();
  
@@ -260,13 +261,17 @@
 +    check_egress_cut(2, 200, 80, 16);
 +    note("resets: MAC 3 reset and released while egress 3 copies a frame, 12 bytes before its end");
 +    check_egress_cut(3, 160, 12, 3);
++    note("resets: MAC 0 reset and released while egress 0 copies a frame, 80 bytes before its end");
++    check_egress_cut(0, 200, 80, 1);
++    note("resets: MAC 1 reset and released while egress 1 copies a frame, 80 bytes before its end");
++    check_egress_cut(1, 200, 80, 1);
 +    note("resets: MAC 0 held in reset past the end of a frame that egress 0 copies");
 +    check_egress_drop(0);
 +
      // SPI by chip select: a write cut short must not land
      note("resets: SPI by chip select");
      reg_write(REG_DEFAULT_FWD + 3, 32'h10 | (32'h1 << 1));
-@@ -1718,7 +1951,8 @@
+@@ -1718,7 +1956,8 @@
    endtask
  
    // Corners: the whole low register block, SPI transfers that run on, droop samples closer
@@ -276,7 +281,7 @@
  
    // Reset value and writable bits of an address below the counters. Returns 0 for
    // registers that the sweep leaves alone, because a write there resets or loads something.
-@@ -1969,6 +2203,78 @@
+@@ -1969,6 +2208,78 @@
      expect_irq(6'b100000);
    endtask
  
@@ -355,7 +360,7 @@
    task automatic test_corners();
      start_run();
      check_register_map();
-@@ -1976,6 +2282,7 @@
+@@ -1976,6 +2287,7 @@
      check_fast_droop();
      check_underrun();
      check_short_ptp();
