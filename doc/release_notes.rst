@@ -1,6 +1,76 @@
 Beguinet-IEC release notes
 ==========================
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with a second engineering change, ECO 2, which
+repairs three defects of its reset behaviour. It is built as an ECO on the
+routed database of release 1.5 (layout run ``eco1-c``), in the same way
+as release 1.5 was built on release 1.4, so again every mask changes. The
+registers, their addresses and reset values, and ``ID`` (0xBE61_0802) are
+those of release 1.5.
+
+What changed since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A MAC reset during a frame that egress copies no longer hangs the port.
+  Egress reads the cut frame to its end flag and discards it, also when the
+  MAC's release comes back first, and the next frames leave whole.
+- A core datapath reset ends a transmission after whole bytes with the
+  inverted FCS, and a frame cut in its preamble after its SFD.
+- A core datapath reset starts no ``sync_out`` pulse, and a ``sync_in``
+  level held high across it is no edge. The ``sync_in`` synchronizer and
+  edge register and the ``sync_out`` toggle follow the chip reset alone.
+- Each egress unit gains one flip-flop. One goes into each scan chain, so
+  the chains hold 5,743 flip-flops each.
+- The RTL and bench changes are patches in ``eco/eco2``, applied after
+  those of release 1.5 to a copy in ``build/eco2``. The ECO has its own
+  sign-off configuration, with the limits of release 1.5.
+
+======================================  ==============================
+figure                                  release 1.6
+======================================  ==============================
+flip-flops added                        4
+logic cells added                       49 (3 of them fanout buffers)
+repair buffers added                    32 (30 setup, 2 hold)
+antenna diodes added                    0
+cells moved                             0
+nets rerouted                           193 (sign-off's count)
+worst setup slack, field mode           +0.181 ns
+worst setup slack, shift mode           +3.094 ns
+worst setup slack, capture mode         +0.181 ns
+worst hold slack, every mode            +0.086 ns
+power at the workload run               52.67 mW (24.99 mW clock)
+scan chains                             4 x 5,743 flip-flops
+sign-off verdict, whole chip            PASS (``signoff-17``)
+release run                             PASS (``release-7``)
+======================================  ==============================
+
+The figures come from the clean ``make signoff`` of commit ``e91caee``
+(layout run ``eco2-b``, sign-off run ``signoff-17``). The run record *ECO 2
+on release 1.5* gives the edits, the trials and what failed.
+
+How it was judged
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run from a clean checkout of commit ``e91caee`` with
+8 layout threads and 12 sign-off cores, in 3,778 s. It rebuilt release 1.4
+and release 1.5 with the layout digests of ``final-11`` and ``eco1-c``,
+built ECO 2 as layout run ``eco2-b`` (digest ``3b624f136f37b160``) and
+judged it in sign-off run ``signoff-17``, with ``--record``: ``SIGNOFF
+PASS`` with 29 checks passed. Every own check of the level passed in that
+run, the scan shift of all four chains at 5,743 flip-flops and the
+four-state reset among them, and the stricter antenna deck found 0 markers.
+The release run ``signoff run signoff/beguinet_eco2.toml --release``
+(``release-7``) then judged the files of that build in the work area, at
+commit ``d45c334``, in 3,223 s on 12 cores, and ended in ``SIGNOFF PASS``
+with 31 checks passed, the locked limits compared and the record of
+``signoff-17`` matched on 19 of 19 figures. Both runs left one of the 20
+control mutants uncaught in the new logic, the end term of ``busy_next`` in
+egress 0; the cases added to the bench at commit ``c249f48`` catch it, and that
+bench has passed sign-off's bench check but not yet a whole sign-off.
+
 Release 1.5
 -----------
 

@@ -150,3 +150,68 @@ The committed stage built ``eco2-a``, on which sign-off's ``electrical``,
 ``slack``, ``frozen`` and ``equiv`` checks passed, with setup +0.181 ns and
 hold +0.086 ns, and the scan shift of all four chains at 5,743 and the
 four-state reset passed.
+
+Sign-off
+--------
+
+``make signoff`` from a clean checkout of ``e91caee`` rebuilt release 1.4
+and release 1.5 with the layout digests of ``final-11`` and ``eco1-c``,
+and then ECO 2 as layout run ``eco2-b``, whose final DEF equals that of
+``eco2-a`` byte for byte (digest ``3b624f136f37b160``). Sign-off run
+``signoff-17`` judged it with ``--record`` in 51 minutes on 12 cores, and
+the whole target ended with status 0 after 3,778 s:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 394 s
+   PASS  equiv        6 of 6 items passed, 819 s
+   PASS  bench        17 of 17 items passed, 1228 s
+   PASS  slack        51 of 51 items passed, 2294 s
+   PASS  mutants      2 of 2 items passed, 3026 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS beguinet_eco2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Every own check passed in the same run: clock report, trunk, EM, IR,
+keep-out, pad plan, power report, the scan shift of all four chains at
+5,743 and the four-state reset. The stricter antenna deck found 0 markers
+on the GDS. The release run ``release-7`` then judged the files of that
+build in the work area at ``d45c334``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  lvs          26 of 26 items passed, 3214 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS beguinet_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+========================  ============================  ============================
+figure                    release 1.5 (``signoff-16``)  release 1.6 (``signoff-17``)
+========================  ============================  ============================
+cells added to the start  25                            85
+nets rerouted             105                           193
+setup, field and capture  +0.180 ns                     +0.181 ns
+setup, shift              +3.095 ns                     +3.094 ns
+hold, every mode, fast    +0.086 ns                     +0.086 ns
+power at ``workload``     52.63 mW                      52.67 mW
+clock network power       24.97 mW                      24.99 mW
+IR drop at 1.25 x peak    0.353% (VSS)                  0.353% (VSS)
+control mutants caught    19 of 20                      18 of 20
+========================  ============================  ============================
+
+The worst setup path is still the read of ``register_rdata_q[11]`` from
+``read_addr_q[13]``, and the worst hold end the receive FIFO of MAC 3. The worst
+recovery slack of the field mode is +1.603 ns, at the receive FIFO of MAC
+2, and the worst pulse-width slack +2.205 ns, at the clock pin of the cut
+register of egress 1.
+
+What failed or was not run
+--------------------------
+
+- Both runs drew mutant 101, the end term of ``busy_next`` inverted in
+  ``u_core.u_egress0``, and the bench let it survive, because its
+  cut-and-release cases used egress 2 and 3 only. Commit ``c249f48`` adds
+  such cases at egress 0 and 1. With the mutant planted in ``u_egress0``
+  alone, the resets run now fails at the case of egress 0 (``port 0 sent 0
+  of the 2 frames after the cut one``). That bench has passed sign-off's
+  bench check but no whole sign-off yet.
+- The trials ``eco2-1`` to ``eco2-4`` above.

@@ -9,60 +9,62 @@ A host processor owns the chip through an SPI slave port. The chip is built in
 IHP SG13G2 at 150 MHz as one flat level, `beguinet`, with 60 pads, a seal ring
 and fill.
 
-<img src="runs/beguinet_routed.png" width="320" alt="routed chip">
+<img src="runs/beguinet_eco2_routed.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of layout run `final-11`, release 1.4:
+The picture shows the routed chip of layout run `eco2-a`, release 1.6
+(release 1.4's layout with ECO 1 and ECO 2, byte for byte that of `eco2-b`):
 pad ring, the eight frame buffer SRAMs beside the port MACs, the two context
 SRAMs in the north band, the droop monitor in the north-east keep-out, and
 the routing over the core.
 
 ## Targets and results
 
-Release 1.5's figures come from layout run `eco1-c` and its sign-off run
-`signoff-16`, which `make signoff` built and ran from a clean checkout of
-commit `a4551e8` (runs/eco1.rst; the ECO's layout is pictured in
-[runs/beguinet_eco1_routed.png](runs/beguinet_eco1_routed.png)).
-Release 1.4's figures come from layout run `final-11`, which `make signoff`
-built from a clean checkout of commit `d5bf215` (RTL of release 1.3 at
-commit `53b41e6`, unchanged), and from its whole sign-off run `signoff-11`,
-which also wrote [runs/signoff.csv](runs/signoff.csv) and the IR, EM, pad
-plan and power reports of `runs/`. Release 1.3's figures come from layout
-run `final-8` (commit `c7d7d48`) and its sign-off run `signoff-8`, and
-release 1.2's from `final-7` (commit `37c9ff4`, RTL of commit `dff4a01`)
-and `signoff-7`. Run names refer to [runs/README.rst](runs/README.rst).
-The sign-off of release 1.4 is described in
-[runs/signoff_release14.rst](runs/signoff_release14.rst), its layout
-changes in [runs/diodes.rst](runs/diodes.rst), and the power work of
-release 1.3 in [runs/power.rst](runs/power.rst).
+Release 1.6's figures come from layout run `eco2-b` and its sign-off run
+`signoff-17`, which `make signoff` built and ran from a clean checkout of
+commit `e91caee` ([runs/eco2.rst](runs/eco2.rst)). Release 1.5's come from
+`eco1-c` and `signoff-16` (`make signoff` of `a4551e8`,
+[runs/eco1.rst](runs/eco1.rst)), and release 1.4's from `final-11` and
+`signoff-11` (`make signoff` of `d5bf215`, RTL of commit `53b41e6`),
+described in [runs/signoff_release14.rst](runs/signoff_release14.rst).
+Run names refer to [runs/README.rst](runs/README.rst). The IR, EM, pad
+plan and power reports of `runs/` named `eco2_*` come from `signoff-17`,
+and [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of the
+three levels.
 
-| target | limit | release 1.5 (`eco1-c`, `signoff-16`) | release 1.4 (`final-11`, `signoff-11`) | release 1.3 (`final-8`, `signoff-8`) |
+| level | built as | changes at the pins |
+|---|---|---|
+| release 1.4 | layout run `final-11`, RTL of `53b41e6` | (base) |
+| release 1.5 | ECO 1 on `final-11` (`eco1-c`) | `IRQ_STATUS` and `IRQ_ENABLE` bit 5 (`RX_BAD`); `ID` revision 0x02 |
+| release 1.6 | ECO 2 on `eco1-c` (`eco2-b`) | a port that a MAC reset cut during a frame sends its next frames whole; a core datapath reset ends a transmission after whole bytes, or after the SFD in the preamble; a datapath reset gives no `sync_out` pulse and no `sync_in` capture without an edge; `ID` unchanged |
+
+| target | limit | release 1.6 (`eco2-b`, `signoff-17`) | release 1.5 (`eco1-c`, `signoff-16`) | release 1.4 (`final-11`, `signoff-11`) |
 |---|---|---|---|---|
-| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.180 ns in the field and capture modes (`read_addr_q[13]` to `register_rdata_q[11]`, through the revision decode), +3.095 ns in shift | +0.388 ns in the field mode (a context SRAM read), +0.547 ns in capture, +3.095 ns in shift | +0.387 ns in the field mode (a context SRAM read), +0.507 ns in capture, +3.160 ns in shift |
-| hold, every mode, both corners | no negative slack | +0.086 ns at the fast corner | +0.086 ns at the fast corner | +0.100 ns at the fast corner |
+| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.181 ns in the field and capture modes (the same read multiplexer path as release 1.5), +3.094 ns in shift | +0.180 ns in the field and capture modes (`read_addr_q[13]` to `register_rdata_q[11]`, through the revision decode), +3.095 ns in shift | +0.388 ns in the field mode (a context SRAM read), +0.547 ns in capture, +3.095 ns in shift |
+| hold, every mode, both corners | no negative slack | +0.086 ns at the fast corner | +0.086 ns at the fast corner | +0.086 ns at the fast corner |
 | frames delivered intact, all ports at line rate | 100% | 100% | 100% | 100% |
 | cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | 36 on every frame | 36 on every frame |
-| power at the `workload` run | at most 65 mW (goal since release 1.3) | 52.63 mW | 52.61 mW | 52.57 mW |
-| clock network power at the `workload` run | at most 26.5 mW (goal since release 1.3) | 24.97 mW | 24.96 mW | 24.88 mW |
-| energy per workload frame | recorded | 120.6 nJ | 120.6 nJ | 120.5 nJ |
-| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 81,315 in the patched RTL's synthesis by the size check (78,129 logic cells); the layout is release 1.4's with 25 cells added, 0 moved, removed or resized | 81,817 by the sign-off size check (78,527 logic cells) | 81,817 (78,527 logic cells) |
+| power at the `workload` run | at most 65 mW (goal since release 1.3) | 52.67 mW | 52.63 mW | 52.61 mW |
+| clock network power at the `workload` run | at most 26.5 mW (goal since release 1.3) | 24.99 mW | 24.97 mW | 24.96 mW |
+| energy per workload frame | recorded | 120.7 nJ | 120.6 nJ | 120.6 nJ |
+| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 81,464 in the patched RTL's synthesis by the size check (78,145 logic cells); the layout is release 1.5's with 85 cells added, 0 moved, removed or resized | 81,315 in the patched RTL's synthesis by the size check (78,129 logic cells); the layout is release 1.4's with 25 cells added, 0 moved, removed or resized | 81,817 by the sign-off size check (78,527 logic cells) |
 | array cells | 8 to 16 | 8 | 8 | 8 |
-| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | the same | 3.012 x 3.012 mm (9,072,144 um2), core 2.270 x 2.272 mm | the same |
-| utilization | 53% at the start | 57.9% | 57.9% of the core with cells, taps and macros | 58.4% |
-| scan | 4 chains, balanced within one flop | 5,742 flops in each of the 4 chains (the two new flops in the two shorter ones), each shown to shift at its length | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length | the same |
-| clock insertion and skew | 3.5 ns and 0.6 ns per domain | worst of every mode at the slow corner: CORE_CLK 2.308 / 0.372 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.273 / 0.045 ns | worst of every mode at the slow corner: CORE_CLK 2.307 / 0.371 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.272 / 0.044 ns (table below) | CORE_CLK 2.308 / 0.385 ns, REF_CLK 2.497 / 0.282 ns, SPI_SCK 2.275 / 0.044 ns |
-| clock trunks | twice minimum width and spacing | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets |
-| global routing | no overflow before detailed routing | incremental route of the 57 changed nets | none before detailed routing and after the hold repair; 1 track after the first route | 6 tracks on 4 edges before detailed routing (missed) |
-| routing | no open, short or marker | none; 8.46 m of wire, 105 nets rerouted | none; 8.45 m of wire on Metal1 to Metal5 | none; 8.51 m of wire |
-| DRC and LVS | clean | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 | the same |
-| fill density | the kit's rules | no density marker in sign-off | Metal2 52.3%, Metal3 to Metal5 49.0 to 55.3% over the die, every window of Metal2 to Metal5 at 37.1% or more; no density marker in sign-off | every window at 36.8% or more |
-| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `eco1-c` (`make eco1-antenna-strict` in `make signoff`) | 0 markers on the GDS of `final-11` (`make antenna-strict`) | 0 markers on the GDS of `final-8` |
-| monitor keep-out | no cell, fill or foreign wire | the same | supplies joined inside; no cell, fill or wire of another net | the same |
-| static IR drop at 1.25 times peak | 2% per rail | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS | 0.345% on VDD, 0.353% on VSS |
-| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 26.8% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% | worst wire 25.9%, worst via 7.6% |
-| coverage | 90% of lines and branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches | the same |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | the same |
-| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the patched RTL; crossings 19 of 19 | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 | the same |
-| four-state reset | no control output unknown after reset | none unknown (6,558 pins and register bits) | none unknown | none unknown |
+| die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | the same | the same | 3.012 x 3.012 mm (9,072,144 um2), core 2.270 x 2.272 mm |
+| utilization | 53% at the start | 57.9% | 57.9% | 57.9% of the core with cells, taps and macros |
+| scan | 4 chains, balanced within one flop | 5,743 flops in each of the 4 chains (one new flop in each), each shown to shift at its length | 5,742 flops in each of the 4 chains (the two new flops in the two shorter ones), each shown to shift at its length | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | worst of every mode at the slow corner: CORE_CLK 2.309 / 0.372 ns, REF_CLK 2.498 / 0.286 ns, SPI_SCK 2.273 / 0.045 ns | worst of every mode at the slow corner: CORE_CLK 2.308 / 0.372 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.273 / 0.045 ns | worst of every mode at the slow corner: CORE_CLK 2.307 / 0.371 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.272 / 0.044 ns (table below) |
+| clock trunks | twice minimum width and spacing | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets on the rule, no tapered segment away from pins |
+| global routing | no overflow before detailed routing | incremental route of the 155 nets whose pins changed | incremental route of the 57 changed nets | none before detailed routing and after the hold repair; 1 track after the first route |
+| routing | no open, short or marker | none; 8.48 m of wire, 193 nets rerouted by sign-off's count | none; 8.46 m of wire, 105 nets rerouted | none; 8.45 m of wire on Metal1 to Metal5 |
+| DRC and LVS | clean | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 |
+| fill density | the kit's rules | no density marker in sign-off | no density marker in sign-off | Metal2 52.3%, Metal3 to Metal5 49.0 to 55.3% over the die, every window of Metal2 to Metal5 at 37.1% or more; no density marker in sign-off |
+| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `eco2-b` (`make eco2-antenna-strict` in `make signoff`) | 0 markers on the GDS of `eco1-c` (`make eco1-antenna-strict` in `make signoff`) | 0 markers on the GDS of `final-11` (`make antenna-strict`) |
+| monitor keep-out | no cell, fill or foreign wire | the same | the same | supplies joined inside; no cell, fill or wire of another net |
+| static IR drop at 1.25 times peak | 2% per rail | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS |
+| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 27.0% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (one survivor in the new egress logic, section Status) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the patched RTL; crossings 19 of 19 | final netlist equal to the synthesized one and to the patched RTL; crossings 19 of 19 | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 |
+| four-state reset | no control output unknown after reset | none unknown | none unknown (6,558 pins and register bits) | none unknown |
 
 Clock trees of `final-11`, insertion delay from the clock pad to the latest
 register and skew among the tree's registers, in ns, by `make
@@ -76,22 +78,37 @@ final-clock-report` in `make signoff`:
 
 ## Status
 
-Release 1.5 (ECO 1: `IRQ_STATUS` bit 5 `RX_BAD` and revision 0x02) passes
-its whole sign-off from a clean checkout and its release run: it is
-**signed off**. `make signoff` from a clean checkout of
-`a4551e8` (figures of this README's release 1.5 column) rebuilt release 1.4
-as layout run `final-14`, with the layout digest of `final-11`
-(`bb9ea36d4cdeefc8`); its sign-off run `signoff-15` ended in `SIGNOFF PASS`
-with 28 checks passed, and every own check of the release level passed, the
-stricter antenna deck with 0 markers. The same run built the ECO as layout
-run `eco1-c`, with the digest of `eco1-a` and `eco1-b`
-(`19d30677463f8532`); its sign-off run `signoff-16`, with `--record`, ended
-in `SIGNOFF PASS` with 29 checks passed, `frozen` and `goals` among them,
-and every own check of the ECO level passed in that same run: clock report,
-trunk, EM, IR, keep-out, pad plan, power report, scan shift of all four
-chains and four-state reset. The stricter antenna deck found 0 markers on the ECO's GDS, and the whole `make signoff` ended with status 0 after 16,561 s. The release run of the ECO
-level (`signoff run signoff/beguinet_eco1.toml --release`) on the files of that build (run `release-6`, 5,136 s on 12 cores, in the work area at commit `c717fc8`) ended in `SIGNOFF PASS` with 31 checks passed, `lock` among them, and the record of `signoff-16` matched on 19 of 19 figures.
-See [runs/eco1.rst](runs/eco1.rst).
+Release 1.6 (ECO 2: three reset repairs) passes its whole sign-off from a
+clean checkout: `make signoff` of commit `e91caee` rebuilt release 1.4 and
+release 1.5 with the layout digests of `final-11` (`bb9ea36d4cdeefc8`) and
+`eco1-c` (`19d30677463f8532`), built ECO 2 as layout run `eco2-b` (digest
+`3b624f136f37b160`, byte for byte the work area's `eco2-a`), and ended with
+status 0 after 3,778 s. Its sign-off run `signoff-17`, with `--record`,
+ended in `SIGNOFF PASS` with 29 checks passed, `frozen` and `goals` among
+them (85 cells added, none moved), and every own check of the level passed
+in the same run: clock report, trunk, EM, IR, keep-out, pad plan, power
+report, the scan shift of all four chains at 5,743 flops and the four-state
+reset. The stricter antenna deck found 0 markers on its GDS.
+Its release run `release-7` (`signoff run signoff/beguinet_eco2.toml
+--release` on the files of that build, in the work area at commit
+`d45c334`, 3,223 s on 12 cores) ended in `SIGNOFF PASS` with 31 checks
+passed, `lock` among them, and the record of `signoff-17` matched on 19 of
+19 figures, so release 1.6 is **signed off**.
+See [runs/eco2.rst](runs/eco2.rst).
+
+Release 1.5 (ECO 1: `IRQ_STATUS` bit 5 `RX_BAD` and revision 0x02) is
+**signed off**: `make signoff` of `a4551e8` built `eco1-c`, sign-off run
+`signoff-16` ended in `SIGNOFF PASS` with 29 checks passed and every own
+check passed, and its release run `release-6` (at `c717fc8`) ended in
+`SIGNOFF PASS` with 31 checks passed, `lock` among them
+([runs/eco1.rst](runs/eco1.rst)). Since release 1.6, `make signoff` signs
+off only the newest level. ECO 1's layout stage still builds the start of
+ECO 2, but ECO 1's sign-off configuration
+(`signoff/beguinet_eco1.toml`) and its targets `eco1-function`,
+`eco1-early`, `eco1-signoff` and `eco1-own-checks` are outside `make
+signoff` and CI; they last ran at commit `a4551e8` (`make signoff`) and
+`c717fc8` (release run). `make release-signoff` likewise judges release
+1.4 alone, last at `a4551e8`.
 
 Release 1.4 is **signed off**: `make signoff` from a clean checkout of
 `d5bf215` built layout run `final-11` and ended with status 0, its whole
@@ -124,9 +141,18 @@ and the clock network's share from 35.35 to 24.88 mW, and the die from
 
 Open:
 
-- CI took 1,337 s in its last timed run, over the 20-minute aim, because
-  sign-off's build of the ECO bench spends about 16 minutes compiling one
-  file (section Build and test).
+- Both sign-off runs of release 1.6 counted mutant 101, the end term of
+  `busy_next` inverted in `u_core.u_egress0`, as a survivor (18 of 20
+  control mutants caught, against a bar of 14). Commit `c249f48` added
+  cut-and-release cases at egress 0 and 1 to the bench, which catch it in
+  a scratch copy with the mutant in `u_egress0` alone; that bench passed
+  sign-off's bench check (`make eco2-function`) but has not had a whole
+  sign-off, so the figures above are those of the bench of `e91caee`.
+- Release 1.6 keeps the revision 0x02 of release 1.5 in `ID`, so software
+  cannot tell the two releases apart by a register.
+- Of 52 single-bit faults made by hand in the conditions that ECO 2
+  changes, 8 are not caught by the bench, for the reasons given in the
+  verification guide, section Release 1.6 tests.
 - Three mutants of release 1.3's draw survive the locked bench, for the
   reasons given in the verification guide, section Mutants. One of them,
   the SPI test clock stuck, needs a test-mode SPI run that the locked bench
@@ -140,26 +166,40 @@ Open:
 
 Nothing stands in [signoff/pending](signoff/pending).
 
-**RTL freeze** of releases 1.3 and 1.4 is at commit `53b41e6`; release
-1.2's RTL stays at `dff4a01`. The die is 3,012.0 x 3,012.0 um (9,072,144
+**RTL freeze** of releases 1.3 and 1.4 is at commit `53b41e6`, and
+releases 1.5 and 1.6 are that RTL with the patches of `eco/` and then
+`eco/eco2/`; release 1.2's RTL stays at `dff4a01`. The die is 3,012.0 x 3,012.0 um (9,072,144
 um2, within the locked 9,232,000) and the core 2,270.40 x 2,271.78 um
 (5.158 mm2), with 57.9% utilization after routing (53% at the start).
 
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench, coverage and mutants, the bench with random register start values,
 the SPI write in test mode, the flow to global placement with its checks,
-and at the ECO level the sign-off of the patched copy's design and bench,
-its early check and its bench against planted faults. The last timed run
-of `.ci/run`, from a clean clone with an empty home folder at commit
-`9ec5fe0`, passed in 1,337 s, over the 20-minute aim (section Build and
-test). Later commits move the ECO bench's planted faults from the ECO lane
-to the flow lane and change only documents and records.
+and at the ECO 2 level the sign-off of the patched copy's design and bench,
+its early check, and the ECO benches against their planted faults (for ECO
+2, the defects of release 1.5). The last timed run of `.ci/run`, from a
+clean clone with an empty home folder at commit `de5e8b2`, passed in 801 s
+(13.4 minutes) on this machine. Later commits change documents and records,
+and `c249f48` adds two cases to the ECO 2 bench's resets run, which make that
+run about 6% longer.
 
 The sign-off size check counts 81,817 cells, about two and a half times
 the planned 32,000 but within the size check of the locked limits. The
 design holds about 23,000 registers against the 11,000 that the plan
 estimated, and every register is kept by name
 ([runs/cell_count.rst](runs/cell_count.rst)).
+
+## Release 1.6
+
+Release 1.6 is release 1.5 (layout run `eco1-c`) with ECO 2 built on its
+final database: layout run `eco2-b` from a clean checkout of commit
+`e91caee`, as listed in the release notes
+([doc/release_notes.rst](doc/release_notes.rst)). `signoff run signoff/beguinet_eco2.toml --release` on the files of the
+`make signoff` build of `eco2-b` (run `release-7`, 54 minutes on 12 cores,
+at commit `d45c334` in the work area) ends in `SIGNOFF PASS` with 31
+checks passed, `lock` among them, and the record of `signoff-17` matched on
+19 of 19 figures. No miss of the sign-off or the own checks remains; the
+mutant that both runs left is listed under Status.
 
 ## Release 1.5
 
@@ -221,25 +261,15 @@ its mutants, runs the bench with random register start values and the SPI
 write in test mode with its planted fault, and takes the
 chip through synthesis, floorplan, power grid and global placement with the
 floorplan, placed-design, equivalence and early constraint checks. At the
-ECO level it runs the sign-off command on the patched copy's design and
-bench, the early check of its synthesized netlist, and the ECO bench
-against its two planted faults. These go in three lanes side by side at
-pinned core counts (8, 4 and 4 on 15 cores), each lane's targets in order;
-see the `ci` target of the Makefile. On a clean clone with an empty home
-folder at commit `9ec5fe0`, with the lanes of the landed Makefile but for
-the ECO bench's planted faults, which ran in the ECO lane and took 14 s,
-`.ci/run` passed in 1,337 s (22.3 minutes), over the 20-minute aim. The
-longest lane is the ECO level's bench: sign-off builds it as C++ at -O1,
-and one file of it, the 172,000 lines of the bench's main process, took the
-compiler 979 s on an otherwise idle machine (about 60 s for the chip
-level's 131,000 lines; in the compiler's own timing report, 397 of its
-853 s went to its incremental SSA update). Beside the other lanes the ECO
-bench check took 1,312 s. Run alone, the chip-level function sign-off took
-715 s. Run one after another, the same targets took 2,158 s at commit
-`2b693e9` on this machine, where CI's own run of that commit had reported
-1,366 s on the machine before it. Nothing was moved out of CI. A change to
-the ECO bench that splits its main process into smaller functions is open
-and untried.
+ECO 2 level it runs the sign-off command on the patched copy's design and
+bench and the early check of its synthesized netlist, and the ECO benches
+against their planted faults: two for ECO 1, and release 1.5 itself for
+ECO 2. These go in three lanes side by side at pinned core counts (8, 4
+and 4 on 15 cores), each lane's targets in order; see the `ci` target of
+the Makefile. On a clean clone with an empty home folder at commit
+`de5e8b2`, `.ci/run` passed in 801 s (13.4 minutes). The longest lane is
+the ECO 2 level's bench check, 800 s beside the other lanes, most of it the
+compiler's build of the bench's main process.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
@@ -256,18 +286,19 @@ what it needs first:
 | `make keepout-check pad-plan` | the monitor's supply joins and keep-out, and the pad plan with the pad ring's rules |
 | `make power-report` | power by class, clock tree, unit and register group, and the SRAMs' power from their access counts, from sign-off's results |
 | `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (67 minutes on 4 threads on the GDS of `final-11`) |
-| `make signoff` | everything above from a clean checkout, the whole sign-off with `--record`, and then the own checks; then the same for the ECO level (`eco1-signoff`) |
-| `make eco1-sources eco1-synth` | the ECO's patched copy of the RTL and bench in `build/eco1`, and its synthesis |
-| `make eco1 eco1-gds eco1-views` | ECO 1 on the final database of release 1.4, its GDS and its hand-off views, in `build/eco1/flow` |
-| `make eco1-function eco1-early eco1-bench-bad` | sign-off of the patched copy's design and bench, the early check of its netlist, and the ECO bench against its planted faults |
-| `make eco1-scan-shift eco1-reset-xcheck eco1-own-checks` | the own checks of release 1.4 on the ECO's layout |
-| `make eco1-signoff` | the whole sign-off of the ECO level with `--record`, the stricter antenna deck and the own checks |
+| `make signoff` | from a clean checkout, release 1.4's layout, ECO 1 and ECO 2 on it, the GDS and views of release 1.6, its whole sign-off with `--record` (`eco2-signoff`), the stricter antenna deck and the own checks |
+| `make eco2-sources eco2-synth` | ECO 2's patched copy of the RTL and bench in `build/eco2` (the patches of `eco/` and then of `eco/eco2`), and its synthesis |
+| `make eco2 eco2-gds eco2-views` | ECO 2 on the final database of release 1.5, its GDS and its hand-off views, in `build/eco2/flow` |
+| `make eco2-function eco2-early eco2-bench-bad` | sign-off of the patched copy's design and bench, the early check of its netlist, and the ECO 2 bench on release 1.5 |
+| `make eco2-scan-shift eco2-reset-xcheck eco2-own-checks` | the own checks on ECO 2's layout |
+| `make eco1 eco1-bench-bad` | ECO 1 on the final database of release 1.4, the start of ECO 2, and the ECO 1 bench against its planted faults |
+| `make release-signoff`, `make eco1-signoff` | the whole sign-offs of release 1.4 and of release 1.5, outside `make signoff` since release 1.6 |
 
 Each own check and report has a `-bad` target that shows it failing on a
-planted fault. In `make signoff` of run `final-11` the flow took 3 minutes
-to the final database on 8 threads, the GDS and views another 6, and the
-whole sign-off 58 minutes on 12 cores, while the stricter antenna deck on 4
-threads shared the 15 cores. Build outputs go to
+planted fault. `make signoff` of `e91caee` took 63 minutes in all on this
+machine: the three layout stages about 4 minutes on 8 threads, the GDS and
+views of release 1.6 about 8, and its whole sign-off 51 minutes on 12
+cores, beside the stricter antenna deck on 3 threads. Build outputs go to
 `build/flow` (set `FLOW_DIR` for another copy).
 Set `THREADS=8`: the layout repeats exactly at a fixed thread count, and the
 figures above come from 8.
@@ -295,4 +326,4 @@ KLayout, Magic, Python 3 with pytest and numpy, and the sign-off command
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | run records, report excerpts and the layout picture |
 | `views/` | droop monitor black-box view, and the bond pad's Liberty view and model |
-| `eco/` | ECO 1 as patches of the RTL and the bench, which the build applies to a copy |
+| `eco/` | ECO 1 (`eco/*.patch`) and ECO 2 (`eco/eco2/`) as patches of the RTL and the bench, which the build applies to a copy |
