@@ -178,10 +178,10 @@ the SPI write in test mode, the flow to global placement with its checks,
 and at the ECO 2 level the sign-off of the patched copy's design and bench,
 its early check, and the ECO benches against their planted faults (for ECO
 2, the defects of release 1.5). The last timed run of `.ci/run`, from a
-clean clone with an empty home folder at commit `de5e8b2`, passed in 801 s
-(13.4 minutes) on this machine. Later commits change documents and records,
-and `c249f48` adds two cases to the ECO 2 bench's resets run, which make that
-run about 6% longer.
+clean clone with an empty home folder at commit `538558b`, passed in 930 s
+(15.5 minutes) on this machine, with the two cases that `c249f48` added to
+the ECO 2 bench; at `de5e8b2`, before them, it took 801 s. Later commits
+change this README only.
 
 The sign-off size check counts 81,817 cells, about two and a half times
 the planned 32,000 but within the size check of the locked limits. The
@@ -267,9 +267,9 @@ against their planted faults: two for ECO 1, and release 1.5 itself for
 ECO 2. These go in three lanes side by side at pinned core counts (8, 4
 and 4 on 15 cores), each lane's targets in order; see the `ci` target of
 the Makefile. On a clean clone with an empty home folder at commit
-`de5e8b2`, `.ci/run` passed in 801 s (13.4 minutes). The longest lane is
-the ECO 2 level's bench check, 800 s beside the other lanes, most of it the
-compiler's build of the bench's main process.
+`538558b`, `.ci/run` passed in 930 s (15.5 minutes). The longest lane is
+the ECO 2 level's bench check, most of it the compiler's build of the
+bench's main process.
 
 The rest of the flow is reached with these targets, each of which builds
 what it needs first:
