@@ -109,10 +109,9 @@ releases apart. The host sees the following at the pins:
 
 Release 1.6 is built as an ECO on the routed database of release 1.5
 (layout run ``eco1-c``), in the same way as release 1.5 was built on
-release 1.4. Each egress unit gains one flip-flop, which joins the scan
-chain of its ``busy_q`` right behind it, so chain 1 grows by three
-flip-flops and chain 3 by one. Scan patterns must be generated from the
-netlist of release 1.6. The change reaches the base layers, so it needs a
+release 1.4. Each egress unit gains one flip-flop, and each scan chain
+takes one of them, so the four chains hold 5,743 flip-flops each. Scan
+patterns must be generated from the netlist of release 1.6. The change reaches the base layers, so it needs a
 new set of all masks.
 
 ``make eco2-views`` builds the views of release 1.6 into
