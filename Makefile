@@ -197,7 +197,8 @@ signoff-function:
 # - the model, the cases, the SPI write in test mode, the random start
 #   values, the flow to global placement with its checks, the early
 #   sign-off of the ECO 2 level and the ECO benches against their planted
-#   faults, those of ECO 2 being the defects of release 1.5.
+#   faults, those of ECO 2 being the defects of release 1.5 and one fault
+#   planted in release 1.6.
 CI_LANES := ci-lane-function ci-lane-eco ci-lane-flow
 .PHONY: $(CI_LANES)
 ci:

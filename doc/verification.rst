@@ -556,7 +556,11 @@ run            new checks
                SFD, whole bytes and the inverted FCS of those bytes, with the cuts falling
                on and between byte ends; a cut in the preamble must give exactly 48
                dibits (preamble, SFD and the FCS FFFFFFFF); the next frames leave whole
-``ptp``        with ``SYNC_OUT_PERIOD`` at 5000, a datapath reset 1.5 us after a pulse
+``ptp``        four PTP event frames from port 0 to port 2, each one to four bytes
+               behind a 24-byte frame cut through from port 1 to port 2, which egress
+               starts before the short frame's SFD has left, must each carry the
+               residence time from their own SFD;
+               with ``SYNC_OUT_PERIOD`` at 5000, a datapath reset 1.5 us after a pulse
                began gives no pulse, and one during the first pulse after the release
                leaves that pulse its 50 REF_CLK cycles; ``sync_in`` held high across a
                datapath reset sets no ``IRQ_STATUS`` bit 0 and leaves ``SYNC_IN_NS`` at
@@ -576,23 +580,32 @@ the first error after each step's note is that step's own:
   reset, the pulse under way is cut short, and ``SYNC_IN_NS`` reads 13 with
   bit 0 set.
 
-They run in ``make ci`` as ``eco2-bench-bad``, with sign-off's lock, design
+``make eco2-sfd-match-bad`` plants a fault in release 1.6 itself
+(``tests/eco2_sfd_match_bad.patch``): egress clears its start and SFD counts
+while its MAC is up rather than while it is down, so that each SFD is taken
+for that of the latest start. The ``ptp`` run must fail first on the
+correction of a PTP event frame behind a short frame; it finds each of the
+four 3.5 us short.
+
+These targets run in ``make ci`` as ``eco2-bench-bad``, with sign-off's lock, design
 and bench checks on the copy (``make eco2-function``) and its early check
 on the copy's synthesized netlist (``make eco2-early``). The ECO levels'
 coverage and mutation checks take longer than CI allows and run in ``make
 signoff``.
 
 A set of 52 single-bit faults of the changed conditions, made by hand and
-not by sign-off's draw, left 8 that these runs do not catch. Five cannot
-change an output: ``mac_up`` without the cut term (``tx_valid`` is still
-gated and the FIFO cannot be full in a cut), two terms of ``busy_next`` and
-of the cut's next state that ``start`` already implies, and a reset value
-of 1 for ``cut_q`` or ``sync_in_prev_q``, which the first cycle clears. Two
-are not reached by a test: the ``TIME_CMD`` and period terms of
-``edge_pass``, which matter only when such a write lands in the core cycle
-in which the time base passes a multiple. The last, the start and SFD
-count clear with ``!mac_up`` inverted, is the condition that release 1.5
-had as ``!mac_ready``, which its bench did not catch either.
+not by sign-off's draw, left 8 that these runs did not catch before the
+``ptp`` case behind a short frame was added; that case catches one of them,
+and 7 stand. Five cannot change an output: ``mac_up`` without the cut term
+(``tx_valid`` is still gated and the FIFO cannot be full in a cut), two
+terms of ``busy_next`` and of the cut's next state that ``start`` already
+implies, and a reset value of 1 for ``cut_q`` or ``sync_in_prev_q``, which
+the first cycle clears. Two are not reached by a test: the ``TIME_CMD`` and
+period terms of ``edge_pass``, which matter only when such a write lands in
+the core cycle in which the time base passes a multiple. The one now
+caught is the start and SFD count clear with ``!mac_up`` inverted, the
+condition that release 1.5 had as ``!mac_ready``, which its bench did not
+catch either; it is the planted fault of ``make eco2-sfd-match-bad``.
 
 The case at egress 0 catches sign-off's mutant that inverts the end term of
 ``busy_next`` in ``u_core.u_egress0`` alone, which the cases at egresses 2

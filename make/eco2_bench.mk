@@ -42,10 +42,10 @@ ECO2_BENCH_BAD_JUDGE = \
 	  { echo "$$first"; echo "$(1): FAIL, the first error after '$(3)' is not the defect's"; exit 1; }; \
 	echo "$$first"
 
-.PHONY: eco2-bench-bad eco2-egress-hang-bad eco2-mid-byte-bad eco2-false-sync-bad
+.PHONY: eco2-bench-bad eco2-egress-hang-bad eco2-mid-byte-bad eco2-false-sync-bad eco2-sfd-match-bad
 
-eco2-bench-bad: eco2-egress-hang-bad eco2-mid-byte-bad eco2-false-sync-bad
-	@echo "eco2-bench-bad: PASS, the bench failed on all three defects of release 1.5"
+eco2-bench-bad: eco2-egress-hang-bad eco2-mid-byte-bad eco2-false-sync-bad eco2-sfd-match-bad
+	@echo "eco2-bench-bad: PASS, the bench failed on the three defects of release 1.5 and on the planted fault of release 1.6"
 
 # Egress that writes the rest of a cut frame into its restarted MAC: ports 2,
 # 0 and 1 never send again when the release comes more than eight words
@@ -82,3 +82,27 @@ eco2-false-sync-bad:
 	@$(call ECO2_BENCH_BAD_JUDGE,eco2-false-sync-bad,ptp,ptp: datapath reset in the first sync_out pulse,ERROR sync_out pulse of)
 	@$(call ECO2_BENCH_BAD_JUDGE,eco2-false-sync-bad,ptp,ptp: sync_in held high across a datapath reset,ptp: sync_in event with no edge)
 	@echo "eco2-false-sync-bad: PASS, the false sync_out pulse and sync_in capture were found"
+
+# A planted fault of release 1.6: egress clears its start and SFD counts
+# while its MAC is up instead of while it is down, so that each SFD is taken
+# for that of the latest start. The copy is release 1.6 with the fault patch
+# on its RTL. The run must fail, with no error before the step of the PTP
+# event frames behind a short frame, and the first error after it must be a
+# correction on port 2.
+ECO2_FAULT_PATCH := tests/eco2_sfd_match_bad.patch
+
+eco2-sfd-match-bad:
+	@mkdir -p $(ECO2_BENCH_BAD_DIR)
+	@dir=$(ECO2_BENCH_BAD_DIR)/eco2-sfd-match-bad; rm -rf $$dir; \
+	$(MAKE) --no-print-directory eco2-sources ECO2_DIR=$$dir > $(ECO2_BENCH_BAD_DIR)/eco2-sfd-match-bad.sources.log 2>&1 || \
+	  { cat $(ECO2_BENCH_BAD_DIR)/eco2-sfd-match-bad.sources.log; exit 1; }; \
+	grep "^eco2: applying" $(ECO2_BENCH_BAD_DIR)/eco2-sfd-match-bad.sources.log; \
+	patch -s -p1 -d $$dir < $(ECO2_FAULT_PATCH) || { echo "eco2-sfd-match-bad: FAIL, $(ECO2_FAULT_PATCH) does not apply"; exit 1; }; \
+	echo "eco2-sfd-match-bad: applied $(ECO2_FAULT_PATCH)"; \
+	printf '%s\n' $(call ECO1_BENCH_BAD_FILES,$$dir) > $$dir/files.f; \
+	echo "eco2-sfd-match-bad: running ptp"; \
+	$(SIMULATE) beguinet_tb $$dir/files.f $$dir/tb +test=ptp +period_ns=6.667 > $$dir/ptp.log 2>&1; \
+	echo "eco2-sfd-match-bad: simulator exit code $$?"
+	@$(call ECO2_BENCH_BAD_FAILED,eco2-sfd-match-bad,ptp,ptp: PTP event frames started before the SFD of the short frame)
+	@$(call ECO2_BENCH_BAD_JUDGE,eco2-sfd-match-bad,ptp,ptp: PTP event frames started before the SFD of the short frame,port 2: frame .* correction added)
+	@echo "eco2-sfd-match-bad: PASS, the SFD taken for that of the latest start was found"

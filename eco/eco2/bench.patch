@@ -17,7 +17,7 @@
    // Reset and configuration
  
    int expected_count[4][7] = '{default: '{default: 0}};
-@@ -578,11 +588,112 @@
+@@ -578,11 +588,143 @@
      $display("FIGURE cut_through_cycles %0d", board.latency_max);
    endtask
  
@@ -120,17 +120,48 @@
 +    set_irq_enable(6'b000000);
 +  endtask
 +
++  // A PTP event frame that egress starts before its MAC has sent the SFD of the frame ahead of
++  // it. A frame of 24 bytes is cut through from port 1 to port 2: its last byte arrives 320 ns
++  // after byte 19, and its timed start sends its SFD 880 ns after byte 19. A PTP event frame
++  // from port 0 to port 2, whose header completes one to four bytes after the short frame's,
++  // waits behind it in the queue and is started in between. Its correction must come from its
++  // own SFD: taken at the short frame's, it would be about 3.5 us short.
++  task automatic check_ptp_behind_short();
++    int checked = board.ptp_count;
++    note("ptp: PTP event frames started before the SFD of the short frame ahead of them");
++    load_bench_setup();
++    for (int lag = 1; lag <= 4; lag++) begin
++      frame short_frame = make_frame(1, 24, BENCH_TYPE, 16'h8002);
++      frame event_frame = make_ptp(0, 90, 4'(lag - 1), 12);
++      expect_bench(short_frame);
++      expect_bench(event_frame);
++      if (short_frame.mask != 4'b0100 || !short_frame.cut || event_frame.mask != 4'b0100 ||
++          !event_frame.cut || !event_frame.ptp) begin
++        fail("ptp: the bench setup does not cut both frames through to port 2");
++        return;
++      end
++      offer(short_frame);
++      repeat (4 * lag) @(posedge ref_clk);
++      offer(event_frame);
++      wait_traffic();
++    end
++    if (board.ptp_count != checked + 4)
++      fail($sformatf("ptp: %0d corrections checked behind the short frames, expected 4",
++                     board.ptp_count - checked));
++  endtask
++
    task automatic test_ptp();
      run_case("ptp", 0);
      if (board.ptp_count == 0) fail("no PTP event frame was checked");
      note($sformatf("correction error over %0d frames: %0.2f to %0.2f ns", board.ptp_count,
                     board.ptp_error_min, board.ptp_error_max));
++    check_ptp_behind_short();
 +    check_sync_out_reset();
 +    check_sync_in_reset();
    endtask
  
    task automatic test_errors();
-@@ -1536,6 +1647,122 @@
+@@ -1536,6 +1678,122 @@
      set_irq_enable(6'b000000);
    endtask
  
@@ -253,7 +284,7 @@
    task automatic test_resets();
      bit [31:0] value;
      bit [31:0] unused;
-@@ -1626,6 +1853,17 @@
+@@ -1626,6 +1884,17 @@
  
      check_readers_in_turn();
  
@@ -271,7 +302,7 @@
      // SPI by chip select: a write cut short must not land
      note("resets: SPI by chip select");
      reg_write(REG_DEFAULT_FWD + 3, 32'h10 | (32'h1 << 1));
-@@ -1718,7 +1956,8 @@
+@@ -1718,7 +1987,8 @@
    endtask
  
    // Corners: the whole low register block, SPI transfers that run on, droop samples closer
@@ -281,7 +312,7 @@
  
    // Reset value and writable bits of an address below the counters. Returns 0 for
    // registers that the sweep leaves alone, because a write there resets or loads something.
-@@ -1969,6 +2208,78 @@
+@@ -1969,6 +2239,78 @@
      expect_irq(6'b100000);
    endtask
  
@@ -360,7 +391,7 @@
    task automatic test_corners();
      start_run();
      check_register_map();
-@@ -1976,6 +2287,7 @@
+@@ -1976,6 +2318,7 @@
      check_fast_droop();
      check_underrun();
      check_short_ptp();
