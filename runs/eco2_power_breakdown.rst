@@ -1,4 +1,4 @@
-Power breakdown of sign-off run signoff-17
+Power breakdown of sign-off run signoff-18
 ==========================================
 
 Written by ``scripts/power_report.py`` from the run's power table, activity and
