@@ -43,33 +43,41 @@ worst setup slack, capture mode         +0.181 ns
 worst hold slack, every mode            +0.086 ns
 power at the workload run               52.67 mW (24.99 mW clock)
 scan chains                             4 x 5,743 flip-flops
-sign-off verdict, whole chip            PASS (``signoff-17``)
-release run                             PASS (``release-7``)
+sign-off verdict, whole chip            PASS (``signoff-18``)
+release run                             PASS (``release-8``)
 ======================================  ==============================
 
-The figures come from the clean ``make signoff`` of commit ``e91caee``
-(layout run ``eco2-b``, sign-off run ``signoff-17``). The run record *ECO 2
-on release 1.5* gives the edits, the trials and what failed.
+The figures come from the clean ``make signoff`` of commit ``d55326a``
+(layout run ``eco2-c``, sign-off run ``signoff-18``), whose layout and
+recorded figures equal those of ``e91caee`` (``eco2-b``, ``signoff-17``).
+The run record *ECO 2 on release 1.5* gives the edits, the trials and what
+failed.
 
 How it was judged
 ~~~~~~~~~~~~~~~~~
 
-``make signoff`` was run from a clean checkout of commit ``e91caee`` with
-8 layout threads and 12 sign-off cores, in 3,778 s. It rebuilt release 1.4
+``make signoff`` was run from a clean checkout of commit ``d55326a`` with
+4 layout threads and 12 sign-off cores, in 4,695 s. It rebuilt release 1.4
 and release 1.5 with the layout digests of ``final-11`` and ``eco1-c``,
-built ECO 2 as layout run ``eco2-b`` (digest ``3b624f136f37b160``) and
-judged it in sign-off run ``signoff-17``, with ``--record``: ``SIGNOFF
-PASS`` with 29 checks passed. Every own check of the level passed in that
-run, the scan shift of all four chains at 5,743 flip-flops and the
-four-state reset among them, and the stricter antenna deck found 0 markers.
-The release run ``signoff run signoff/beguinet_eco2.toml --release``
-(``release-7``) then judged the files of that build in the work area, at
-commit ``d45c334``, in 3,223 s on 12 cores, and ended in ``SIGNOFF PASS``
-with 31 checks passed, the locked limits compared and the record of
-``signoff-17`` matched on 19 of 19 figures. Both runs left one of the 20
-control mutants uncaught in the new logic, the end term of ``busy_next`` in
-egress 0; the cases added to the bench at commit ``c249f48`` catch it, and that
-bench has passed sign-off's bench check but not yet a whole sign-off.
+built ECO 2 as layout run ``eco2-c`` (digest ``3b624f136f37b160``, that of
+``eco2-b`` from ``e91caee`` at 8 threads) and judged it in sign-off run
+``signoff-18``, with ``--record``: ``SIGNOFF PASS`` with 29 checks passed.
+Every own check of the level passed in that run, the scan shift of all four
+chains at 5,743 flip-flops and the four-state reset among them, and the
+stricter antenna deck found 0 markers. The bench caught 28 of 30 mutants
+and 19 of 20 in control logic. The release run ``signoff run
+signoff/beguinet_eco2.toml --release`` (``release-8``) then judged the
+files of that build in the work area, at commit ``f159edf``, in 3,778 s on
+12 cores, and ended in ``SIGNOFF PASS`` with 31 checks passed, the locked
+limits compared and the record of ``signoff-18`` matched on 19 of 19
+figures.
+
+The earlier pair, ``signoff-17`` (``make signoff`` of ``e91caee``) and
+``release-7`` (at ``d45c334``), passed on the same layout with the bench
+of that commit, which left the end term of ``busy_next`` in egress 0 as a
+surviving control mutant (18 of 20). The bench of release 1.6 adds
+cut-and-release cases at egress 0 and 1, which catch it, and PTP event
+frames that egress starts before the SFD of a short frame ahead of them.
 
 Release 1.5
 -----------

@@ -609,4 +609,9 @@ catch either; it is the planted fault of ``make eco2-sfd-match-bad``.
 
 The case at egress 0 catches sign-off's mutant that inverts the end term of
 ``busy_next`` in ``u_core.u_egress0`` alone, which the cases at egresses 2
-and 3 cannot see.
+and 3 cannot see. On sign-off run ``signoff-18`` (``make signoff`` of
+``d55326a``) the bench of release 1.6 caught that mutant and 28 of 30 over
+all modules and 19 of 20 in control logic. Its survivors are of the kinds
+of section Mutants: the context SRAM output register loaded after a write,
+the core clock at the test input of ``u_spi_clk_mux`` stuck at 0, and the
+lost reset of ``header_last_q``, in ``u_core.u_ingress3``.

@@ -90,6 +90,7 @@ eco2-3      trial         ECO 2         +0.36  0.00      +0.13  --        0    2
 eco2-4      trial         ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
 eco2-a      3628ea2       ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
 eco2-b      e91caee       ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
+eco2-c      d55326a       ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -196,7 +197,10 @@ rejected as that record says. ``eco2-b`` is the layout that ``make
 signoff`` built from a clean checkout of ``e91caee``, whose final DEF equals
 that of ``eco2-a`` byte for byte (layout digest ``3b624f136f37b160``). The
 same build rebuilt release 1.5 and release 1.4 with the layout digests of
-``eco1-c`` (``19d30677463f8532``) and ``final-14`` (``bb9ea36d4cdeefc8``).
+``eco1-c`` (``19d30677463f8532``) and ``final-14`` (``bb9ea36d4cdeefc8``). ``eco2-c`` is the layout that ``make signoff`` built from a clean checkout
+of ``d55326a``, at 4 layout threads where that of ``e91caee`` ran at 8; all
+three levels came out with the same layout digests, and ``eco2-c`` equals
+``eco2-b`` byte for byte.
 
 Records
 -------
@@ -225,7 +229,8 @@ record                     what it decided
 ``eco1.rst``               ECO 1 on ``final-11``: the patch, cells added, scan, repair, routing,
                            sign-off runs ``signoff-12`` and ``signoff-14``, and what failed
 ``eco2.rst``               ECO 2 on ``eco1-c``: the defects, the patch, the edits, scan, repair,
-                           trials ``eco2-1`` to ``eco2-4``, and sign-off run ``signoff-17``
+                           trials ``eco2-1`` to ``eco2-4``, sign-off runs ``signoff-17`` and
+                           ``signoff-18``
 ``hold_buffers.rst``       hold buffers of ``final-11`` and ``final-8`` by endpoint and clock, and
                            why ``final-11`` holds 4,112 fewer (ECO padding after the diode change)
 ``pad_plan.rst``           the pad plan of the final DEF and its rules (generated)

@@ -195,7 +195,7 @@ hold, every mode, fast    +0.086 ns                     +0.086 ns
 power at ``workload``     52.63 mW                      52.67 mW
 clock network power       24.97 mW                      24.99 mW
 IR drop at 1.25 x peak    0.353% (VSS)                  0.353% (VSS)
-control mutants caught    19 of 20                      18 of 20
+control mutants caught    19 of 20                      18 of 20 (19 on ``signoff-18``)
 ========================  ============================  ============================
 
 The worst setup path is still the read of ``register_rdata_q[11]`` from
@@ -204,14 +204,54 @@ recovery slack of the field mode is +1.603 ns, at the receive FIFO of MAC
 2, and the worst pulse-width slack +2.205 ns, at the clock pin of the cut
 register of egress 1.
 
+Sign-off with the bench of release 1.6
+--------------------------------------
+
+Commit ``c249f48`` added cut-and-release cases at egress 0 and 1 to the
+bench, and ``d55326a`` PTP event frames that egress starts before the SFD
+of a short cut-through frame ahead of them, which catch a start and SFD
+count clear with ``!mac_up`` inverted (``make eco2-sfd-match-bad``).
+``make signoff`` from a clean checkout of ``d55326a``, at 4 layout threads,
+rebuilt all three levels with the layout digests above; its layout run
+``eco2-c`` equals ``eco2-b`` byte for byte. Sign-off run ``signoff-18``
+judged it with ``--record`` in 63 minutes on 12 cores, wrote the same 17
+figures as ``signoff-17``, and the whole target ended with status 0 after
+4,695 s:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 399 s
+   PASS  equiv        6 of 6 items passed, 1015 s
+   PASS  bench        17 of 17 items passed, 2050 s
+   PASS  slack        51 of 51 items passed, 2073 s
+   PASS  coverage     3 of 3 items passed, 2696 s
+   PASS  mutants      2 of 2 items passed, 3774 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS beguinet_eco2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The bench caught 28 of 30 mutants and 19 of 20 in control logic, mutant
+101 among them, with 99.66% of lines and 99.17% of branches. The three
+survivors are of the kinds that the verification plan gives in section
+Mutants: the context SRAM output register loaded after a write, the core
+clock at the test input of ``u_spi_clk_mux`` stuck at 0, and the lost
+reset of ``header_last_q`` in ``u_core.u_ingress3``. Every own check
+passed in the same run, and the stricter antenna deck found 0 markers. The
+release run ``release-8`` then judged the files of that build in the work
+area at ``f159edf``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 3766 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS beguinet_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
 What failed or was not run
 --------------------------
 
-- Both runs drew mutant 101, the end term of ``busy_next`` inverted in
-  ``u_core.u_egress0``, and the bench let it survive, because its
-  cut-and-release cases used egress 2 and 3 only. Commit ``c249f48`` adds
-  such cases at egress 0 and 1. With the mutant planted in ``u_egress0``
-  alone, the resets run now fails at the case of egress 0 (``port 0 sent 0
-  of the 2 frames after the cut one``). That bench has passed sign-off's
-  bench check but no whole sign-off yet.
+- ``signoff-17`` and ``release-7`` drew mutant 101, the end term of
+  ``busy_next`` inverted in ``u_core.u_egress0``, and the bench of
+  ``e91caee`` let it survive, because its cut-and-release cases used
+  egress 2 and 3 only. Commit ``c249f48`` adds such cases at egress 0 and
+  1, and ``signoff-18`` below caught the mutant with them.
 - The trials ``eco2-1`` to ``eco2-4`` above.

@@ -12,22 +12,25 @@ and fill.
 <img src="runs/beguinet_eco2_routed.png" width="320" alt="routed chip">
 
 The picture shows the routed chip of layout run `eco2-a`, release 1.6
-(release 1.4's layout with ECO 1 and ECO 2, byte for byte that of `eco2-b`):
+(release 1.4's layout with ECO 1 and ECO 2, byte for byte that of `eco2-b`
+and `eco2-c`):
 pad ring, the eight frame buffer SRAMs beside the port MACs, the two context
 SRAMs in the north band, the droop monitor in the north-east keep-out, and
 the routing over the core.
 
 ## Targets and results
 
-Release 1.6's figures come from layout run `eco2-b` and its sign-off run
-`signoff-17`, which `make signoff` built and ran from a clean checkout of
-commit `e91caee` ([runs/eco2.rst](runs/eco2.rst)). Release 1.5's come from
+Release 1.6's figures come from layout run `eco2-c` and its sign-off run
+`signoff-18`, which `make signoff` built and ran from a clean checkout of
+commit `d55326a` ([runs/eco2.rst](runs/eco2.rst)); `eco2-c` equals
+`eco2-b` of `e91caee` (sign-off run `signoff-17`) byte for byte, and the
+recorded figures of the two runs are the same. Release 1.5's come from
 `eco1-c` and `signoff-16` (`make signoff` of `a4551e8`,
 [runs/eco1.rst](runs/eco1.rst)), and release 1.4's from `final-11` and
 `signoff-11` (`make signoff` of `d5bf215`, RTL of commit `53b41e6`),
 described in [runs/signoff_release14.rst](runs/signoff_release14.rst).
 Run names refer to [runs/README.rst](runs/README.rst). The IR, EM, pad
-plan and power reports of `runs/` named `eco2_*` come from `signoff-17`,
+plan and power reports of `runs/` named `eco2_*` come from `signoff-18`,
 and [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of the
 three levels.
 
@@ -35,9 +38,9 @@ three levels.
 |---|---|---|
 | release 1.4 | layout run `final-11`, RTL of `53b41e6` | (base) |
 | release 1.5 | ECO 1 on `final-11` (`eco1-c`) | `IRQ_STATUS` and `IRQ_ENABLE` bit 5 (`RX_BAD`); `ID` revision 0x02 |
-| release 1.6 | ECO 2 on `eco1-c` (`eco2-b`) | a port that a MAC reset cut during a frame sends its next frames whole; a core datapath reset ends a transmission after whole bytes, or after the SFD in the preamble; a datapath reset gives no `sync_out` pulse and no `sync_in` capture without an edge; `ID` unchanged |
+| release 1.6 | ECO 2 on `eco1-c` (`eco2-c`, equal to `eco2-b`) | a port that a MAC reset cut during a frame sends its next frames whole; a core datapath reset ends a transmission after whole bytes, or after the SFD in the preamble; a datapath reset gives no `sync_out` pulse and no `sync_in` capture without an edge; `ID` unchanged |
 
-| target | limit | release 1.6 (`eco2-b`, `signoff-17`) | release 1.5 (`eco1-c`, `signoff-16`) | release 1.4 (`final-11`, `signoff-11`) |
+| target | limit | release 1.6 (`eco2-c`, `signoff-18`) | release 1.5 (`eco1-c`, `signoff-16`) | release 1.4 (`final-11`, `signoff-11`) |
 |---|---|---|---|---|
 | setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.181 ns in the field and capture modes (the same read multiplexer path as release 1.5), +3.094 ns in shift | +0.180 ns in the field and capture modes (`read_addr_q[13]` to `register_rdata_q[11]`, through the revision decode), +3.095 ns in shift | +0.388 ns in the field mode (a context SRAM read), +0.547 ns in capture, +3.095 ns in shift |
 | hold, every mode, both corners | no negative slack | +0.086 ns at the fast corner | +0.086 ns at the fast corner | +0.086 ns at the fast corner |
@@ -57,12 +60,12 @@ three levels.
 | routing | no open, short or marker | none; 8.48 m of wire, 193 nets rerouted by sign-off's count | none; 8.46 m of wire, 105 nets rerouted | none; 8.45 m of wire on Metal1 to Metal5 |
 | DRC and LVS | clean | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 |
 | fill density | the kit's rules | no density marker in sign-off | no density marker in sign-off | Metal2 52.3%, Metal3 to Metal5 49.0 to 55.3% over the die, every window of Metal2 to Metal5 at 37.1% or more; no density marker in sign-off |
-| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `eco2-b` (`make eco2-antenna-strict` in `make signoff`) | 0 markers on the GDS of `eco1-c` (`make eco1-antenna-strict` in `make signoff`) | 0 markers on the GDS of `final-11` (`make antenna-strict`) |
+| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `eco2-c` (`make eco2-antenna-strict` in `make signoff`) | 0 markers on the GDS of `eco1-c` (`make eco1-antenna-strict` in `make signoff`) | 0 markers on the GDS of `final-11` (`make antenna-strict`) |
 | monitor keep-out | no cell, fill or foreign wire | the same | the same | supplies joined inside; no cell, fill or wire of another net |
 | static IR drop at 1.25 times peak | 2% per rail | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS |
 | supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 27.0% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% |
 | coverage | 90% of lines and branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (one survivor in the new egress logic, section Status) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors of the kinds that the verification plan gives, section Mutants) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the patched RTL; crossings 19 of 19 | final netlist equal to the synthesized one and to the patched RTL; crossings 19 of 19 | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 |
 | four-state reset | no control output unknown after reset | none unknown | none unknown (6,558 pins and register bits) | none unknown |
 
@@ -79,21 +82,25 @@ final-clock-report` in `make signoff`:
 ## Status
 
 Release 1.6 (ECO 2: three reset repairs) passes its whole sign-off from a
-clean checkout: `make signoff` of commit `e91caee` rebuilt release 1.4 and
+clean checkout: `make signoff` of commit `d55326a` rebuilt release 1.4 and
 release 1.5 with the layout digests of `final-11` (`bb9ea36d4cdeefc8`) and
-`eco1-c` (`19d30677463f8532`), built ECO 2 as layout run `eco2-b` (digest
-`3b624f136f37b160`, byte for byte the work area's `eco2-a`), and ended with
-status 0 after 3,778 s. Its sign-off run `signoff-17`, with `--record`,
-ended in `SIGNOFF PASS` with 29 checks passed, `frozen` and `goals` among
-them (85 cells added, none moved), and every own check of the level passed
-in the same run: clock report, trunk, EM, IR, keep-out, pad plan, power
-report, the scan shift of all four chains at 5,743 flops and the four-state
-reset. The stricter antenna deck found 0 markers on its GDS.
-Its release run `release-7` (`signoff run signoff/beguinet_eco2.toml
---release` on the files of that build, in the work area at commit
-`d45c334`, 3,223 s on 12 cores) ended in `SIGNOFF PASS` with 31 checks
-passed, `lock` among them, and the record of `signoff-17` matched on 19 of
-19 figures, so release 1.6 is **signed off**.
+`eco1-c` (`19d30677463f8532`), built ECO 2 as layout run `eco2-c` (digest
+`3b624f136f37b160`, byte for byte `eco2-b` of `e91caee` and the work
+area's `eco2-a`), and ended with status 0 after 4,695 s. Its sign-off run
+`signoff-18`, with `--record`, ended in `SIGNOFF PASS` with 29 checks
+passed, `frozen` and `goals` among them (85 cells added, none moved), and
+wrote the same figures as `signoff-17`; every own check of the level
+passed in the same run: clock report, trunk, EM, IR, keep-out, pad plan,
+power report, the scan shift of all four chains at 5,743 flops and the
+four-state reset. The stricter antenna deck found 0 markers on its GDS.
+Its bench is that of release 1.6 with the cut-and-release cases at egress 0
+and 1 and the PTP event frames behind a short frame, and it caught 28 of
+30 mutants and 19 of 20 in control logic, the egress 0 mutant that
+`signoff-17` left among them. Its release run `release-8` (`signoff run
+signoff/beguinet_eco2.toml --release` on the files of that build, in the
+work area at commit `f159edf`, 3,778 s on 12 cores) ended in `SIGNOFF
+PASS` with 31 checks passed, `lock` among them, and the record matched on
+19 of 19 figures, so release 1.6 is **signed off**.
 See [runs/eco2.rst](runs/eco2.rst).
 
 Release 1.5 (ECO 1: `IRQ_STATUS` bit 5 `RX_BAD` and revision 0x02) is
@@ -141,18 +148,14 @@ and the clock network's share from 35.35 to 24.88 mW, and the die from
 
 Open:
 
-- Both sign-off runs of release 1.6 counted mutant 101, the end term of
-  `busy_next` inverted in `u_core.u_egress0`, as a survivor (18 of 20
-  control mutants caught, against a bar of 14). Commit `c249f48` added
-  cut-and-release cases at egress 0 and 1 to the bench, which catch it in
-  a scratch copy with the mutant in `u_egress0` alone; that bench passed
-  sign-off's bench check (`make eco2-function`) but has not had a whole
-  sign-off, so the figures above are those of the bench of `e91caee`.
 - Release 1.6 keeps the revision 0x02 of release 1.5 in `ID`, so software
   cannot tell the two releases apart by a register.
 - Of 52 single-bit faults made by hand in the conditions that ECO 2
-  changes, 8 are not caught by the bench, for the reasons given in the
-  verification guide, section Release 1.6 tests.
+  changes, 7 are not caught by the bench, for the reasons given in the
+  verification guide, section Release 1.6 tests: five cannot change an
+  output, and two (terms of the `sync_out` edge condition) act only when a
+  `TIME_CMD` or `SYNC_OUT_PERIOD` write lands in the one core cycle in
+  which the time base passes a multiple, which no test aims at.
 - Three mutants of release 1.3's draw survive the locked bench, for the
   reasons given in the verification guide, section Mutants. One of them,
   the SPI test clock stuck, needs a test-mode SPI run that the locked bench
@@ -192,14 +195,15 @@ estimated, and every register is kept by name
 ## Release 1.6
 
 Release 1.6 is release 1.5 (layout run `eco1-c`) with ECO 2 built on its
-final database: layout run `eco2-b` from a clean checkout of commit
-`e91caee`, as listed in the release notes
+final database: layout run `eco2-c` from a clean checkout of commit
+`d55326a` (equal to `eco2-b` of `e91caee`), as listed in the release notes
 ([doc/release_notes.rst](doc/release_notes.rst)). `signoff run signoff/beguinet_eco2.toml --release` on the files of the
-`make signoff` build of `eco2-b` (run `release-7`, 54 minutes on 12 cores,
-at commit `d45c334` in the work area) ends in `SIGNOFF PASS` with 31
-checks passed, `lock` among them, and the record of `signoff-17` matched on
-19 of 19 figures. No miss of the sign-off or the own checks remains; the
-mutant that both runs left is listed under Status.
+`make signoff` build of `eco2-c` (run `release-8`, 63 minutes on 12 cores,
+at commit `f159edf` in the work area) ends in `SIGNOFF PASS` with 31
+checks passed, `lock` among them, and the record of `signoff-18` matched on
+19 of 19 figures. No miss of the sign-off or the own checks remains. The
+earlier run `release-7` (at `d45c334`, on the files of `eco2-b`) passed
+the same way with the bench of `e91caee`.
 
 ## Release 1.5
 
@@ -263,8 +267,8 @@ chip through synthesis, floorplan, power grid and global placement with the
 floorplan, placed-design, equivalence and early constraint checks. At the
 ECO 2 level it runs the sign-off command on the patched copy's design and
 bench and the early check of its synthesized netlist, and the ECO benches
-against their planted faults: two for ECO 1, and release 1.5 itself for
-ECO 2. These go in three lanes side by side at pinned core counts (8, 4
+against their planted faults: two for ECO 1, and for ECO 2 release 1.5
+itself and one fault planted in release 1.6. These go in three lanes side by side at pinned core counts (8, 4
 and 4 on 15 cores), each lane's targets in order; see the `ci` target of
 the Makefile. On a clean clone with an empty home folder at commit
 `538558b`, `.ci/run` passed in 930 s (15.5 minutes). The longest lane is
@@ -289,19 +293,21 @@ what it needs first:
 | `make signoff` | from a clean checkout, release 1.4's layout, ECO 1 and ECO 2 on it, the GDS and views of release 1.6, its whole sign-off with `--record` (`eco2-signoff`), the stricter antenna deck and the own checks |
 | `make eco2-sources eco2-synth` | ECO 2's patched copy of the RTL and bench in `build/eco2` (the patches of `eco/` and then of `eco/eco2`), and its synthesis |
 | `make eco2 eco2-gds eco2-views` | ECO 2 on the final database of release 1.5, its GDS and its hand-off views, in `build/eco2/flow` |
-| `make eco2-function eco2-early eco2-bench-bad` | sign-off of the patched copy's design and bench, the early check of its netlist, and the ECO 2 bench on release 1.5 |
+| `make eco2-function eco2-early eco2-bench-bad` | sign-off of the patched copy's design and bench, the early check of its netlist, and the ECO 2 bench on release 1.5 and on a fault planted in release 1.6 |
 | `make eco2-scan-shift eco2-reset-xcheck eco2-own-checks` | the own checks on ECO 2's layout |
 | `make eco1 eco1-bench-bad` | ECO 1 on the final database of release 1.4, the start of ECO 2, and the ECO 1 bench against its planted faults |
 | `make release-signoff`, `make eco1-signoff` | the whole sign-offs of release 1.4 and of release 1.5, outside `make signoff` since release 1.6 |
 
 Each own check and report has a `-bad` target that shows it failing on a
-planted fault. `make signoff` of `e91caee` took 63 minutes in all on this
-machine: the three layout stages about 4 minutes on 8 threads, the GDS and
-views of release 1.6 about 8, and its whole sign-off 51 minutes on 12
-cores, beside the stricter antenna deck on 3 threads. Build outputs go to
-`build/flow` (set `FLOW_DIR` for another copy).
-Set `THREADS=8`: the layout repeats exactly at a fixed thread count, and the
-figures above come from 8.
+planted fault. `make signoff` of `d55326a` took 78 minutes in all on this
+machine, at the default of 4 layout threads (`THREADS`) and 12 sign-off
+cores: its whole sign-off took 63 minutes beside the stricter antenna deck
+on 3 threads, and the first quarter hour of the build shared the machine
+with a sign-off bench check of the same sources. `make signoff` of
+`e91caee`, at 8 layout threads, took 63 minutes. Build outputs go to
+`build/flow` (set `FLOW_DIR` for another copy). The layout repeats exactly
+at a fixed thread count; the builds at 4 and 8 threads gave the same
+layout digests on all three levels.
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst)
 (synthesis, layout, simulation and equivalence), the IHP SG13G2 kit under
