@@ -180,11 +180,11 @@ bench, coverage and mutants, the bench with random register start values,
 the SPI write in test mode, the flow to global placement with its checks,
 and at the ECO 2 level the sign-off of the patched copy's design and bench,
 its early check, and the ECO benches against their planted faults (for ECO
-2, the defects of release 1.5). The last timed run of `.ci/run`, from a
-clean clone with an empty home folder at commit `538558b`, passed in 930 s
-(15.5 minutes) on this machine, with the two cases that `c249f48` added to
-the ECO 2 bench; at `de5e8b2`, before them, it took 801 s. Later commits
-change this README only.
+2, the defects of release 1.5 and one fault planted in release 1.6). The last timed run of `.ci/run`, from a
+clean clone with an empty home folder at commit `18233e1`, passed in
+1,088 s (18.1 minutes) on this machine, with the bench of release 1.6 and
+the planted fault of `make eco2-sfd-match-bad`; at `538558b` it took 930 s.
+Later commits change this README only.
 
 The sign-off size check counts 81,817 cells, about two and a half times
 the planned 32,000 but within the size check of the locked limits. The
@@ -268,10 +268,11 @@ floorplan, placed-design, equivalence and early constraint checks. At the
 ECO 2 level it runs the sign-off command on the patched copy's design and
 bench and the early check of its synthesized netlist, and the ECO benches
 against their planted faults: two for ECO 1, and for ECO 2 release 1.5
-itself and one fault planted in release 1.6. These go in three lanes side by side at pinned core counts (8, 4
-and 4 on 15 cores), each lane's targets in order; see the `ci` target of
+itself and one fault planted in release 1.6. These go in three lanes side
+by side at pinned core counts (8, 4 and 4 on 15 cores), each lane's targets
+in order; see the `ci` target of
 the Makefile. On a clean clone with an empty home folder at commit
-`538558b`, `.ci/run` passed in 930 s (15.5 minutes). The longest lane is
+`18233e1`, `.ci/run` passed in 1,088 s (18.1 minutes). The longest lane is
 the ECO 2 level's bench check, most of it the compiler's build of the
 bench's main process.
 
