@@ -131,9 +131,10 @@ raises ``tx_en`` on the next REF_CLK edge, and sends seven preamble bytes
 A timed start also waits for its start time. The four MACs share one
 free-running 8-bit count of REF_CLK cycles (``ref_time``), which only the chip
 reset clears. The receiver records ``ref_time`` at the edge that samples the
-last dibit of byte 19 and passes it on with the word of bytes 16 to 19. A
-timed start is due in the REF_CLK cycle in which ``(ref_time - start time) mod
-256`` is below 128, and it stays due until it leaves. A start that arrives
+last dibit of byte 19 and passes it on with the word of bytes 16 to 19.
+Where byte 19 is a partial last byte, that edge samples the frame's last
+dibit. A timed start is due in the REF_CLK cycle in which ``(ref_time -
+start time) mod 256`` is below 128, and it stays due until it leaves. A start that arrives
 after its time therefore leaves as soon as the gap is over and is never
 dropped. An untimed start is due at once.
 
