@@ -191,30 +191,31 @@ signoff-function:
 # pinned core counts, 8 + 4 + 4 on the build machine's 15 cores, each lane's
 # targets in order and each lane's output printed when it ends:
 # - sign-off of the chip level's design, bench, coverage and mutants;
-# - the ECO 2 level's design and bench, whose build is the longest target:
+# - the ECO 3 level's design and bench, whose build is the longest target:
 #   one C++ file of about 170,000 lines, the bench's main process, that takes
 #   the compiler about 16 minutes on one core;
 # - the model, the cases, the SPI write in test mode, the random start
 #   values, the flow to global placement with its checks, the early
-#   sign-off of the ECO 2 level and the ECO benches against their planted
-#   faults, those of ECO 2 being the defects of release 1.5 and one fault
-#   planted in release 1.6.
+#   sign-off of the ECO 3 level and the ECO benches against their planted
+#   faults: those of ECO 2 are the defects of release 1.5 and one fault
+#   planted in release 1.6, and that of ECO 3 is release 1.6 itself.
 CI_LANES := ci-lane-function ci-lane-eco ci-lane-flow
 .PHONY: $(CI_LANES)
 ci:
-	$(MAKE) --no-print-directory eco1-sources eco2-sources
+	$(MAKE) --no-print-directory eco1-sources eco2-sources eco3-sources
 	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_LANES)
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 ci-lane-function:
 	$(MAKE) --no-print-directory -j 1 signoff-function SIGNOFF_CORES=8
 
 ci-lane-eco:
-	$(MAKE) --no-print-directory -j 1 eco2-function SIGNOFF_CORES=4 THREADS=4
+	$(MAKE) --no-print-directory -j 1 eco3-function SIGNOFF_CORES=4 THREADS=4
 
 ci-lane-flow:
 	$(MAKE) --no-print-directory -j 1 model-test cases-check spi-test-mode spi-test-mode-bad \
-	  random-init ci-flow eco2-early eco1-bench-bad eco2-bench-bad SIGNOFF_CORES=4 THREADS=4 RANDOM_INIT_JOBS=4
+	  random-init ci-flow eco3-early eco1-bench-bad eco2-bench-bad eco3-bench-bad SIGNOFF_CORES=4 THREADS=4 \
+	  RANDOM_INIT_JOBS=4
 
 # Insertion delay and skew of every tree in every mode, and the slacks
 clock-report: $(CLOCK_FIGURES)
@@ -233,11 +234,11 @@ clock-report-bad: $(CLOCK_FIGURES)
 	@grep "^FAIL" $(FLOW_DIR)/clock_report_bad.log | head -3
 	@echo "clock-report-bad: the report failed on a skew limit below the measured skew"
 
-# Whole sign-off of the chip from a clean checkout: release 1.6, that is
-# release 1.4's layout with ECO 1 and then ECO 2, with every stage, the GDS,
-# the hand-off views, sign-off of the ECO 2 level, and the project's own
-# checks on the result. release-signoff and eco1-signoff judge the earlier
-# levels on their own.
+# Whole sign-off of the chip from a clean checkout: release 1.7, that is
+# release 1.4's layout with ECO 1, ECO 2 and then ECO 3, with every stage,
+# the GDS, the hand-off views, sign-off of the ECO 3 level, and the
+# project's own checks on the result. release-signoff, eco1-signoff and
+# eco2-signoff judge the earlier levels on their own.
 # The own checks run after sign-off whatever its verdict, and the target
 # fails if sign-off or any of them fails.
 # The run records its figures in runs/signoff.csv unless SIGNOFF_FLAGS says
@@ -250,7 +251,7 @@ LAYOUT_RUN ?= $(SIGNOFF_RUN)
 OWN_CHECKS := final-clock-report trunk-check em-check em-report ir-report keepout-check pad-plan \
 	scan-shift reset-xcheck power-report
 signoff:
-	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory eco3-signoff
 
 # The stricter antenna deck runs beside sign-off on threads of its own.
 ANTENNA_THREADS ?= 3
