@@ -49,3 +49,20 @@ beguinet_eco2,setup_slack_ns,0.180517
 beguinet_eco2,synth_cells,81464
 beguinet_eco2,timed_endpoints,165955
 beguinet_eco2,wire_length_um,8.48403e+06
+beguinet_eco3,bench_cut_through_cycles,36
+beguinet_eco3,bench_forwarded_pct,100
+beguinet_eco3,cell_area_um2,2.31402e+06
+beguinet_eco3,core_area_um2,5.15785e+06
+beguinet_eco3,die_area_um2,9.07214e+06
+beguinet_eco3,eco_nets_rerouted,113
+beguinet_eco3,energy_per_frame_nj,120.732
+beguinet_eco3,excepted_endpoints,29309
+beguinet_eco3,exceptions,15
+beguinet_eco3,hold_slack_ns,0.087009
+beguinet_eco3,max_delays_ns,16.667
+beguinet_eco3,period_ns,6.667
+beguinet_eco3,power_mw,52.6806
+beguinet_eco3,setup_slack_ns,0.180564
+beguinet_eco3,synth_cells,81633
+beguinet_eco3,timed_endpoints,165955
+beguinet_eco3,wire_length_um,8.49811e+06
