@@ -84,6 +84,32 @@ would otherwise be counted into every arc. Each model is written alone in
 its session, because with both corners loaded the fast model would take the
 slow corner's delays.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with one repair of the receivers, ECO 3. The
+registers, their addresses and their reset values are those of release
+1.6, and ``ID`` still reads 0xBE61_0802. The host sees one change at the
+pins: a cut-through frame of 19 bytes and one to three dibits, which has a
+20-byte header whose byte 19 is the partial byte and is forwarded whole as
+a bad frame, now starts 12 REF_CLK edges after its last dibit, like every
+other cut-through frame. On release 1.6 it took the byte 19 time of the
+port's previous frame, so it started as soon as it reached REF_CLK or up to
+128 cycles late, and a good frame behind a late one was as late.
+
+Release 1.7 is built as an ECO on the routed database of release 1.6
+(layout run ``eco2-c``), in the same way as the releases before it. It
+adds logic cells only, so the scan chains keep their 5,743 flip-flops and
+their order. The logic in front of the time registers changed, so scan
+patterns must be generated again from the netlist of release 1.7. The
+change reaches the base layers, so it needs a new set of all masks.
+
+``make eco3-views`` builds the views of release 1.7 into
+``build/eco3/flow/views``, with the files and names of section `Hand-off
+views`_, and its GDS is ``build/eco3/flow/final.gds``. The change is kept
+as a patch that the build applies after those of releases 1.5 and 1.6, to
+a copy of the sources in ``build/eco3``.
+
 Release 1.6
 -----------
 

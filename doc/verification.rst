@@ -615,3 +615,53 @@ all modules and 19 of 20 in control logic. Its survivors are of the kinds
 of section Mutants: the context SRAM output register loaded after a write,
 the core clock at the test input of ``u_spi_clk_mux`` stuck at 0, and the
 lost reset of ``header_last_q``, in ``u_core.u_ingress3``.
+
+Release 1.7 tests
+-----------------
+
+Release 1.7 mends the start time of a cut-through frame whose byte 19 is a
+partial last byte, as ECO 3. Its checks are the patch
+``eco/eco3/bench.patch``, which ``make eco3-sources`` applies after the
+patches of releases 1.5 and 1.6, with the RTL patch of ECO 3, to a copy of
+the sources in ``build/eco3``.
+
+The bench now counts a partial last byte as one received byte, as the
+specification keeps it (section MAC receiver). A frame of 19 bytes and one
+to three dibits is therefore expected as a bad frame of 20 bytes, cut
+through whole with its 16 bytes ahead of the FCS and the inverted FCS, and
+counted in ``RX_FRAMES`` and ``RX_BAD``. The change reaches every run, and
+each run passes with it on release 1.7.
+
+=============  ==========================================================================
+run            new checks
+=============  ==========================================================================
+``corners``    twelve frames of 19 bytes and one, two or three dibits, three from each
+               port (0 to 2, 1 to 3, 2 to 0 and 3 to 1), each behind a good 64-byte
+               frame with a gap that puts the byte 19 time of the frame ahead either
+               early or late for the short frame, and with another good frame 48 cycles
+               behind it; the short frame must start exactly 12 REF_CLK edges after its
+               last dibit, and both good frames 12 edges after their own byte 19
+=============  ==========================================================================
+
+The gaps are whole bytes, since the PHY model sets gaps in bytes. With the
+time of the frame ahead kept, gaps of 26 to 56 bytes (25 with three dibits)
+start the short frame 13 to 137 edges late, and the others 9 to 11 edges
+after its last dibit. The cases take gaps on both sides and next to both
+bounds.
+
+Release 1.6 is the planted fault of these checks. ``make eco3-bench-bad``
+applies the bench patch to a copy of release 1.6 and passes only when the
+``corners`` run fails, with no error before the note of the partial byte
+19 frames and a start of one of them as the first error after it. On
+release 1.6 each of the 12 short frames starts 9 to 137 edges after its
+last dibit, and the good frame behind each of the 6 late ones is as late.
+The target runs in ``make ci``, with sign-off's lock, design and bench
+checks on the copy (``make eco3-function``) and its early check on the
+copy's synthesized netlist (``make eco3-early``).
+
+The checks leave out tagged frames, a short frame that waits in the egress
+queue (whose start is untimed), routes other than port p to port p^2, and
+short frames from all four ports at once. The value of the partial byte is
+not observable, since egress drops it with the FCS. In the early cases the
+good frame behind the short one leaves on time on release 1.6 as well, so
+only the short frame shows the fault there.

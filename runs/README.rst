@@ -91,6 +91,10 @@ eco2-4      trial         ECO 2         +0.36  0.00      +0.12  --        0    2
 eco2-a      3628ea2       ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
 eco2-b      e91caee       ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
 eco2-c      d55326a       ECO 2         +0.36  0.00      +0.12  --        0    2.96      81,496
+eco3-1      trial         ECO 3         --     --        --     --        --   --        81,633
+eco3-2      trial         ECO 3         --     --        --     --        --   --        81,633
+eco3-3      trial         ECO 3         --     --        --     --        --   --        81,633
+eco3-a      7637ffb       ECO 3         +0.36  0.00      +0.12  --        0    2.96      81,633
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -202,6 +206,17 @@ of ``d55326a``, at 4 layout threads where that of ``e91caee`` ran at 8; all
 three levels came out with the same layout digests, and ``eco2-c`` equals
 ``eco2-b`` byte for byte.
 
+The ``eco3`` rows are the ECO of release 1.7 on the final database of
+``eco2-c`` (``eco3.rst``), with the slacks of the flow after the ECO's local
+repair and the cells of the patched RTL's synthesis; the ECO adds 30 cells
+to the database. ``eco3-1`` to ``eco3-3`` were stopped in the work area by
+the stage's own checks before they wrote a layout, as that record says.
+``eco3-a`` is the layout that ``make signoff`` built from a clean checkout
+of ``7637ffb`` (layout digest ``2f753800b58b214b``), equal byte for byte
+to the work area's build of the stage at ``29a3606``; the same build
+rebuilt the three earlier levels with the final DEFs of ``final-11``,
+``eco1-c`` and ``eco2-c``.
+
 Records
 -------
 
@@ -231,6 +246,8 @@ record                     what it decided
 ``eco2.rst``               ECO 2 on ``eco1-c``: the defects, the patch, the edits, scan, repair,
                            trials ``eco2-1`` to ``eco2-4``, sign-off runs ``signoff-17`` and
                            ``signoff-18``
+``eco3.rst``               ECO 3 on ``eco2-c``: the defect, the patch, the edits, repair,
+                           trials ``eco3-1`` to ``eco3-3``, sign-off run ``signoff-19``
 ``hold_buffers.rst``       hold buffers of ``final-11`` and ``final-8`` by endpoint and clock, and
                            why ``final-11`` holds 4,112 fewer (ECO padding after the diode change)
 ``pad_plan.rst``           the pad plan of the final DEF and its rules (generated)
