@@ -93,9 +93,7 @@ registers, their addresses and their reset values are those of release
 pins: a cut-through frame of 19 bytes and one to three dibits, which has a
 20-byte header whose byte 19 is the partial byte and is forwarded whole as
 a bad frame, now starts 12 REF_CLK edges after its last dibit, like every
-other cut-through frame. On release 1.6 it took the byte 19 time of the
-port's previous frame, so it started as soon as it reached REF_CLK or up to
-128 cycles late, and a good frame behind a late one was as late.
+other cut-through frame, and the frames behind it start on time.
 
 Release 1.7 is built as an ECO on the routed database of release 1.6
 (layout run ``eco2-c``), in the same way as the releases before it. It

@@ -1,6 +1,74 @@
 Beguinet-IEC release notes
 ==========================
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with a third engineering change, ECO 3, which
+mends the start time of a cut-through frame whose byte 19 is a partial
+last byte. It is built as an ECO on the routed database of release 1.6
+(layout run ``eco2-c``), so again every mask changes. The registers, their
+addresses and reset values, ``ID`` (0xBE61_0802) and the scan chains are
+those of release 1.6.
+
+What changed since release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A cut-through frame of 19 bytes and one to three dibits starts 12
+  REF_CLK edges after its last dibit, like every cut-through frame. Each
+  receiver takes its byte 19 time at every dibit of byte 19, so that the
+  last one sets it, and the frames behind such a frame start on time.
+- Each receiver gains six gates for the new byte 19 term. The old term's
+  last gate stays in place with its output open.
+- The RTL and bench changes are patches in ``eco/eco3``, applied after
+  those of releases 1.5 and 1.6 to a copy in ``build/eco3``. The ECO has
+  its own sign-off configuration, with the limits of release 1.6.
+
+======================================  ==============================
+figure                                  release 1.7
+======================================  ==============================
+flip-flops added                        0
+logic cells added                       29 (5 of them fanout buffers)
+repair buffers added                    1 (hold)
+antenna diodes added                    0
+cells moved                             0
+nets rerouted                           113 (sign-off's count)
+worst setup slack, field mode           +0.181 ns
+worst setup slack, shift mode           +3.094 ns
+worst setup slack, capture mode         +0.181 ns
+worst hold slack, every mode            +0.087 ns
+power at the workload run               52.68 mW (24.99 mW clock)
+scan chains                             4 x 5,743 flip-flops
+sign-off verdict, whole chip            PASS (``signoff-19``)
+release run                             PASS (``release-9``)
+======================================  ==============================
+
+The figures come from the clean ``make signoff`` of commit ``7637ffb``
+(layout run ``eco3-a``, sign-off run ``signoff-19``). The run record *ECO 3
+on release 1.6* gives the edits, the trials and what failed.
+
+How it was judged
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run from a clean checkout of commit ``7637ffb`` with
+4 layout threads and 12 sign-off cores, in 5,244 s, sharing the machine
+with a CI run for its first 23 minutes. It rebuilt releases 1.4, 1.5 and
+1.6 with the layout digests of ``final-11``, ``eco1-c`` and ``eco2-c``,
+built ECO 3 as layout run ``eco3-a`` (digest ``2f753800b58b214b``) and
+judged it in sign-off run ``signoff-19``, with ``--record``: ``SIGNOFF
+PASS`` with 29 checks passed. Every own check of the level passed in that
+run, the scan shift of all four chains at 5,743 flip-flops and the
+four-state reset among them, and the stricter antenna deck found 0
+markers. The bench caught 28 of 30 mutants and 19 of 20 in control logic.
+The release run ``signoff run signoff/beguinet_eco3.toml --release``
+(``release-9``) then judged the files of that build in the work area, at
+commit ``68991f7``, in 4,250 s on 12 cores, and ended in ``SIGNOFF PASS``
+with 31 checks passed, the locked limits compared and the record of
+``signoff-19`` matched on 19 of 19 figures. No locked limits file carries
+the name of the ECO 3 level, so its configuration includes the locked
+limits of the ECO 2 level, which are the same limits of the specification,
+and the lock check compares 2 items where that of release 1.6 compared 3.
+
 Release 1.6
 -----------
 

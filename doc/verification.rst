@@ -665,3 +665,15 @@ short frames from all four ports at once. The value of the partial byte is
 not observable, since egress drops it with the FCS. In the early cases the
 good frame behind the short one leaves on time on release 1.6 as well, so
 only the short frame shows the fault there.
+
+On sign-off run ``signoff-19`` (``make signoff`` of ``7637ffb``) the bench
+of release 1.7 caught 28 of 30 mutants over all modules and 19 of 20 in
+control logic, with the three survivors of release 1.6's kinds (section
+Mutants).
+
+The failure message of the ``errors`` run for a lost ``RX_BAD`` event
+builds its format from a concatenation of two literals. The project's
+simulator prints it as text, but the bench build of sign-off, which uses
+Verilator, may print it as a number; the run fails either way. This was
+seen on a draft of the release 1.7 checks written the same way, and was
+not run for the ``errors`` message itself.

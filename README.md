@@ -9,65 +9,65 @@ A host processor owns the chip through an SPI slave port. The chip is built in
 IHP SG13G2 at 150 MHz as one flat level, `beguinet`, with 60 pads, a seal ring
 and fill.
 
-<img src="runs/beguinet_eco2_routed.png" width="320" alt="routed chip">
+<img src="runs/beguinet_eco3_routed.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of layout run `eco2-a`, release 1.6
-(release 1.4's layout with ECO 1 and ECO 2, byte for byte that of `eco2-b`
-and `eco2-c`):
+The picture shows the routed chip of layout run `eco3-a`, release 1.7
+(release 1.4's layout with ECO 1, ECO 2 and ECO 3):
 pad ring, the eight frame buffer SRAMs beside the port MACs, the two context
 SRAMs in the north band, the droop monitor in the north-east keep-out, and
 the routing over the core.
 
 ## Targets and results
 
-Release 1.6's figures come from layout run `eco2-c` and its sign-off run
-`signoff-18`, which `make signoff` built and ran from a clean checkout of
-commit `d55326a` ([runs/eco2.rst](runs/eco2.rst)); `eco2-c` equals
-`eco2-b` of `e91caee` (sign-off run `signoff-17`) byte for byte, and the
-recorded figures of the two runs are the same. Release 1.5's come from
-`eco1-c` and `signoff-16` (`make signoff` of `a4551e8`,
-[runs/eco1.rst](runs/eco1.rst)), and release 1.4's from `final-11` and
+Release 1.7's figures come from layout run `eco3-a` and its sign-off run
+`signoff-19`, which `make signoff` built and ran from a clean checkout of
+commit `7637ffb` ([runs/eco3.rst](runs/eco3.rst)). Release 1.6's come from
+`eco2-c` and `signoff-18` (`make signoff` of `d55326a`,
+[runs/eco2.rst](runs/eco2.rst)), and release 1.4's from `final-11` and
 `signoff-11` (`make signoff` of `d5bf215`, RTL of commit `53b41e6`),
 described in [runs/signoff_release14.rst](runs/signoff_release14.rst).
+Release 1.5's (`eco1-c`, `signoff-16`) are in [runs/eco1.rst](runs/eco1.rst).
 Run names refer to [runs/README.rst](runs/README.rst). The IR, EM, pad
-plan and power reports of `runs/` named `eco2_*` come from `signoff-18`,
-and [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of the
-three levels.
+plan and power reports of `runs/` named `eco3_*` come from `signoff-19`
+(those named `eco2_*` from `signoff-18`), and
+[runs/signoff.csv](runs/signoff.csv) holds the recorded figures of the
+four levels.
 
 | level | built as | changes at the pins |
 |---|---|---|
 | release 1.4 | layout run `final-11`, RTL of `53b41e6` | (base) |
 | release 1.5 | ECO 1 on `final-11` (`eco1-c`) | `IRQ_STATUS` and `IRQ_ENABLE` bit 5 (`RX_BAD`); `ID` revision 0x02 |
 | release 1.6 | ECO 2 on `eco1-c` (`eco2-c`, equal to `eco2-b`) | a port that a MAC reset cut during a frame sends its next frames whole; a core datapath reset ends a transmission after whole bytes, or after the SFD in the preamble; a datapath reset gives no `sync_out` pulse and no `sync_in` capture without an edge; `ID` unchanged |
+| release 1.7 | ECO 3 on `eco2-c` (`eco3-a`) | a cut-through frame of 19 bytes and one to three dibits starts 12 REF_CLK edges after its last dibit, and the frames behind it on time; `ID` unchanged |
 
-| target | limit | release 1.6 (`eco2-c`, `signoff-18`) | release 1.5 (`eco1-c`, `signoff-16`) | release 1.4 (`final-11`, `signoff-11`) |
+| target | limit | release 1.7 (`eco3-a`, `signoff-19`) | release 1.6 (`eco2-c`, `signoff-18`) | release 1.4 (`final-11`, `signoff-11`) |
 |---|---|---|---|---|
-| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.181 ns in the field and capture modes (the same read multiplexer path as release 1.5), +3.094 ns in shift | +0.180 ns in the field and capture modes (`read_addr_q[13]` to `register_rdata_q[11]`, through the revision decode), +3.095 ns in shift | +0.388 ns in the field mode (a context SRAM read), +0.547 ns in capture, +3.095 ns in shift |
-| hold, every mode, both corners | no negative slack | +0.086 ns at the fast corner | +0.086 ns at the fast corner | +0.086 ns at the fast corner |
+| setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.181 ns in the field and capture modes (the same read multiplexer path, `read_addr_q[13]` to `register_rdata_q[11]`), +3.094 ns in shift | +0.181 ns in the field and capture modes (the same read multiplexer path as release 1.5), +3.094 ns in shift | +0.388 ns in the field mode (a context SRAM read), +0.547 ns in capture, +3.095 ns in shift |
+| hold, every mode, both corners | no negative slack | +0.087 ns at the fast corner | +0.086 ns at the fast corner | +0.086 ns at the fast corner |
 | frames delivered intact, all ports at line rate | 100% | 100% | 100% | 100% |
-| cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame | 36 on every frame | 36 on every frame |
-| power at the `workload` run | at most 65 mW (goal since release 1.3) | 52.67 mW | 52.63 mW | 52.61 mW |
-| clock network power at the `workload` run | at most 26.5 mW (goal since release 1.3) | 24.99 mW | 24.97 mW | 24.96 mW |
-| energy per workload frame | recorded | 120.7 nJ | 120.6 nJ | 120.6 nJ |
-| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 81,464 in the patched RTL's synthesis by the size check (78,145 logic cells); the layout is release 1.5's with 85 cells added, 0 moved, removed or resized | 81,315 in the patched RTL's synthesis by the size check (78,129 logic cells); the layout is release 1.4's with 25 cells added, 0 moved, removed or resized | 81,817 by the sign-off size check (78,527 logic cells) |
+| cut-through latency | at most 40 core cycles, equal on every frame | 36 on every frame, frames with a partial byte 19 among them | 36 on every frame | 36 on every frame |
+| power at the `workload` run | at most 65 mW (goal since release 1.3) | 52.68 mW | 52.67 mW | 52.61 mW |
+| clock network power at the `workload` run | at most 26.5 mW (goal since release 1.3) | 24.99 mW | 24.99 mW | 24.96 mW |
+| energy per workload frame | recorded | 120.7 nJ | 120.7 nJ | 120.6 nJ |
+| cells | at most 1.5 times the 64,000 of the locked limits (about 32,000 planned) | 81,633 in the patched RTL's synthesis by the size check (78,379 logic cells); the layout is release 1.6's with 30 cells added, 0 moved, removed or resized | 81,464 in the patched RTL's synthesis by the size check (78,145 logic cells); the layout is release 1.5's with 85 cells added, 0 moved, removed or resized | 81,817 by the sign-off size check (78,527 logic cells) |
 | array cells | 8 to 16 | 8 | 8 | 8 |
 | die | square, 60 pads, seal ring, fill; at most 9,232,000 um2 | the same | the same | 3.012 x 3.012 mm (9,072,144 um2), core 2.270 x 2.272 mm |
 | utilization | 53% at the start | 57.9% | 57.9% | 57.9% of the core with cells, taps and macros |
-| scan | 4 chains, balanced within one flop | 5,743 flops in each of the 4 chains (one new flop in each), each shown to shift at its length | 5,742 flops in each of the 4 chains (the two new flops in the two shorter ones), each shown to shift at its length | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length |
-| clock insertion and skew | 3.5 ns and 0.6 ns per domain | worst of every mode at the slow corner: CORE_CLK 2.309 / 0.372 ns, REF_CLK 2.498 / 0.286 ns, SPI_SCK 2.273 / 0.045 ns | worst of every mode at the slow corner: CORE_CLK 2.308 / 0.372 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.273 / 0.045 ns | worst of every mode at the slow corner: CORE_CLK 2.307 / 0.371 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.272 / 0.044 ns (table below) |
+| scan | 4 chains, balanced within one flop | 5,743 flops in each of the 4 chains, the same order as release 1.6, each shown to shift at its length | 5,743 flops in each of the 4 chains (one new flop in each), each shown to shift at its length | 5,742 / 5,742 / 5,741 / 5,741 flops, each shown to shift at its length |
+| clock insertion and skew | 3.5 ns and 0.6 ns per domain | worst of every mode at the slow corner: CORE_CLK 2.309 / 0.372 ns, REF_CLK 2.498 / 0.284 ns, SPI_SCK 2.273 / 0.044 ns | worst of every mode at the slow corner: CORE_CLK 2.309 / 0.372 ns, REF_CLK 2.498 / 0.286 ns, SPI_SCK 2.273 / 0.045 ns | worst of every mode at the slow corner: CORE_CLK 2.307 / 0.371 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.272 / 0.044 ns (table below) |
 | clock trunks | twice minimum width and spacing | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets on the rule, no tapered segment away from pins |
-| global routing | no overflow before detailed routing | incremental route of the 155 nets whose pins changed | incremental route of the 57 changed nets | none before detailed routing and after the hold repair; 1 track after the first route |
-| routing | no open, short or marker | none; 8.48 m of wire, 193 nets rerouted by sign-off's count | none; 8.46 m of wire, 105 nets rerouted | none; 8.45 m of wire on Metal1 to Metal5 |
+| global routing | no overflow before detailed routing | incremental route of the 94 nets whose pins changed | incremental route of the 155 nets whose pins changed | none before detailed routing and after the hold repair; 1 track after the first route |
+| routing | no open, short or marker | none; 8.50 m of wire, 113 nets rerouted by sign-off's count | none; 8.48 m of wire, 193 nets rerouted by sign-off's count | none; 8.45 m of wire on Metal1 to Metal5 |
 | DRC and LVS | clean | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 |
 | fill density | the kit's rules | no density marker in sign-off | no density marker in sign-off | Metal2 52.3%, Metal3 to Metal5 49.0 to 55.3% over the die, every window of Metal2 to Metal5 at 37.1% or more; no density marker in sign-off |
-| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `eco2-c` (`make eco2-antenna-strict` in `make signoff`) | 0 markers on the GDS of `eco1-c` (`make eco1-antenna-strict` in `make signoff`) | 0 markers on the GDS of `final-11` (`make antenna-strict`) |
+| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `eco3-a` (`make eco3-antenna-strict` in `make signoff`) | 0 markers on the GDS of `eco2-c` (`make eco2-antenna-strict` in `make signoff`) | 0 markers on the GDS of `final-11` (`make antenna-strict`) |
 | monitor keep-out | no cell, fill or foreign wire | the same | the same | supplies joined inside; no cell, fill or wire of another net |
 | static IR drop at 1.25 times peak | 2% per rail | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS |
-| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 27.0% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% |
+| supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 27.0% (Metal1 rail), worst via 7.6% | worst wire 27.0% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% |
 | coverage | 90% of lines and branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches |
 | mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors of the kinds that the verification plan gives, section Mutants) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | equivalence and crossings | proved, every crossing as listed | final netlist equal to the synthesized one and to the patched RTL; crossings 19 of 19 | final netlist equal to the synthesized one and to the patched RTL; crossings 19 of 19 | final netlist equal to the synthesized one and to the RTL; crossings 19 of 19 |
-| four-state reset | no control output unknown after reset | none unknown | none unknown (6,558 pins and register bits) | none unknown |
+| four-state reset | no control output unknown after reset | none unknown (6,562 pins and register bits) | none unknown | none unknown |
 
 Clock trees of `final-11`, insertion delay from the clock pad to the latest
 register and skew among the tree's registers, in ns, by `make
@@ -81,8 +81,32 @@ final-clock-report` in `make signoff`:
 
 ## Status
 
-Release 1.6 (ECO 2: three reset repairs) passes its whole sign-off from a
-clean checkout: `make signoff` of commit `d55326a` rebuilt release 1.4 and
+Release 1.7 (ECO 3: the byte 19 time of a frame whose byte 19 is partial)
+passes its whole sign-off from a clean checkout: `make signoff` of commit
+`7637ffb` rebuilt releases 1.4, 1.5 and 1.6 with the final DEFs of
+`final-11`, `eco1-c` and `eco2-c` byte for byte, built ECO 3 as layout
+run `eco3-a` (digest `2f753800b58b214b`, byte for byte the work area's
+build of the same stage), and ended with status 0 after 5,244 s. Its
+sign-off run `signoff-19`, with `--record`, ended in `SIGNOFF PASS` with
+29 checks passed, `frozen` and `goals` among them (30 cells added, none
+moved), and every own check of the level passed in the same run: clock
+report, trunk, EM, IR, keep-out, pad plan, power report, the scan shift of
+all four chains at 5,743 flops and the four-state reset. The stricter
+antenna deck found 0 markers on its GDS. Its bench is that of release 1.7,
+whose `corners` run cuts through frames of 19 bytes and one to three
+dibits from every port; on release 1.6 each of them starts 9 to 137 REF_CLK
+edges after its last dibit instead of 12 (`make eco3-bench-bad`, in CI).
+The bench caught 28 of 30 mutants and 19 of 20 in control logic.
+Its release run `release-9` (`signoff run signoff/beguinet_eco3.toml
+--release` on the files of that build, in the work area at commit
+`68991f7`, 4,250 s on 12 cores) ended in `SIGNOFF PASS` with 31 checks
+passed, `lock` among them, and the record matched on 19 of 19 figures, so
+release 1.7 is **signed off**. No locked limits file carries the name of
+the ECO 3 level; its configuration includes the locked limits of the ECO 2
+level, which are the same limits of the specification.
+See [runs/eco3.rst](runs/eco3.rst).
+
+Release 1.6 (ECO 2: three reset repairs) is **signed off**: `make signoff` of commit `d55326a` rebuilt release 1.4 and
 release 1.5 with the layout digests of `final-11` (`bb9ea36d4cdeefc8`) and
 `eco1-c` (`19d30677463f8532`), built ECO 2 as layout run `eco2-c` (digest
 `3b624f136f37b160`, byte for byte `eco2-b` of `e91caee` and the work
@@ -100,17 +124,21 @@ and 1 and the PTP event frames behind a short frame, and it caught 28 of
 signoff/beguinet_eco2.toml --release` on the files of that build, in the
 work area at commit `f159edf`, 3,778 s on 12 cores) ended in `SIGNOFF
 PASS` with 31 checks passed, `lock` among them, and the record matched on
-19 of 19 figures, so release 1.6 is **signed off**.
-See [runs/eco2.rst](runs/eco2.rst).
+19 of 19 figures. See [runs/eco2.rst](runs/eco2.rst). Since release 1.7,
+`make signoff` signs off only the newest level. ECO 2's layout stage still
+builds the start of ECO 3, but ECO 2's sign-off configuration
+(`signoff/beguinet_eco2.toml`) and its targets `eco2-function`,
+`eco2-early`, `eco2-signoff` and `eco2-own-checks` are outside `make
+signoff` and CI; they last ran at commit `d55326a` (`make signoff`) and
+`f159edf` (release run). CI still runs `eco2-bench-bad`.
 
 Release 1.5 (ECO 1: `IRQ_STATUS` bit 5 `RX_BAD` and revision 0x02) is
 **signed off**: `make signoff` of `a4551e8` built `eco1-c`, sign-off run
 `signoff-16` ended in `SIGNOFF PASS` with 29 checks passed and every own
 check passed, and its release run `release-6` (at `c717fc8`) ended in
 `SIGNOFF PASS` with 31 checks passed, `lock` among them
-([runs/eco1.rst](runs/eco1.rst)). Since release 1.6, `make signoff` signs
-off only the newest level. ECO 1's layout stage still builds the start of
-ECO 2, but ECO 1's sign-off configuration
+([runs/eco1.rst](runs/eco1.rst)). ECO 1's layout stage still builds the
+start of ECO 2, but ECO 1's sign-off configuration
 (`signoff/beguinet_eco1.toml`) and its targets `eco1-function`,
 `eco1-early`, `eco1-signoff` and `eco1-own-checks` are outside `make
 signoff` and CI; they last ran at commit `a4551e8` (`make signoff`) and
@@ -148,8 +176,14 @@ and the clock network's share from 35.35 to 24.88 mW, and the die from
 
 Open:
 
-- Release 1.6 keeps the revision 0x02 of release 1.5 in `ID`, so software
-  cannot tell the two releases apart by a register.
+- Releases 1.6 and 1.7 keep the revision 0x02 of release 1.5 in `ID`, so
+  software cannot tell the three releases apart by a register.
+- The partial byte 19 cases of release 1.7 leave out tagged frames, a short
+  frame that waits in the egress queue, routes other than port p to port
+  p^2 and short frames from all four ports at once (verification guide,
+  section Release 1.7 tests).
+- Each receiver of release 1.7 keeps the last gate of the old byte 19 term
+  in place with its output open, because the ECO may remove no start cell.
 - Of 52 single-bit faults made by hand in the conditions that ECO 2
   changes, 7 are not caught by the bench, for the reasons given in the
   verification guide, section Release 1.6 tests: five cannot change an
@@ -170,27 +204,39 @@ Open:
 Nothing stands in [signoff/pending](signoff/pending).
 
 **RTL freeze** of releases 1.3 and 1.4 is at commit `53b41e6`, and
-releases 1.5 and 1.6 are that RTL with the patches of `eco/` and then
-`eco/eco2/`; release 1.2's RTL stays at `dff4a01`. The die is 3,012.0 x 3,012.0 um (9,072,144
+releases 1.5, 1.6 and 1.7 are that RTL with the patches of `eco/`, then
+`eco/eco2/` and then `eco/eco3/`; release 1.2's RTL stays at `dff4a01`. The die is 3,012.0 x 3,012.0 um (9,072,144
 um2, within the locked 9,232,000) and the core 2,270.40 x 2,271.78 um
 (5.158 mm2), with 57.9% utilization after routing (53% at the start).
 
 What CI covers: the model tests, the bench cases, sign-off of the design,
 bench, coverage and mutants, the bench with random register start values,
 the SPI write in test mode, the flow to global placement with its checks,
-and at the ECO 2 level the sign-off of the patched copy's design and bench,
+and at the ECO 3 level the sign-off of the patched copy's design and bench,
 its early check, and the ECO benches against their planted faults (for ECO
-2, the defects of release 1.5 and one fault planted in release 1.6). The last timed run of `.ci/run`, from a
-clean clone with an empty home folder at commit `18233e1`, passed in
-1,088 s (18.1 minutes) on this machine, with the bench of release 1.6 and
-the planted fault of `make eco2-sfd-match-bad`; at `538558b` it took 930 s.
-Later commits change this README only.
+2, the defects of release 1.5 and one fault planted in release 1.6, and
+for ECO 3, release 1.6). The last timed run of `.ci/run`, from a clean
+clone with an empty home folder at commit `7637ffb`, passed in 1,401 s
+(23.4 minutes) on this machine, while `make signoff` of the same commit
+built its layout beside it; on a machine of its own at `18233e1` it took
+1,088 s. Later commits change documents and reports only.
 
 The sign-off size check counts 81,817 cells, about two and a half times
 the planned 32,000 but within the size check of the locked limits. The
 design holds about 23,000 registers against the 11,000 that the plan
 estimated, and every register is kept by name
 ([runs/cell_count.rst](runs/cell_count.rst)).
+
+## Release 1.7
+
+Release 1.7 is release 1.6 (layout run `eco2-c`) with ECO 3 built on its
+final database: layout run `eco3-a` from a clean checkout of commit
+`7637ffb`, as listed in the release notes
+([doc/release_notes.rst](doc/release_notes.rst)). `signoff run signoff/beguinet_eco3.toml --release` on the files of the
+`make signoff` build of `eco3-a` (run `release-9`, 71 minutes on 12 cores,
+at commit `68991f7` in the work area) ends in `SIGNOFF PASS` with 31
+checks passed, `lock` among them, and the record of `signoff-19` matched on
+19 of 19 figures. No miss of the sign-off or the own checks remains.
 
 ## Release 1.6
 
@@ -265,15 +311,16 @@ its mutants, runs the bench with random register start values and the SPI
 write in test mode with its planted fault, and takes the
 chip through synthesis, floorplan, power grid and global placement with the
 floorplan, placed-design, equivalence and early constraint checks. At the
-ECO 2 level it runs the sign-off command on the patched copy's design and
+ECO 3 level it runs the sign-off command on the patched copy's design and
 bench and the early check of its synthesized netlist, and the ECO benches
-against their planted faults: two for ECO 1, and for ECO 2 release 1.5
-itself and one fault planted in release 1.6. These go in three lanes side
-by side at pinned core counts (8, 4 and 4 on 15 cores), each lane's targets
-in order; see the `ci` target of
-the Makefile. On a clean clone with an empty home folder at commit
-`18233e1`, `.ci/run` passed in 1,088 s (18.1 minutes). The longest lane is
-the ECO 2 level's bench check, most of it the compiler's build of the
+against their planted faults: two for ECO 1, for ECO 2 release 1.5 itself
+and one fault planted in release 1.6, and for ECO 3 release 1.6 itself.
+These go in three lanes side by side at pinned core counts (8, 4 and 4 on
+15 cores), each lane's targets in order; see the `ci` target of the
+Makefile. On a clean clone with an empty home folder at commit `7637ffb`,
+`.ci/run` passed in 1,401 s (23.4 minutes) beside a layout build, and at
+`18233e1` on a machine of its own in 1,088 s (18.1 minutes). The longest
+lane is the ECO 3 level's bench check, most of it the compiler's build of the
 bench's main process.
 
 The rest of the flow is reached with these targets, each of which builds
@@ -291,24 +338,27 @@ what it needs first:
 | `make keepout-check pad-plan` | the monitor's supply joins and keep-out, and the pad plan with the pad ring's rules |
 | `make power-report` | power by class, clock tree, unit and register group, and the SRAMs' power from their access counts, from sign-off's results |
 | `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (67 minutes on 4 threads on the GDS of `final-11`) |
-| `make signoff` | from a clean checkout, release 1.4's layout, ECO 1 and ECO 2 on it, the GDS and views of release 1.6, its whole sign-off with `--record` (`eco2-signoff`), the stricter antenna deck and the own checks |
+| `make signoff` | from a clean checkout, release 1.4's layout, ECO 1, ECO 2 and ECO 3 on it, the GDS and views of release 1.7, its whole sign-off with `--record` (`eco3-signoff`), the stricter antenna deck and the own checks |
+| `make eco3-sources eco3-synth` | ECO 3's patched copy of the RTL and bench in `build/eco3` (the patches of `eco/`, `eco/eco2` and then `eco/eco3`), and its synthesis |
+| `make eco3 eco3-gds eco3-views` | ECO 3 on the final database of release 1.6, its GDS and its hand-off views, in `build/eco3/flow` |
+| `make eco3-function eco3-early eco3-bench-bad` | sign-off of the patched copy's design and bench, the early check of its netlist, and the ECO 3 bench on release 1.6 |
+| `make eco3-scan-shift eco3-reset-xcheck eco3-own-checks` | the own checks on ECO 3's layout |
 | `make eco2-sources eco2-synth` | ECO 2's patched copy of the RTL and bench in `build/eco2` (the patches of `eco/` and then of `eco/eco2`), and its synthesis |
-| `make eco2 eco2-gds eco2-views` | ECO 2 on the final database of release 1.5, its GDS and its hand-off views, in `build/eco2/flow` |
-| `make eco2-function eco2-early eco2-bench-bad` | sign-off of the patched copy's design and bench, the early check of its netlist, and the ECO 2 bench on release 1.5 and on a fault planted in release 1.6 |
+| `make eco2 eco2-gds eco2-views` | ECO 2 on the final database of release 1.5, its GDS and its hand-off views, in `build/eco2/flow`, the start of ECO 3 |
+| `make eco2-function eco2-early eco2-bench-bad` | sign-off of ECO 2's patched copy and the early check of its netlist (outside CI since release 1.7), and the ECO 2 bench on release 1.5 and on a fault planted in release 1.6 (in CI) |
 | `make eco2-scan-shift eco2-reset-xcheck eco2-own-checks` | the own checks on ECO 2's layout |
 | `make eco1 eco1-bench-bad` | ECO 1 on the final database of release 1.4, the start of ECO 2, and the ECO 1 bench against its planted faults |
-| `make release-signoff`, `make eco1-signoff` | the whole sign-offs of release 1.4 and of release 1.5, outside `make signoff` since release 1.6 |
+| `make release-signoff`, `make eco1-signoff`, `make eco2-signoff` | the whole sign-offs of releases 1.4, 1.5 and 1.6, outside `make signoff` since the release after each |
 
 Each own check and report has a `-bad` target that shows it failing on a
-planted fault. `make signoff` of `d55326a` took 78 minutes in all on this
+planted fault. `make signoff` of `7637ffb` took 87 minutes in all on this
 machine, at the default of 4 layout threads (`THREADS`) and 12 sign-off
-cores: its whole sign-off took 63 minutes beside the stricter antenna deck
-on 3 threads, and the first quarter hour of the build shared the machine
-with a sign-off bench check of the same sources. `make signoff` of
-`e91caee`, at 8 layout threads, took 63 minutes. Build outputs go to
+cores: its whole sign-off took 72 minutes beside the stricter antenna deck
+on 3 threads, and its first 23 minutes shared the machine with a CI run.
+`make signoff` of `d55326a` took 78 minutes. Build outputs go to
 `build/flow` (set `FLOW_DIR` for another copy). The layout repeats exactly
-at a fixed thread count; the builds at 4 and 8 threads gave the same
-layout digests on all three levels.
+at a fixed thread count; the builds of release 1.6 at 4 and 8 threads gave the same
+layout digests on all three of its levels.
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst)
 (synthesis, layout, simulation and equivalence), the IHP SG13G2 kit under
@@ -333,4 +383,4 @@ KLayout, Magic, Python 3 with pytest and numpy, and the sign-off command
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | run records, report excerpts and the layout picture |
 | `views/` | droop monitor black-box view, and the bond pad's Liberty view and model |
-| `eco/` | ECO 1 (`eco/*.patch`) and ECO 2 (`eco/eco2/`) as patches of the RTL and the bench, which the build applies to a copy |
+| `eco/` | ECO 1 (`eco/*.patch`), ECO 2 (`eco/eco2/`) and ECO 3 (`eco/eco3/`) as patches of the RTL and the bench, which the build applies to a copy |
