@@ -40,8 +40,9 @@ equivalence check, with the 22,972 registers of release 1.6.
 Edits of the database
 ---------------------
 
-Each bit of a receiver's ``time_q`` loads through an and-or gate whose
-selects come from one root net through buffers and inverters. Synthesis
+Each bit of a receiver's ``time_q`` loads through an a22oi gate, or at
+bit 3 of receiver 2 through an o21ai and a nand2, whose selects come from
+one root net through buffers and inverters. Synthesis
 built the term on that net differently in each receiver, so the stage does
 not take it apart. For each receiver it finds the root as the net nearest
 to ``time_q`` whose registers are exactly those of the term, evaluates the
