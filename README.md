@@ -184,6 +184,9 @@ Open:
   section Release 1.7 tests).
 - Each receiver of release 1.7 keeps the last gate of the old byte 19 term
   in place with its output open, because the ECO may remove no start cell.
+- CI takes 23.5 minutes, above the 20 aimed at. Most of it is the
+  compiler's build of the ECO 3 level's bench for sign-off's bench check,
+  one lane of the three.
 - Of 52 single-bit faults made by hand in the conditions that ECO 2
   changes, 7 are not caught by the bench, for the reasons given in the
   verification guide, section Release 1.6 tests: five cannot change an
@@ -216,10 +219,10 @@ and at the ECO 3 level the sign-off of the patched copy's design and bench,
 its early check, and the ECO benches against their planted faults (for ECO
 2, the defects of release 1.5 and one fault planted in release 1.6, and
 for ECO 3, release 1.6). The last timed run of `.ci/run`, from a clean
-clone with an empty home folder at commit `7637ffb`, passed in 1,401 s
-(23.4 minutes) on this machine, while `make signoff` of the same commit
-built its layout beside it; on a machine of its own at `18233e1` it took
-1,088 s. Later commits change documents and reports only.
+clone with an empty home folder at commit `975dc57`, passed in 1,412 s
+(23.5 minutes) on this machine alone, above the 20 minutes aimed at; at
+`7637ffb`, beside a layout build, it took 1,401 s, and at `18233e1`, with
+the bench of release 1.6, 1,088 s. Later commits change documents only.
 
 The sign-off size check counts 81,817 cells, about two and a half times
 the planned 32,000 but within the size check of the locked limits. The
@@ -317,10 +320,9 @@ against their planted faults: two for ECO 1, for ECO 2 release 1.5 itself
 and one fault planted in release 1.6, and for ECO 3 release 1.6 itself.
 These go in three lanes side by side at pinned core counts (8, 4 and 4 on
 15 cores), each lane's targets in order; see the `ci` target of the
-Makefile. On a clean clone with an empty home folder at commit `7637ffb`,
-`.ci/run` passed in 1,401 s (23.4 minutes) beside a layout build, and at
-`18233e1` on a machine of its own in 1,088 s (18.1 minutes). The longest
-lane is the ECO 3 level's bench check, most of it the compiler's build of the
+Makefile. On a clean clone with an empty home folder at commit `975dc57`,
+`.ci/run` passed in 1,412 s (23.5 minutes), and at `18233e1` in 1,088 s
+(18.1 minutes). The longest lane is the ECO 3 level's bench check, most of it the compiler's build of the
 bench's main process.
 
 The rest of the flow is reached with these targets, each of which builds
