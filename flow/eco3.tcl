@@ -244,6 +244,13 @@ global_connect
 check_placement
 check_antennas -report_file $eco_dir/eco3_antenna.rpt
 
+# Take out the supply nets' TopVia2 arrays that the power grid stage of
+# release 1.4 put inside the core supply pads and their bond pads, over the
+# cells' own cuts (flow/pad_vias.tcl)
+source flow/pad_vias.tcl
+set pad_vias [remove_pad_topvia2 $block $bondpad_cell eco3]
+puts "eco3: $pad_vias TopVia2 arrays removed from pads and bond pads"
+
 # Save before extraction, which drops the router's patches
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def

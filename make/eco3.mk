@@ -8,7 +8,7 @@ ECO3_RTL := $(addprefix $(ECO3_DIR)/,$(RTL))
 ECO3_SIM_RTL := $(filter-out $(ECO3_DIR)/rtl/droop_monitor.sv,$(ECO3_RTL))
 
 .PHONY: eco3-ci eco3-sources eco3-function eco3-synth eco3 eco3-gds eco3-views eco3-early eco3-signoff \
-	eco3-release-signoff eco3-antenna-strict eco3-scan-shift eco3-reset-xcheck eco3-own-checks eco3-picture
+	eco3-release-signoff eco3-antenna-strict eco3-pad-drc-bad eco3-scan-shift eco3-reset-xcheck eco3-own-checks eco3-picture
 
 # Copy the RTL and the bench, apply every patch of eco/, and point a copy of
 # design.json at the patched files
@@ -59,7 +59,7 @@ ifneq ($(FLOW_DIR),$(ECO3_FLOW))
 # The ECO on release 1.6's final database, that of ECO 2
 $(ECO3_FLOW)/eco3.sum: $(ECO2_FLOW)/final.def FORCE
 	@mkdir -p $(ECO3_FLOW) && $(call stamp,$(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.spef $(ECO2_FLOW)/chains.txt \
-	  $(SDC) flow/settings.tcl flow/capture_bounds.tcl flow/eco3.tcl flow/eco3_logic.tcl)
+	  $(SDC) flow/settings.tcl flow/capture_bounds.tcl flow/eco3.tcl flow/eco3_logic.tcl flow/pad_vias.tcl)
 
 $(ECO3_FLOW)/final.def: $(ECO3_FLOW)/eco3.sum
 	RELEASE_DIR=$(ECO2_FLOW) ECO_DIR=$(ECO3_FLOW) THREADS=$(THREADS) $(LAYOUT) flow/eco3.tcl \
@@ -107,17 +107,34 @@ eco3-reset-xcheck: eco3-views
 	python3 scripts/reset_xcheck.py --models $(SIM_MODELS) --registers-from $(ECO3_FLOW)/views/beguinet.v \
 	  --simulator "$(SIMULATE)" --design $(ECO3_SIM_RTL) --work $(CHECK_DIR)/eco3_reset_xcheck
 
+# Show that the pad ring's DRC check fails on release 1.6, whose power grid
+# stage left TopVia2 arrays over the cuts of the core supply pads and their
+# bond pads: its final DEF merged with the cells' layouts (no seal ring or
+# fill), and the tile of the west edge that holds two such pads
+ECO3_PAD_DRC_BAD := $(CHECK_DIR)/eco3_pad_drc_bad
+eco3-pad-drc-bad: $(ECO2_FLOW)/final.def
+	@mkdir -p $(ECO3_PAD_DRC_BAD)
+	$(GDS_MERGE:$(GDS_DIR)=$(ECO3_PAD_DRC_BAD)) --def $(ECO2_FLOW)/final.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  --out $(ECO3_PAD_DRC_BAD)/release16.gds > $(ECO3_PAD_DRC_BAD)/merge.log 2>&1 || { tail -20 $(ECO3_PAD_DRC_BAD)/merge.log; exit 1; }
+	@if $(KLAYOUT_PYTHON) scripts/pad_drc.py --gds $(ECO3_PAD_DRC_BAD)/release16.gds --def $(ECO2_FLOW)/final.def \
+	  --work $(ECO3_PAD_DRC_BAD)/tiles --only west1 --jobs 1 --mp 8 > $(ECO3_PAD_DRC_BAD)/pad_drc.log 2>&1; then \
+	  cat $(ECO3_PAD_DRC_BAD)/pad_drc.log; echo "eco3-pad-drc-bad: release 1.6 passed"; exit 1; fi
+	@grep "^pad_drc: design: TV2.a " $(ECO3_PAD_DRC_BAD)/pad_drc.log && grep "^pad_drc: design: TV2.b " $(ECO3_PAD_DRC_BAD)/pad_drc.log || \
+	  { tail -20 $(ECO3_PAD_DRC_BAD)/pad_drc.log; echo "eco3-pad-drc-bad: release 1.6 failed for another reason"; exit 1; }
+	@echo "eco3-pad-drc-bad: the TopVia2 arrays of release 1.6 were found"
+
 # Whole sign-off of the ECO level, then the own checks on its layout, with
 # the reports of runs/ written under names of their own
 ECO3_SIGNOFF_OUT := build/signoff/beguinet_eco3
 ECO3_SIGNOFF_FLAGS ?= --record
 ECO3_SIGNOFF_RUN ?= make-signoff-eco3
 ECO3_LAYOUT_RUN ?= $(ECO3_SIGNOFF_RUN)
-ECO3_OWN_CHECKS := final-clock-report trunk-check em-check em-report ir-report keepout-check pad-plan power-report
+ECO3_OWN_CHECKS := final-clock-report trunk-check em-check em-report ir-report keepout-check pad-plan power-report \
+	pad-drc
 ECO3_REPORTS = IR_DIR=$(ECO3_SIGNOFF_OUT)/ir SIGNOFF_DIR=$(ECO3_SIGNOFF_OUT) SIGNOFF_RUN=$(ECO3_SIGNOFF_RUN) \
 	EM_DEF=$(ECO3_FLOW)/final.def TRUNK_DEF=$(ECO3_FLOW)/final.def PAD_RUN=$(ECO3_LAYOUT_RUN) \
 	IR_REPORT=runs/eco3_ir_report.rst IR_PICTURE=runs/eco3_ir_drop_map.png EM_REPORT=runs/eco3_em_report.rst \
-	PAD_REPORT=runs/eco3_pad_plan.rst POWER_REPORT=runs/eco3_power_breakdown.rst
+	PAD_REPORT=runs/eco3_pad_plan.rst POWER_REPORT=runs/eco3_power_breakdown.rst PAD_DRC_REPORT=runs/eco3_pad_drc.rst
 
 eco3-own-checks: eco3-views $(ECO3_DIR)/design.json
 	status=0; for check in $(ECO3_OWN_CHECKS); do \
@@ -125,6 +142,7 @@ eco3-own-checks: eco3-views $(ECO3_DIR)/design.json
 	done; \
 	$(MAKE) --no-print-directory eco3-scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco3-reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco3-pad-drc-bad || status=1; \
 	exit $$status
 
 eco3-signoff: $(ECO3_DIR)/synth.v $(ECO3_DIR)/design.json eco3-views
