@@ -521,7 +521,21 @@ antenna-strict: $(FLOW_DIR)/final.gds $(FLOW_DIR)/antenna_strict.drc
 	  counts = collections.Counter(item.findtext("category").strip("\x27") for item in items); \
 	  print("antenna-strict:", sum(counts.values()), "markers", dict(counts))' $(FLOW_DIR)/antenna_strict.lyrdb
 
-.PHONY: gds gds-bad antenna-strict
+# The kit's DRC decks, main and extra rules, on the band of the die that
+# holds the seal ring, bond pads and I/O cells, in tiles (scripts/pad_drc.py).
+# Sign-off's drc check reads no cut inside a pad, and on this die leaves the
+# extra rules out. About 25 minutes on 12 cores.
+PAD_DRC_JOBS ?= 3
+PAD_DRC_PARTS ?= 4
+PAD_DRC_REPORT ?=
+pad-drc: $(FLOW_DIR)/final.gds
+	$(KLAYOUT_PYTHON) scripts/pad_drc.py --gds $(FLOW_DIR)/final.gds --def $(FLOW_DIR)/final.def \
+	  --work $(FLOW_DIR)/pad_drc --jobs $(PAD_DRC_JOBS) --mp $(PAD_DRC_PARTS) \
+	  $(if $(PAD_DRC_REPORT),--report $(PAD_DRC_REPORT) --run $(PAD_RUN)) \
+	  > $(FLOW_DIR)/pad_drc.log 2>&1 || { grep "^pad_drc" $(FLOW_DIR)/pad_drc.log | tail -30; exit 1; }
+	@grep -E "^pad_drc: (kit|PASS)" $(FLOW_DIR)/pad_drc.log
+
+.PHONY: gds gds-bad antenna-strict pad-drc
 
 # Show that the corners run fails on a transmitter that sends a good FCS after an underrun
 CORNERS_BAD_DIR := build/cov/corners_bad
