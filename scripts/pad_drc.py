@@ -210,6 +210,8 @@ def main():
         if unknown:
             raise SystemExit(f"pad_drc: FAIL: unknown tiles {sorted(unknown)}")
         tiles = [tile for tile in tiles if tile[0] in wanted]
+    args.work = os.path.abspath(args.work)
+    args.gds = os.path.abspath(args.gds)
     os.makedirs(args.work, exist_ok=True)
     log(f"die {die}, band from {args.start:g} to {args.depth:g} um from the die edge, {len(tiles)} tiles, halo {args.halo:g} um, "
         f"{args.jobs} at a time with {args.mp} parts each")
