@@ -54,7 +54,7 @@ beguinet_eco3,bench_forwarded_pct,100
 beguinet_eco3,cell_area_um2,2.31402e+06
 beguinet_eco3,core_area_um2,5.15785e+06
 beguinet_eco3,die_area_um2,9.07214e+06
-beguinet_eco3,eco_nets_rerouted,113
+beguinet_eco3,eco_nets_rerouted,115
 beguinet_eco3,energy_per_frame_nj,120.732
 beguinet_eco3,excepted_endpoints,29309
 beguinet_eco3,exceptions,15
