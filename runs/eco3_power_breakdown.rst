@@ -1,4 +1,4 @@
-Power breakdown of sign-off run signoff-19
+Power breakdown of sign-off run signoff-20
 ==========================================
 
 Written by ``scripts/power_report.py`` from the run's power table, activity and
