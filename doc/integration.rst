@@ -101,6 +101,10 @@ adds logic cells only, so the scan chains keep their 5,743 flip-flops and
 their order. The logic in front of the time registers changed, so scan
 patterns must be generated again from the netlist of release 1.7. The
 change reaches the base layers, so it needs a new set of all masks.
+The GDS of release 1.7 also lacks the TopVia2 arrays that the power grid
+stage of the earlier releases drew inside the core supply pads and their
+bond pads, which broke the kit's rules TV2.a and TV2.b there; the GDS of
+releases 1.4 to 1.6 is not fit for tape-out as built.
 
 ``make eco3-views`` builds the views of release 1.7 into
 ``build/eco3/flow/views``, with the files and names of section `Hand-off

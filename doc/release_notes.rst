@@ -20,6 +20,12 @@ What changed since release 1.6
   last one sets it, and the frames behind such a frame start on time.
 - Each receiver gains six gates for the new byte 19 term. The old term's
   last gate stays in place with its output open.
+- The GDS no longer holds the TopVia2 arrays that the power grid stage of
+  release 1.4 put inside the 6 ``VDD`` and 6 ``VSS`` pads and their bond
+  pads, over the cells' own cuts (35 x 35 cuts on each of the 12 bond
+  pads, 33 x 7 on the ``vdd`` pin of each ``VDD`` pad). The merged cuts
+  broke the kit's rules TV2.a and TV2.b in releases 1.4, 1.5 and 1.6. The
+  pads stay joined to the supply links through their own cuts.
 - The RTL and bench changes are patches in ``eco/eco3``, applied after
   those of releases 1.5 and 1.6 to a copy in ``build/eco3``. The ECO has
   its own sign-off configuration, with the limits of release 1.6.
@@ -32,42 +38,45 @@ logic cells added                       29 (5 of them fanout buffers)
 repair buffers added                    1 (hold)
 antenna diodes added                    0
 cells moved                             0
-nets rerouted                           113 (sign-off's count)
+nets rerouted                           115 (sign-off's count)
 worst setup slack, field mode           +0.181 ns
 worst setup slack, shift mode           +3.094 ns
 worst setup slack, capture mode         +0.181 ns
 worst hold slack, every mode            +0.087 ns
 power at the workload run               52.68 mW (24.99 mW clock)
 scan chains                             4 x 5,743 flip-flops
-sign-off verdict, whole chip            PASS (``signoff-19``)
-release run                             PASS (``release-9``)
+TopVia2 arrays taken out of the pads    18 (16,086 cuts)
+sign-off verdict, whole chip            PASS (``signoff-20``)
+release run                             RELEASE10_ROW
 ======================================  ==============================
 
-The figures come from the clean ``make signoff`` of commit ``7637ffb``
-(layout run ``eco3-a``, sign-off run ``signoff-19``). The run record *ECO 3
+The figures come from the clean ``make signoff`` of commit ``d5c098f``
+(layout run ``eco3-b``, sign-off run ``signoff-20``). The run record *ECO 3
 on release 1.6* gives the edits, the trials and what failed.
 
 How it was judged
 ~~~~~~~~~~~~~~~~~
 
-``make signoff`` was run from a clean checkout of commit ``7637ffb`` with
-4 layout threads and 12 sign-off cores, in 5,244 s, sharing the machine
-with a CI run for its first 23 minutes. It rebuilt releases 1.4, 1.5 and
+``make signoff`` was run from a clean checkout of commit ``d5c098f`` with
+4 layout threads and 12 sign-off cores, in 10,204 s, sharing the machine
+with other runs for part of that time. It rebuilt releases 1.4, 1.5 and
 1.6 with the layout digests of ``final-11``, ``eco1-c`` and ``eco2-c``,
-built ECO 3 as layout run ``eco3-a`` (digest ``2f753800b58b214b``) and
-judged it in sign-off run ``signoff-19``, with ``--record``: ``SIGNOFF
+built ECO 3 as layout run ``eco3-b`` (digest ``264b77a81caeef19``) and
+judged it in sign-off run ``signoff-20``, with ``--record``: ``SIGNOFF
 PASS`` with 29 checks passed. Every own check of the level passed in that
-run, the scan shift of all four chains at 5,743 flip-flops and the
-four-state reset among them, and the stricter antenna deck found 0
-markers. The bench caught 28 of 30 mutants and 19 of 20 in control logic.
-The release run ``signoff run signoff/beguinet_eco3.toml --release``
-(``release-9``) then judged the files of that build in the work area, at
-commit ``68991f7``, in 4,250 s on 12 cores, and ended in ``SIGNOFF PASS``
-with 31 checks passed, the locked limits compared and the record of
-``signoff-19`` matched on 19 of 19 figures. No locked limits file carries
-the name of the ECO 3 level, so its configuration includes the locked
-limits of the ECO 2 level, which are the same limits of the specification,
-and the lock check compares 2 items where that of release 1.6 compared 3.
+run, the scan shift of all four chains at 5,743 flip-flops, the four-state
+reset and the kit's DRC decks on the pad ring (no marker of the design)
+among them, and the stricter antenna deck found 0 markers. The bench
+caught 28 of 30 mutants and 19 of 20 in control logic. RELEASE10_NOTES No
+locked limits file carries the name of the ECO 3 level, so its
+configuration includes the locked limits of the ECO 2 level, which are the
+same limits of the specification, and the lock check compares 2 items
+where that of release 1.6 compared 3.
+
+An earlier build of release 1.7, layout run ``eco3-a`` of commit
+``7637ffb``, passed sign-off (``signoff-19``) and the release run
+(``release-9``) with the TopVia2 arrays still in the pads, where sign-off's
+drc check reads no cut; it is not the release.
 
 Release 1.6
 -----------

@@ -95,6 +95,7 @@ eco3-1      trial         ECO 3         --     --        --     --        --   -
 eco3-2      trial         ECO 3         --     --        --     --        --   --        81,633
 eco3-3      trial         ECO 3         --     --        --     --        --   --        81,633
 eco3-a      7637ffb       ECO 3         +0.36  0.00      +0.12  --        0    2.96      81,633
+eco3-b      d5c098f       ECO 3         +0.36  0.00      +0.12  --        0    2.96      81,633
 ==========  ============  ============  =====  ========  =====  ========  ===  ========  =======
 
 The synthesis row gives the synthesizer's own estimate before layout. From
@@ -216,6 +217,13 @@ of ``7637ffb`` (layout digest ``2f753800b58b214b``), equal byte for byte
 to the work area's build of the stage at ``29a3606``; the same build
 rebuilt the three earlier levels with the final DEFs of ``final-11``,
 ``eco1-c`` and ``eco2-c``.
+``eco3-b`` is the layout that ``make signoff`` built from a clean checkout
+of ``d5c098f``, whose stage also takes out the 18 TopVia2 arrays that the
+power grid stage had put inside the core supply pads and bond pads (layout
+digest ``264b77a81caeef19``, equal byte for byte to the work area's build
+of the same stage). Its final DEF differs from that of ``eco3-a`` only in
+those via lines, and the same build rebuilt the earlier levels with the
+final DEFs of ``final-11``, ``eco1-c`` and ``eco2-c``.
 
 Records
 -------
@@ -247,7 +255,9 @@ record                     what it decided
                            trials ``eco2-1`` to ``eco2-4``, sign-off runs ``signoff-17`` and
                            ``signoff-18``
 ``eco3.rst``               ECO 3 on ``eco2-c``: the defect, the patch, the edits, repair,
-                           trials ``eco3-1`` to ``eco3-3``, sign-off run ``signoff-19``
+                           the supply vias in the pad ring, trials ``eco3-1`` to ``eco3-3``,
+                           sign-off runs ``signoff-19`` and ``signoff-20``
+``eco3_pad_drc.rst``       the kit's DRC decks on the pad ring of ``eco3-b`` (generated)
 ``hold_buffers.rst``       hold buffers of ``final-11`` and ``final-8`` by endpoint and clock, and
                            why ``final-11`` holds 4,112 fewer (ECO padding after the diode change)
 ``pad_plan.rst``           the pad plan of the final DEF and its rules (generated)

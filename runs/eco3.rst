@@ -92,6 +92,53 @@ hold repair                1      ``sg13g2_buf_1``
 all                        30     no cell removed, resized or moved
 =========================  =====  ===============================================
 
+Supply vias in the pad ring
+---------------------------
+
+The power grid stage of release 1.4 joins every overlap of a supply net's
+TopMetal1 and TopMetal2 with a TopVia2 array, and the pads' own pin shapes
+count as such overlaps. The final databases of releases 1.4 to 1.6 thus
+hold a 35 x 35 array of 0.9 um cuts at a 1.96 um pitch on each of the 12
+bond pads of the core supply pads, and a 33 x 7 array on the ``vdd`` pin of
+each of the 6 ``VDD`` pads. There both layers are the cell's own and
+already joined by its own TopVia2 field (144 cuts at a 5.34 um pitch in
+the bond pad, 224 at the ``vdd`` pin), so the arrays stand over those
+cuts. Run on tiles cut from the GDS of ``eco3-a``, the kit's decks report
+TV2.a (merged cuts wider than 0.9 um) and TV2.b (cuts closer than
+1.06 um), and over the bond pads also the recommended Pad.gR (TopMetal1
+enclosure of 1.23 um, 1.4 recommended) and Pad.kR (TopVia2 under the
+passivation opening). Sign-off's drc check reads no cut inside a pad and,
+on this die, leaves the kit's extra rules out, so it passed them.
+
+The stage now ends by taking these arrays out (``flow/pad_vias.tcl``): a
+supply via with a TopVia2 cut goes where it lies wholly inside an overlap
+of a pad's own TopMetal1 and TopMetal2 pin shapes of its net. It removes
+exactly the 18 arrays above, 16,086 cuts (TopVia2 cuts in the merged GDS
+37,716 before, 21,630 after). The 18 vias that join each link's stub to
+its bridge stay: they lie inside the pad's outline too, but where the pad
+has no TopMetal2 of that net. The pads stay joined through their own cuts,
+and each ``VDD`` pad's link stub still lands on the pin's TopMetal2. The
+removal touches no routing layer, and the ECO's final DEF differs from that
+of ``eco3-a`` only in those via lines.
+
+``make pad-drc`` (``scripts/pad_drc.py``) stands in for what sign-off does
+not read there. It cuts the band from 60 to 330 um from each die edge, the
+bond pads and I/O cells, into 14 tiles clipped with a 20 um halo, runs the
+kit's ``run_drc.py`` on each (main deck and extra rules, flat, density
+aside), and counts a marker for the tile whose own area holds the centre of
+its box, so that shapes cut at a clip edge count nowhere. The seal ring,
+whose closed-ring rules no clip keeps, is left to sign-off. It allows only
+the markers of the kit's cells as placed: Pad.fR_*, Pad.d1R and Pad.aR
+inside a bond pad grown by 10 um, and Pad.kR exactly on a bond pad's own
+cuts. In the work area on the new ECO 3 layout it passed in 1,407 s on 12
+cores: no marker of the design, and 9,475 of the kit's cells (Pad.kR 8,640,
+the 144 own cuts of each of the 60 bond pads; Pad.fR_M2 445; Pad.fR_TM2 90;
+Pad.fR_M3, M4, M5 and TM1 60 each; Pad.d1R 60), and ``make signoff`` gave
+the same counts (``eco3_pad_drc.rst``). ``make eco3-pad-drc-bad`` merges
+release 1.6's final DEF with the cells' layouts and runs the check on the
+west tile that holds two core supply pads: it fails there with 764 TV2.a,
+1,652 TV2.b, 280 Pad.gR and 2,178 Pad.kR markers of the design (237 s).
+
 Trials
 ------
 
@@ -110,15 +157,16 @@ layout:
   register at its RTL value. The stage now takes a register that resets to
   1 on a flip-flop that resets to 0 as its complement.
 
-The committed stage built layout ``eco3-a`` in the work area, on which
+The stage as it stood then built layout ``eco3-a`` in the work area, on which
 sign-off's ``frozen``, ``structure``, ``equiv``, ``rtl``, ``electrical``,
 ``slack`` and ``routing`` checks passed, with setup +0.181 ns and hold
 +0.087 ns.
 
-Sign-off
---------
+Sign-off of ``eco3-a``
+----------------------
 
-``make signoff`` from a clean checkout of ``7637ffb``, at 4 layout threads,
+This sign-off judged the layout before the pads' TopVia2 arrays were taken
+out. ``make signoff`` from a clean checkout of ``7637ffb``, at 4 layout threads,
 rebuilt releases 1.4, 1.5 and 1.6 with the final DEFs of ``final-11``,
 ``eco1-c`` and ``eco2-c`` byte for byte, and then ECO 3 as layout run
 ``eco3-a``, whose final DEF equals the work area's build of the same stage
@@ -185,10 +233,54 @@ The worst setup path is still the read of ``register_rdata_q[11]`` from
 equivalence and size checks read, counts 81,633 cells against 81,464 for
 release 1.6, because synthesis maps the whole design again.
 
+Sign-off of ``eco3-b``
+----------------------
+
+``make signoff`` from a clean checkout of ``d5c098f``, whose stage takes
+out the pads' TopVia2 arrays, rebuilt the three earlier levels with the
+final DEFs of ``final-11``, ``eco1-c`` and ``eco2-c`` byte for byte and
+built ECO 3 as layout run ``eco3-b`` (digest ``264b77a81caeef19``, equal
+to the work area's build of the same stage). The stage's log names each of
+the 18 arrays that it took out. Sign-off run ``signoff-20`` judged it with
+``--record`` in 111 minutes on 12 cores, and the whole target ended with
+status 0 after 10,204 s, sharing the machine with a pad ring DRC run, a CI
+run and the release run for parts of that time:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 997 s
+   PASS  equiv        6 of 6 items passed, 2155 s
+   PASS  lvs          26 of 26 items passed, 4437 s
+   PASS  drc          3 of 3 items passed, 4528 s
+   PASS  bench        17 of 17 items passed, 4606 s
+   PASS  slack        51 of 51 items passed, 4753 s
+   PASS  mutants      2 of 2 items passed, 6393 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS beguinet_eco3: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Its recorded figures are those of ``signoff-19`` but the nets rerouted,
+115 where 113 were: the supply nets ``VDD`` and ``VSS`` count now. Setup
+stays +0.181 ns, hold +0.087 ns, power 52.68 mW with 24.99 mW in the clock
+network, coverage 99.66% and 99.17%, and the mutants and survivors are the
+same. Every own check passed in the same run: clock report, trunk, EM
+(worst wire 27.0%, worst via 7.6%), IR (0.350% on VDD and 0.354% on VSS at
+1.25 times peak, against 0.346% and 0.353% with the arrays, since the
+supplies enter at the pads' TopMetal2), keep-out, pad plan, power report,
+the scan shift of all four chains at 5,743, the four-state reset (6,562
+pins and register bits, none unknown), the pad ring's DRC and its check on
+release 1.6. The stricter antenna deck found 0 markers on the GDS.
+
+RELEASE10_RECORD
+
 What failed or was not run
 --------------------------
 
 - The trials ``eco3-1`` to ``eco3-3`` above.
+- Layout ``eco3-a``, which ``signoff-19`` and ``release-9`` passed, holds
+  the TopVia2 arrays in the pads, and so do the GDS of releases 1.4 to
+  1.6; sign-off's drc check reads no cut there.
+- The kit's extra rules have run on the pad ring alone; sign-off leaves
+  them out on this die, and no run has taken them over the core.
 - The bench's cases of the partial byte 19 leave out tagged frames, a
   short frame that waits in the egress queue, routes other than port p to
   port p^2, and short frames from all four ports at once (verification

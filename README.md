@@ -11,7 +11,7 @@ and fill.
 
 <img src="runs/beguinet_eco3_routed.png" width="320" alt="routed chip">
 
-The picture shows the routed chip of layout run `eco3-a`, release 1.7
+The picture shows the routed chip of layout run `eco3-b`, release 1.7
 (release 1.4's layout with ECO 1, ECO 2 and ECO 3):
 pad ring, the eight frame buffer SRAMs beside the port MACs, the two context
 SRAMs in the north band, the droop monitor in the north-east keep-out, and
@@ -19,16 +19,16 @@ the routing over the core.
 
 ## Targets and results
 
-Release 1.7's figures come from layout run `eco3-a` and its sign-off run
-`signoff-19`, which `make signoff` built and ran from a clean checkout of
-commit `7637ffb` ([runs/eco3.rst](runs/eco3.rst)). Release 1.6's come from
+Release 1.7's figures come from layout run `eco3-b` and its sign-off run
+`signoff-20`, which `make signoff` built and ran from a clean checkout of
+commit `d5c098f` ([runs/eco3.rst](runs/eco3.rst)). Release 1.6's come from
 `eco2-c` and `signoff-18` (`make signoff` of `d55326a`,
 [runs/eco2.rst](runs/eco2.rst)), and release 1.4's from `final-11` and
 `signoff-11` (`make signoff` of `d5bf215`, RTL of commit `53b41e6`),
 described in [runs/signoff_release14.rst](runs/signoff_release14.rst).
 Release 1.5's (`eco1-c`, `signoff-16`) are in [runs/eco1.rst](runs/eco1.rst).
 Run names refer to [runs/README.rst](runs/README.rst). The IR, EM, pad
-plan and power reports of `runs/` named `eco3_*` come from `signoff-19`
+plan and power reports of `runs/` named `eco3_*` come from `signoff-20`
 (those named `eco2_*` from `signoff-18`), and
 [runs/signoff.csv](runs/signoff.csv) holds the recorded figures of the
 four levels.
@@ -38,9 +38,9 @@ four levels.
 | release 1.4 | layout run `final-11`, RTL of `53b41e6` | (base) |
 | release 1.5 | ECO 1 on `final-11` (`eco1-c`) | `IRQ_STATUS` and `IRQ_ENABLE` bit 5 (`RX_BAD`); `ID` revision 0x02 |
 | release 1.6 | ECO 2 on `eco1-c` (`eco2-c`, equal to `eco2-b`) | a port that a MAC reset cut during a frame sends its next frames whole; a core datapath reset ends a transmission after whole bytes, or after the SFD in the preamble; a datapath reset gives no `sync_out` pulse and no `sync_in` capture without an edge; `ID` unchanged |
-| release 1.7 | ECO 3 on `eco2-c` (`eco3-a`) | a cut-through frame of 19 bytes and one to three dibits starts 12 REF_CLK edges after its last dibit, and the frames behind it on time; `ID` unchanged |
+| release 1.7 | ECO 3 on `eco2-c` (`eco3-b`) | a cut-through frame of 19 bytes and one to three dibits starts 12 REF_CLK edges after its last dibit, and the frames behind it on time; `ID` unchanged (the layout also loses the TopVia2 arrays that broke the kit's rules in the core supply pads) |
 
-| target | limit | release 1.7 (`eco3-a`, `signoff-19`) | release 1.6 (`eco2-c`, `signoff-18`) | release 1.4 (`final-11`, `signoff-11`) |
+| target | limit | release 1.7 (`eco3-b`, `signoff-20`) | release 1.6 (`eco2-c`, `signoff-18`) | release 1.4 (`final-11`, `signoff-11`) |
 |---|---|---|---|---|
 | setup, every mode, slow corner | 6.667 ns (40 ns shift), no negative slack | +0.181 ns in the field and capture modes (the same read multiplexer path, `read_addr_q[13]` to `register_rdata_q[11]`), +3.094 ns in shift | +0.181 ns in the field and capture modes (the same read multiplexer path as release 1.5), +3.094 ns in shift | +0.388 ns in the field mode (a context SRAM read), +0.547 ns in capture, +3.095 ns in shift |
 | hold, every mode, both corners | no negative slack | +0.087 ns at the fast corner | +0.086 ns at the fast corner | +0.086 ns at the fast corner |
@@ -57,12 +57,12 @@ four levels.
 | clock insertion and skew | 3.5 ns and 0.6 ns per domain | worst of every mode at the slow corner: CORE_CLK 2.309 / 0.372 ns, REF_CLK 2.498 / 0.284 ns, SPI_SCK 2.273 / 0.044 ns | worst of every mode at the slow corner: CORE_CLK 2.309 / 0.372 ns, REF_CLK 2.498 / 0.286 ns, SPI_SCK 2.273 / 0.045 ns | worst of every mode at the slow corner: CORE_CLK 2.307 / 0.371 ns, REF_CLK 2.497 / 0.285 ns, SPI_SCK 2.272 / 0.044 ns (table below) |
 | clock trunks | twice minimum width and spacing | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets on the rule, no tapered segment away from pins | 203 trunk nets on the rule, no tapered segment away from pins |
 | global routing | no overflow before detailed routing | incremental route of the 94 nets whose pins changed | incremental route of the 155 nets whose pins changed | none before detailed routing and after the hold repair; 1 track after the first route |
-| routing | no open, short or marker | none; 8.50 m of wire, 113 nets rerouted by sign-off's count | none; 8.48 m of wire, 193 nets rerouted by sign-off's count | none; 8.45 m of wire on Metal1 to Metal5 |
-| DRC and LVS | clean | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 | no marker, LVS 26 of 26 |
+| routing | no open, short or marker | none; 8.50 m of wire, 115 nets rerouted by sign-off's count (with `VDD` and `VSS`, whose vias in the pads went) | none; 8.48 m of wire, 193 nets rerouted by sign-off's count | none; 8.45 m of wire on Metal1 to Metal5 |
+| DRC and LVS | clean | no marker in sign-off's drc check, LVS 26 of 26; on the pad ring, where sign-off reads no cut, the kit's main deck and extra rules give no marker of the design (`make pad-drc`, 14 tiles) | no marker in sign-off's drc check, LVS 26 of 26; the pad ring breaks TV2.a and TV2.b at the 12 core supply pads (`make eco3-pad-drc-bad`) | no marker in sign-off's drc check, LVS 26 of 26; the pad ring has the same TopVia2 arrays as release 1.6 (not run on this GDS) |
 | fill density | the kit's rules | no density marker in sign-off | no density marker in sign-off | Metal2 52.3%, Metal3 to Metal5 49.0 to 55.3% over the die, every window of Metal2 to Metal5 at 37.1% or more; no density marker in sign-off |
-| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `eco3-a` (`make eco3-antenna-strict` in `make signoff`) | 0 markers on the GDS of `eco2-c` (`make eco2-antenna-strict` in `make signoff`) | 0 markers on the GDS of `final-11` (`make antenna-strict`) |
+| antennas, the kit's deck made stricter at macro edges | no marker | 0 markers on the GDS of `eco3-b` (`make eco3-antenna-strict` in `make signoff`) | 0 markers on the GDS of `eco2-c` (`make eco2-antenna-strict` in `make signoff`) | 0 markers on the GDS of `final-11` (`make antenna-strict`) |
 | monitor keep-out | no cell, fill or foreign wire | the same | the same | supplies joined inside; no cell, fill or wire of another net |
-| static IR drop at 1.25 times peak | 2% per rail | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS |
+| static IR drop at 1.25 times peak | 2% per rail | 0.350% on VDD, 0.354% on VSS | 0.346% on VDD, 0.353% on VSS | 0.346% on VDD, 0.353% on VSS |
 | supply EM at peak | 70% of the LEF DC limit halved for 125 C and 20 years | worst wire 27.0% (Metal1 rail), worst via 7.6% | worst wire 27.0% (Metal1 rail), worst via 7.6% | worst wire 26.8% (Metal1 rail), worst via 7.6% |
 | coverage | 90% of lines and branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches | 99.66% of lines, 99.17% of branches |
 | mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors of the kinds that the verification plan gives, section Mutants) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
@@ -81,32 +81,40 @@ final-clock-report` in `make signoff`:
 
 ## Status
 
-Release 1.7 (ECO 3: the byte 19 time of a frame whose byte 19 is partial)
-passes its whole sign-off from a clean checkout: `make signoff` of commit
-`7637ffb` rebuilt releases 1.4, 1.5 and 1.6 with the final DEFs of
-`final-11`, `eco1-c` and `eco2-c` byte for byte, built ECO 3 as layout
-run `eco3-a` (digest `2f753800b58b214b`, byte for byte the work area's
-build of the same stage), and ended with status 0 after 5,244 s. Its
-sign-off run `signoff-19`, with `--record`, ended in `SIGNOFF PASS` with
-29 checks passed, `frozen` and `goals` among them (30 cells added, none
-moved), and every own check of the level passed in the same run: clock
-report, trunk, EM, IR, keep-out, pad plan, power report, the scan shift of
-all four chains at 5,743 flops and the four-state reset. The stricter
-antenna deck found 0 markers on its GDS. Its bench is that of release 1.7,
-whose `corners` run cuts through frames of 19 bytes and one to three
-dibits from every port; on release 1.6 each of them starts 9 to 137 REF_CLK
-edges after its last dibit instead of 12 (`make eco3-bench-bad`, in CI).
-The bench caught 28 of 30 mutants and 19 of 20 in control logic.
-Its release run `release-9` (`signoff run signoff/beguinet_eco3.toml
---release` on the files of that build, in the work area at commit
-`68991f7`, 4,250 s on 12 cores) ended in `SIGNOFF PASS` with 31 checks
-passed, `lock` among them, and the record matched on 19 of 19 figures, so
-release 1.7 is **signed off**. No locked limits file carries the name of
-the ECO 3 level; its configuration includes the locked limits of the ECO 2
-level, which are the same limits of the specification.
-See [runs/eco3.rst](runs/eco3.rst).
+Release 1.7 (ECO 3: the byte 19 time of a frame whose byte 19 is partial,
+and the supply vias of the pad ring) passes its whole sign-off from a clean
+checkout: `make signoff` of commit `d5c098f` rebuilt releases 1.4, 1.5 and
+1.6 with the final DEFs of `final-11`, `eco1-c` and `eco2-c` byte for
+byte, built ECO 3 as layout run `eco3-b` (digest `264b77a81caeef19`, byte
+for byte the work area's build of the same stage), and ended with status 0
+after 10,204 s, sharing the machine with a pad ring DRC run for its first
+14 minutes, a CI run from minute 24 to 59 and the release run for its last
+33. Its sign-off run `signoff-20`,
+with `--record`, ended in `SIGNOFF PASS` with 29 checks passed, `frozen`
+and `goals` among them (30 cells added, none moved), with the figures of
+`signoff-19` but 115 nets rerouted where 113 were. Every own check of the
+level passed in the same run: clock report, trunk, EM, IR, keep-out, pad
+plan, power report, the scan shift of all four chains at 5,743 flops, the
+four-state reset, and the kit's DRC decks on the pad ring (`make pad-drc`,
+no marker of the design in 14 tiles, 1,420 s), whose check
+`make eco3-pad-drc-bad` failed release 1.6 on 764 TV2.a and 1,652 TV2.b
+markers in one tile. The stricter antenna deck found 0 markers on its GDS.
+The ECO stage now also takes out the 18 TopVia2 arrays that the power grid
+stage of release 1.4 had put over the own cuts of the core supply pads and
+their bond pads, which broke the kit's TV2.a and TV2.b where sign-off's drc
+check reads no cut; the layout `eco3-a` that `signoff-19` and `release-9`
+passed still had them. Its bench is that of release 1.7, whose `corners`
+run cuts through frames of 19 bytes and one to three dibits from every
+port; on release 1.6 each of them starts 9 to 137 REF_CLK edges after its
+last dibit instead of 12 (`make eco3-bench-bad`, in CI). The bench caught
+28 of 30 mutants and 19 of 20 in control logic. RELEASE10_STATUS No locked
+limits file carries the name of the ECO 3 level; its configuration
+includes the locked limits of the ECO 2 level, which are the same limits
+of the specification. See [runs/eco3.rst](runs/eco3.rst).
 
-Release 1.6 (ECO 2: three reset repairs) is **signed off**: `make signoff` of commit `d55326a` rebuilt release 1.4 and
+Release 1.6 (ECO 2: three reset repairs) is **signed off** by sign-off's
+verdict, but its GDS breaks the kit's rules TV2.a and TV2.b inside the core
+supply pads, which sign-off does not read (see Open): `make signoff` of commit `d55326a` rebuilt release 1.4 and
 release 1.5 with the layout digests of `final-11` (`bb9ea36d4cdeefc8`) and
 `eco1-c` (`19d30677463f8532`), built ECO 2 as layout run `eco2-c` (digest
 `3b624f136f37b160`, byte for byte `eco2-b` of `e91caee` and the work
@@ -133,7 +141,8 @@ signoff` and CI; they last ran at commit `d55326a` (`make signoff`) and
 `f159edf` (release run). CI still runs `eco2-bench-bad`.
 
 Release 1.5 (ECO 1: `IRQ_STATUS` bit 5 `RX_BAD` and revision 0x02) is
-**signed off**: `make signoff` of `a4551e8` built `eco1-c`, sign-off run
+**signed off** by sign-off's verdict, with the same TopVia2 fault in its
+pads as release 1.6: `make signoff` of `a4551e8` built `eco1-c`, sign-off run
 `signoff-16` ended in `SIGNOFF PASS` with 29 checks passed and every own
 check passed, and its release run `release-6` (at `c717fc8`) ended in
 `SIGNOFF PASS` with 31 checks passed, `lock` among them
@@ -145,7 +154,8 @@ signoff` and CI; they last ran at commit `a4551e8` (`make signoff`) and
 `c717fc8` (release run). `make release-signoff` likewise judges release
 1.4 alone, last at `a4551e8`.
 
-Release 1.4 is **signed off**: `make signoff` from a clean checkout of
+Release 1.4 is **signed off** by sign-off's verdict, with the same
+TopVia2 fault in its pads as release 1.6: `make signoff` from a clean checkout of
 `d5bf215` built layout run `final-11` and ended with status 0, its whole
 sign-off run `signoff-11` (with `--record`) in `SIGNOFF PASS` with 28
 checks passed, and every own check passing (clock report, trunk check, EM,
@@ -176,6 +186,21 @@ and the clock network's share from 35.35 to 24.88 mW, and the die from
 
 Open:
 
+- The GDS of releases 1.4, 1.5 and 1.6 breaks the kit's rules TV2.a and
+  TV2.b: their power grid stage left TopVia2 arrays over the own cuts of
+  the 6 `VDD` and 6 `VSS` pads and their bond pads, where sign-off's drc
+  check reads no cut. Release 1.7's ECO stage takes them out. Those
+  releases' sign-off runs and release runs stand as they were, but their
+  layouts are not fit for tape-out as built.
+- The kit's extra rules run on the pad ring alone (`make pad-drc`, in
+  `make signoff`). Sign-off leaves them out on this die, and no run has
+  taken them over the whole core; they would take some hours on this
+  machine.
+- `make pad-drc` allows the markers that the kit's cells give as placed:
+  Pad.fR_* (the bond pad's exit metal against its I/O cell, which sign-off
+  notes too), Pad.d1R (60) and Pad.kR on the bond pad's own 8,640 cuts
+  (recommended rules; the kit's bond pad has its TopVia2 under the
+  passivation opening).
 - Releases 1.6 and 1.7 keep the revision 0x02 of release 1.5 in `ID`, so
   software cannot tell the three releases apart by a register.
 - The partial byte 19 cases of release 1.7 leave out tagged frames, a short
@@ -218,11 +243,13 @@ the SPI write in test mode, the flow to global placement with its checks,
 and at the ECO 3 level the sign-off of the patched copy's design and bench,
 its early check, and the ECO benches against their planted faults (for ECO
 2, the defects of release 1.5 and one fault planted in release 1.6, and
-for ECO 3, release 1.6). The last timed run of `.ci/run`, from a clean
-clone with an empty home folder at commit `975dc57`, passed in 1,412 s
-(23.5 minutes) on this machine alone, above the 20 minutes aimed at; at
-`7637ffb`, beside a layout build, it took 1,401 s, and at `18233e1`, with
-the bench of release 1.6, 1,088 s. Later commits change documents only.
+for ECO 3, release 1.6). The last run of `.ci/run`, from a clean clone
+with an empty home folder at commit `e0a9d4d`, passed in 2,142 s beside a
+`make signoff` whose sign-off ran at the same time; the last run on this
+machine alone, at `975dc57`, passed in 1,412 s (23.5 minutes), above the
+20 minutes aimed at. The commits after `e0a9d4d` change records and
+documents only, and CI runs neither the pad ring's DRC nor its check on
+release 1.6.
 
 The sign-off size check counts 81,817 cells, about two and a half times
 the planned 32,000 but within the size check of the locked limits. The
@@ -322,7 +349,7 @@ These go in three lanes side by side at pinned core counts (8, 4 and 4 on
 15 cores), each lane's targets in order; see the `ci` target of the
 Makefile. On a clean clone with an empty home folder at commit `975dc57`,
 `.ci/run` passed in 1,412 s (23.5 minutes), and at `18233e1` in 1,088 s
-(18.1 minutes). The longest lane is the ECO 3 level's bench check, most of it the compiler's build of the
+(18.1 minutes); at `e0a9d4d`, beside a `make signoff`, in 2,142 s. The longest lane is the ECO 3 level's bench check, most of it the compiler's build of the
 bench's main process.
 
 The rest of the flow is reached with these targets, each of which builds
@@ -340,6 +367,7 @@ what it needs first:
 | `make keepout-check pad-plan` | the monitor's supply joins and keep-out, and the pad plan with the pad ring's rules |
 | `make power-report` | power by class, clock tree, unit and register group, and the SRAMs' power from their access counts, from sign-off's results |
 | `make antenna-strict` | the kit's antenna deck made stricter at macro edges, on the final GDS (67 minutes on 4 threads on the GDS of `final-11`) |
+| `make pad-drc` | the kit's DRC decks, main and extra rules, on the pad ring band of the final GDS in 14 tiles, which sign-off's drc check does not read (23 minutes on 12 cores); in ECO 3's own checks, with `make eco3-pad-drc-bad` on release 1.6 |
 | `make signoff` | from a clean checkout, release 1.4's layout, ECO 1, ECO 2 and ECO 3 on it, the GDS and views of release 1.7, its whole sign-off with `--record` (`eco3-signoff`), the stricter antenna deck and the own checks |
 | `make eco3-sources eco3-synth` | ECO 3's patched copy of the RTL and bench in `build/eco3` (the patches of `eco/`, `eco/eco2` and then `eco/eco3`), and its synthesis |
 | `make eco3 eco3-gds eco3-views` | ECO 3 on the final database of release 1.6, its GDS and its hand-off views, in `build/eco3/flow` |
@@ -353,11 +381,14 @@ what it needs first:
 | `make release-signoff`, `make eco1-signoff`, `make eco2-signoff` | the whole sign-offs of releases 1.4, 1.5 and 1.6, outside `make signoff` since the release after each |
 
 Each own check and report has a `-bad` target that shows it failing on a
-planted fault. `make signoff` of `7637ffb` took 87 minutes in all on this
-machine, at the default of 4 layout threads (`THREADS`) and 12 sign-off
-cores: its whole sign-off took 72 minutes beside the stricter antenna deck
-on 3 threads, and its first 23 minutes shared the machine with a CI run.
-`make signoff` of `d55326a` took 78 minutes. Build outputs go to
+planted fault or a faulty release. `make signoff` of `d5c098f` took 170
+minutes in all on this machine, at the default of 4 layout threads
+(`THREADS`) and 12 sign-off cores, but shared it with a pad ring DRC run
+for its first 14 minutes, a CI run from minute 24 to 59 and a release run
+for its last 33; its whole
+sign-off took 111 minutes beside the stricter antenna deck on 3 threads,
+and the pad ring's DRC 24 minutes. `make signoff` of `7637ffb`, without
+the pad ring's DRC, took 87 minutes. Build outputs go to
 `build/flow` (set `FLOW_DIR` for another copy). The layout repeats exactly
 at a fixed thread count; the builds of release 1.6 at 4 and 8 threads gave the same
 layout digests on all three of its levels.
@@ -380,7 +411,7 @@ KLayout, Magic, Python 3 with pytest and numpy, and the sign-off command
 | `constraints/` | timing constraints of the three modes |
 | `flow/` | layout scripts by stage |
 | `make/` | make targets of the hand-off reports and their checks |
-| `scripts/` | own checks and reports: clock, trunk, EM, IR, keep-out, pad plan, scan shift, reset, power |
+| `scripts/` | own checks and reports: clock, trunk, EM, IR, keep-out, pad plan, pad ring DRC, scan shift, reset, power |
 | `tools/` | synthesis script and tool invocations |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | run records, report excerpts and the layout picture |
