@@ -47,7 +47,7 @@ power at the workload run               52.68 mW (24.99 mW clock)
 scan chains                             4 x 5,743 flip-flops
 TopVia2 arrays taken out of the pads    18 (16,086 cuts)
 sign-off verdict, whole chip            PASS (``signoff-20``)
-release run                             RELEASE10_ROW
+release run                             PASS (``release-10``)
 ======================================  ==============================
 
 The figures come from the clean ``make signoff`` of commit ``d5c098f``
@@ -67,7 +67,7 @@ PASS`` with 29 checks passed. Every own check of the level passed in that
 run, the scan shift of all four chains at 5,743 flip-flops, the four-state
 reset and the kit's DRC decks on the pad ring (no marker of the design)
 among them, and the stricter antenna deck found 0 markers. The bench
-caught 28 of 30 mutants and 19 of 20 in control logic. RELEASE10_NOTES No
+caught 28 of 30 mutants and 19 of 20 in control logic. The release run ``signoff run signoff/beguinet_eco3.toml --release`` (``release-10``) then judged the files of that build in the work area, at commit ``2d28b81``, in 6,897 s on 12 cores, and ended in ``SIGNOFF PASS`` with 31 checks passed, the locked limits compared and the record of ``signoff-20`` matched on 19 of 19 figures. No
 locked limits file carries the name of the ECO 3 level, so its
 configuration includes the locked limits of the ECO 2 level, which are the
 same limits of the specification, and the lock check compares 2 items

@@ -270,7 +270,7 @@ the scan shift of all four chains at 5,743, the four-state reset (6,562
 pins and register bits, none unknown), the pad ring's DRC and its check on
 release 1.6. The stricter antenna deck found 0 markers on the GDS.
 
-RELEASE10_RECORD
+The release run ``release-10`` then judged the files of that build in the work area at ``2d28b81``, in 115 minutes on 12 cores (the first 33 of them beside the own checks of ``make signoff``): ``SIGNOFF PASS`` with 31 checks passed, ``lock`` among them, and the record of ``signoff-20`` matched on 19 of 19 figures.
 
 What failed or was not run
 --------------------------

@@ -107,7 +107,7 @@ passed still had them. Its bench is that of release 1.7, whose `corners`
 run cuts through frames of 19 bytes and one to three dibits from every
 port; on release 1.6 each of them starts 9 to 137 REF_CLK edges after its
 last dibit instead of 12 (`make eco3-bench-bad`, in CI). The bench caught
-28 of 30 mutants and 19 of 20 in control logic. RELEASE10_STATUS No locked
+28 of 30 mutants and 19 of 20 in control logic. Its release run `release-10` (`signoff run signoff/beguinet_eco3.toml --release` on the files of that build, in the work area at commit `2d28b81`, 6,897 s on 12 cores) ended in `SIGNOFF PASS` with 31 checks passed, `lock` among them, and the record matched on 19 of 19 figures, so release 1.7 is **signed off**. No locked
 limits file carries the name of the ECO 3 level; its configuration
 includes the locked limits of the ECO 2 level, which are the same limits
 of the specification. See [runs/eco3.rst](runs/eco3.rst).
@@ -260,13 +260,15 @@ estimated, and every register is kept by name
 ## Release 1.7
 
 Release 1.7 is release 1.6 (layout run `eco2-c`) with ECO 3 built on its
-final database: layout run `eco3-a` from a clean checkout of commit
-`7637ffb`, as listed in the release notes
+final database: layout run `eco3-b` from a clean checkout of commit
+`d5c098f`, as listed in the release notes
 ([doc/release_notes.rst](doc/release_notes.rst)). `signoff run signoff/beguinet_eco3.toml --release` on the files of the
-`make signoff` build of `eco3-a` (run `release-9`, 71 minutes on 12 cores,
-at commit `68991f7` in the work area) ends in `SIGNOFF PASS` with 31
-checks passed, `lock` among them, and the record of `signoff-19` matched on
-19 of 19 figures. No miss of the sign-off or the own checks remains.
+`make signoff` build of `eco3-b` (run `release-10`, 115 minutes on 12 cores,
+at commit `2d28b81` in the work area) ends in `SIGNOFF PASS` with 31
+checks passed, `lock` among them, and the record of `signoff-20` matched on
+19 of 19 figures. No miss of the sign-off or the own checks remains; the
+earlier build `eco3-a`, which `release-9` passed, kept the TopVia2 arrays
+in the pads.
 
 ## Release 1.6
 
